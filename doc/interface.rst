@@ -1,0 +1,629 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Ports, words, registers and ordering of mvcc_engine
+.. ----------------------------------------------------------------------------
+
+=========================================
+Backstay-MVCC engine: interface datasheet
+=========================================
+
+1 Overview
+==========
+
+mvcc_engine is the multiversion timestamp-ordering engine of one host link. A
+host sends reads, writes and reclaims on two request lanes, and commits, aborts
+and the low watermark on the commit port. Every request receives exactly one
+response on the response lane of the same number, unless a core reset removes
+it first. AXI4-Lite gives access to status and counters.
+
+All ports are synchronous to ``clk`` (1.1 GHz) except the AXI4-Lite port, which
+is synchronous to the divided clock that the engine drives on ``clk_axi``
+(550 MHz, rising edges on rising edges of ``clk``). Every data port is
+registered inside the engine. Throughout this document a cycle is a ``clk``
+cycle, and a signal is sampled at the rising edge that ends the cycle.
+
+2 Ports
+=======
+
+The ports are listed below by interface.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - clk
+     - in
+     - 1
+     - west
+     - core clock, 909 ps
+   * - rst_core_n
+     - in
+     - 1
+     - west
+     - core reset, low active, asynchronous assertion
+   * - rst_axi_n
+     - in
+     - 1
+     - west
+     - AXI4-Lite reset, low active, asynchronous assertion
+   * - req0_valid, req1_valid
+     - in
+     - 1
+     - west
+     - request word valid on the lane
+   * - req0_data, req1_data
+     - in
+     - 176
+     - west
+     - request word (section 3.1)
+   * - req0_credit, req1_credit
+     - out
+     - 1
+     - west
+     - one-cycle pulse that returns one lane credit
+   * - req_link_up
+     - out
+     - 1
+     - west
+     - both request lanes accept requests
+   * - cmt_valid
+     - in
+     - 1
+     - west
+     - commit word valid
+   * - cmt_data
+     - in
+     - 52
+     - west
+     - commit word (section 3.3)
+   * - cmt_credit
+     - out
+     - 1
+     - west
+     - one-cycle pulse that returns one commit credit
+   * - cmt_link_up
+     - out
+     - 1
+     - west
+     - the commit port accepts messages
+   * - rsp0_valid, rsp1_valid
+     - out
+     - 1
+     - east
+     - response word valid, no back-pressure
+   * - rsp0_data, rsp1_data
+     - out
+     - 112
+     - east
+     - response word (section 3.2)
+   * - axi_awvalid, axi_awready, axi_awaddr[11:0]
+     - in, out, in
+     -
+     - north
+     - write address channel
+   * - axi_wvalid, axi_wready, axi_wdata[31:0], axi_wstrb[3:0]
+     - in, out, in, in
+     -
+     - north
+     - write data channel
+   * - axi_bvalid, axi_bready, axi_bresp[1:0]
+     - out, in, out
+     -
+     - north
+     - write response channel
+   * - axi_arvalid, axi_arready, axi_araddr[11:0]
+     - in, out, in
+     -
+     - north
+     - read address channel
+   * - axi_rvalid, axi_rready, axi_rdata[31:0], axi_rresp[1:0]
+     - out, in, out, out
+     -
+     - north
+     - read data channel
+   * - clk_axi
+     - out
+     - 1
+     - north
+     - divided clock of the AXI4-Lite port
+   * - scan_en, scan_mode
+     - in
+     - 1
+     - west
+     - scan shift enable and scan test mode, 0 in functional use
+   * - scan_in
+     - in
+     - 20
+     - west
+     - scan chain inputs
+   * - scan_out
+     - out
+     - 20
+     - east
+     - scan chain outputs
+
+3 Words
+=======
+
+3.1 Request word
+----------------
+
+The request word is 176 bits wide. Its fields are listed below from the most
+significant end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 175:174
+     - op
+     - 0 read, 1 write, 2 reclaim, 3 reserved
+   * - 173:160
+     - tag
+     - request tag, returned in the response
+   * - 159:114
+     - ptr
+     - new-version pointer of a write; reclaim kind of a reclaim (bits 1:0)
+   * - 113:104
+     - slot
+     - transaction slot (0 to 1,023)
+   * - 103:64
+     - ts
+     - transaction timestamp
+   * - 63:0
+     - key
+     - record key
+
+3.2 Response word
+-----------------
+
+The response word is 112 bits wide. Its fields are listed below from the most
+significant end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 111:98
+     - tag
+     - the request's tag
+   * - 97:94
+     - outcome
+     - section 4.4
+   * - 93:48
+     - ptr
+     - pointer of the visible version V, 0 if there is none
+   * - 47:8
+     - wts
+     - write timestamp of V, 0 if there is none
+   * - 7:6
+     - writer_state
+     - 0 no V, 1 active, 2 committed, 3 aborted (section 4.5)
+   * - 5:2
+     - occupancy
+     - valid ways of the bucket after the operation (0 to 8)
+   * - 1:0
+     - versions
+     - valid ways of the key after the operation, saturating at 3
+
+V is the visible version as it was before the operation (section 4.1), for
+every operation.
+
+3.3 Commit word
+---------------
+
+The commit word is 52 bits wide. Its fields are listed below from the most
+significant end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 51:50
+     - op
+     - 0 commit, 1 abort, 2 watermark, 3 reserved
+   * - 49:40
+     - slot
+     - transaction slot (ignored by watermark)
+   * - 39:0
+     - ts
+     - transaction timestamp, or the new watermark
+
+4 Function
+==========
+
+4.1 Keys, buckets and versions
+------------------------------
+
+The key k is hashed to h = k * C mod P in GF(2^64), polynomial basis, with
+P(x) = x^64 + x^4 + x^3 + x + 1 and C = 0x9E37_79B9_7F4A_7C15. The
+specification gives the bit order and a test vector. The slice is h[1:0], the
+bucket h[9:2] and the stored tag h[63:10]. The hash is a bijection, so two keys
+share a way only if they are equal.
+
+Each of the four slices holds 256 buckets of eight ways. A valid way holds one
+version of one key: tag, write timestamp wts, read timestamp rts, pointer,
+writer slot and a valid state. Each slice keeps an eviction floor F, 40 bits,
+0 after a core reset. The engine keeps one low watermark W, 40 bits, 0 after a
+core reset.
+
+For an operation with timestamp ts, the visible version V is the valid way of
+the key with the largest wts that is not above ts.
+
+4.2 Operations
+--------------
+
+The operations act as the following table gives, in the order of its rows
+within each operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Condition
+     - Effect
+     - Outcome
+   * - read
+     - V exists
+     - V.rts = max(V.rts, ts)
+     - READ_HIT
+   * - read
+     - no V
+     - F = max(F, ts)
+     - READ_MISS
+   * - write
+     - V exists and V.rts > ts, or no V and F > ts
+     - none
+     - WRITE_ABORT_LATE
+   * - write
+     - V.wts = ts and V.writer = slot
+     - V.ptr = ptr
+     - WRITE_REPLACED
+   * - write
+     - V.wts = ts and V.writer /= slot
+     - none
+     - WRITE_ABORT_CONFLICT
+   * - write
+     - a free way exists
+     - the lowest free way gets {tag, wts = ts, rts = ts, ptr, writer = slot}
+     - WRITE_INSTALLED
+   * - write
+     - no free way
+     - none
+     - WRITE_ABORT_FULL
+   * - reclaim
+     - section 4.3
+     - the target way is freed and F = max(F, target.rts)
+     - RECLAIM_FREED or RECLAIM_REFUSED
+   * - reserved (op 3)
+     - always
+     - none
+     - REJECTED
+
+A write never waits for a pending version, and a read returns a pending version
+with its writer's state.
+
+4.3 Reclaim kinds
+-----------------
+
+A reclaim names its target, the way of the key with wts = ts, and its kind in
+ptr[1:0]. The target is freed when the condition of its kind holds, and the
+reclaim is refused otherwise or when there is no target.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ptr[1:0]
+     - Kind
+     - Condition
+   * - 0
+     - supersede
+     - another valid way of the key has target.wts < wts < W
+   * - 1
+     - retract
+     - target.writer = slot and target.wts >= W
+   * - 2
+     - evict
+     - the target is the only valid way of the key and target.wts < W
+   * - 3
+     - reserved
+     - never (refused)
+
+Retract removes the version of an aborted write. Evict removes the last
+committed version of a key, so that a bucket full of live keys can take new
+versions again. The host then serves that key's misses from its own store, and
+later writes below the freed version's read timestamp abort against F.
+
+4.4 Outcomes
+------------
+
+The outcome codes are listed below. Codes 10 to 15 are never sent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Code
+     - Name
+   * - 0
+     - READ_HIT
+     - 5
+     - WRITE_ABORT_CONFLICT
+   * - 1
+     - READ_MISS
+     - 6
+     - WRITE_ABORT_FULL
+   * - 2
+     - WRITE_INSTALLED
+     - 7
+     - RECLAIM_FREED
+   * - 3
+     - WRITE_REPLACED
+     - 8
+     - RECLAIM_REFUSED
+   * - 4
+     - WRITE_ABORT_LATE
+     - 9
+     - REJECTED
+
+4.5 Commit port and writer state
+--------------------------------
+
+Commit and abort write the slot's entry E = {state, ts} of the transaction
+status table, with state committed (2) or aborted (3). A watermark message
+sets W = max(W, ts). Opcode 3 is ignored and counted. Every entry is
+{0, 0} after a core reset.
+
+The writer_state of a response is decided as follows. Without V it is 0. If
+V.wts < W it is committed, without a table lookup. Otherwise E is the entry of
+V's writer slot, and the state is E.state if E.ts = V.wts and E.state is
+nonzero, committed if E.ts > V.wts, and active in every other case.
+
+4.6 Host obligations
+--------------------
+
+The engine is specified for a host that keeps the rules below. The testbench
+host keeps them, and the engine does not check them.
+
+1. Timestamps are unique across transactions and rise per slot.
+2. W never exceeds the timestamp of an active transaction.
+3. An aborted transaction's versions are retracted, and the retract responses
+   received, before W passes its timestamp and before any later commit or
+   abort message of its slot is sent.
+4. The host sends a request or commit message only while it holds a credit for
+   that port and its link-up output is high.
+5. Both resets are asserted together at power-up.
+6. Timestamps stay below 2^40. STATUS.epoch_warn rises when W reaches
+   0xF0_0000_0000, which leaves 2^36 timestamps, about five minutes at the
+   planned commit rate. The host then quiesces, reads the live versions
+   through its own store, asserts the core reset, and installs them again
+   with restarted timestamps. The engine has no wrap-around.
+
+5 Credits and link-up
+=====================
+
+Each request lane and the commit port hold eight credits. A sender starts with
+none. After a core reset ends and the engine has cleared its memories, the
+engine raises ``req_link_up`` and ``cmt_link_up`` in one cycle and sends eight
+credit pulses on each of ``req0_credit``, ``req1_credit`` and ``cmt_credit`` in
+the eight cycles that follow. Afterwards one pulse returns each credit as the
+engine frees the entry that the transfer took. A sender spends one credit for
+each cycle in which it raises a valid.
+
+Both link-up outputs fall at the first ``clk`` edge at which ``rst_core_n`` is
+low, and stay low until the memories are cleared. While a link-up output is low
+the sender clears its credit count, and the engine ignores that interface's
+valid. Operations in flight when the core reset is asserted are lost without a
+response.
+
+Responses have no back-pressure. A response leaves within 17 cycles of its
+request when the engine is otherwise idle, counted from the cycle in which
+req*_valid is high to the cycle in which rsp*_valid is high.
+
+6 AXI4-Lite registers
+=====================
+
+The register map is listed below. Addresses are byte addresses, all registers
+are 32 bits wide, and the engine decodes axi_awaddr[11:2] and axi_araddr[11:2].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x4D56_4343
+     - engine identifier
+   * - 0x004
+     - STATUS
+     - RO
+     - 0
+     - bit 0 ready (link-up high), bit 1 epoch_warn (W >= 0xF0_0000_0000)
+   * - 0x008
+     - CONTROL
+     - RW
+     - 0
+     - bit 0 clear_counters, self-clearing, reads 0; other bits read 0
+   * - 0x00C
+     - SCRATCH
+     - RW
+     - 0
+     - free for software, byte strobes honoured
+   * - 0x010
+     - WM_LO
+     - RO
+     - 0
+     - W[31:0]
+   * - 0x014
+     - WM_HI
+     - RO
+     - 0
+     - W[39:32] in bits 7:0
+   * - 0x020 + 8s
+     - FLOOR_LO(s)
+     - RO
+     - 0
+     - F[31:0] of slice s (0 to 3)
+   * - 0x024 + 8s
+     - FLOOR_HI(s)
+     - RO
+     - 0
+     - F[39:32] of slice s in bits 7:0
+   * - 0x040
+     - CNT_RSP
+     - RO
+     - 0
+     - responses sent on both lanes
+   * - 0x044
+     - CNT_ABORT
+     - RO
+     - 0
+     - responses with outcome 4, 5 or 6
+   * - 0x048
+     - CNT_COMMIT
+     - RO
+     - 0
+     - commit and abort messages written to the table
+   * - 0x04C
+     - CNT_CMT_RSVD
+     - RO
+     - 0
+     - commit messages with opcode 3
+   * - 0x050
+     - CNT_REQ_RSVD
+     - RO
+     - 0
+     - responses with outcome REJECTED
+
+Counters are 32 bits and wrap. The core reset and clear_counters set them to
+0. W and F only rise, so software reads HI, LO and HI again and repeats when
+the two HI values differ.
+
+An access to any other address completes with SLVERR, reads return 0, and
+writes change nothing. A write to a read-only register completes with OKAY and
+changes nothing. The slave takes one write and one read at a time. It accepts
+the write address and data in either order or together, and raises bvalid in
+the cycle after it holds both. It raises rvalid in the cycle after it accepts
+the read address. CONTROL, SCRATCH and the slave's own state are cleared by the
+AXI reset. ID, STATUS, WM, FLOOR and the counters show core state, which the
+core reset clears.
+
+7 Resets
+========
+
+7.1 Lengths and power-up
+------------------------
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own domain. The minimum lengths are listed below, in
+``clk`` cycles with ``clk`` running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - rst_core_n
+     - 16 cycles
+     - synchronizer (2), distribution pipeline to the slices (3), slice port
+       register (1), and every port and slice pipeline register cleared
+   * - rst_axi_n
+     - 16 cycles
+     - synchronizers in both clocks (2 clk_axi cycles), and every AXI register
+       cleared
+
+At power-up both resets are asserted together for at least 16 cycles.
+
+7.2 Core reset alone
+--------------------
+
+A core reset clears every core register: lane FIFOs, crossbar credits, slice
+queues and pipelines, F, W, the commit queue, the gather buffers and the
+counters. Both link-up outputs fall and the engine ignores req*_valid and
+cmt_valid. Operations in flight are lost without a response. After the release
+the engine clears all bucket rows and both status table copies (256 cycles),
+then raises the link-up outputs and returns credits (section 5).
+
+The AXI4-Lite port keeps working throughout. clk_axi neither stops nor moves.
+Reads of ID, CONTROL and SCRATCH are unchanged, and reads of STATUS, WM, FLOOR
+and the counters return their reset values until the core writes them again.
+
+7.3 AXI reset alone
+-------------------
+
+An AXI reset clears CONTROL, SCRATCH and the slave's channel state. The slave
+holds awready, wready and arready low and bvalid and rvalid low while it is in
+reset. A transfer under way when the reset is asserted is dropped without a
+response. The core is not affected, and clk_axi neither stops nor moves.
+
+7.4 Both resets
+---------------
+
+While both resets are asserted, clk_axi stops low, so the AXI4-Lite neighbour
+never sees a clock faster than 550 MHz. The divider restarts when either reset
+is released, so the AXI domain always receives edges while its own reset is
+still asserted, and the slave leaves reset in the same way whichever reset is
+released first.
+
+8 Ordering and collisions
+=========================
+
+Requests and messages can meet on one key, bucket, slot or register. Each case
+is listed below with its outcome, or with a statement that the order is free.
+A slice is the unit of ordering, so that operations on one bucket take effect
+in the order in which its slice issues them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - two requests of one lane to one slice
+     - executed in arrival order
+   * - requests of both lanes to one slice, same key or not, in one cycle or
+       not
+     - the order between the lanes is free, since a blocked lane head can hold
+       a request back and both lanes in one cycle are ordered round-robin;
+       each request is executed atomically in the slice's order, and both
+       responses equal one serial order of the two
+   * - requests of different slices
+     - independent; their responses may leave in any order
+   * - same bucket in consecutive issue slots of a slice (two cycles apart), or
+       two slots apart (four cycles apart), with idle or other-bucket slots
+       between
+     - equal to serial execution in issue order
+   * - commit or abort of slot s against a lookup of slot s
+     - a commit accepted in cycle c is seen by every response that leaves after
+       c + D_cmt, D_cmt = 400; earlier responses may show either state
+   * - watermark against a reclaim, a write or a writer-state shortcut
+     - a watermark accepted in cycle c is seen by every slice operation issued
+       after c + D_wm, D_wm = 4; earlier operations may use the old W
+   * - two watermark messages
+     - W takes the larger; a lower value is ignored
+   * - commit message against a later commit of the same slot
+     - written in arrival order
+   * - core reset against operations or messages in flight
+     - they are lost without a response, and credits restart from zero
+   * - AXI read of WM, FLOOR or a counter against a core update in the same
+       cycle
+     - the read returns the old or the new value
+   * - clear_counters against a counted event in the same cycle
+     - the counter ends at 0 or 1
+   * - AXI write and read of SCRATCH in one cycle
+     - the read returns the old value

@@ -1,0 +1,651 @@
+.. ----------------------------------------------------------------------------
+.. spec.rst  Backstay-MVCC engine specification and plan
+.. ----------------------------------------------------------------------------
+
+==========================================
+Backstay-MVCC engine: design specification
+==========================================
+
+1 Design
+========
+
+mvcc_engine is the multiversion timestamp-ordering (MVTO) concurrency-control
+engine of one host link of an OLTP offload accelerator. It is built in ASAP7
+for 1.1 GHz (909 ps) as four hardened copies of one slice partition,
+mvcc_slice, under a top level, with 66 SRAM macros. What is seen at the ports
+and registers is specified in the interface datasheet (doc/interface.rst),
+which the testbench checks. This document gives the implementation: units,
+pipelines, memories, clocks, partitions, floorplan, power grid and budgets.
+
+Keys are hashed at the top into a slice, a bucket and an exact tag. Each slice
+holds 256 buckets of eight ways and processes one operation every two cycles,
+as a read of the bucket row followed by a write-back. Same-bucket updates are
+forwarded inside the slice, so that its results equal serial execution in
+issue order. Responses pass through the transaction status table at the top,
+which adds the writer's state.
+
+2 Hash
+======
+
+The key k is read as the polynomial k(x) = sum of k[i] x^i over GF(2), and
+h = k(x) C(x) mod P(x) with P(x) = x^64 + x^4 + x^3 + x + 1, which is
+irreducible, and C = 0x9E37_79B9_7F4A_7C15 (bit i is the coefficient of x^i).
+The multiply and the reduction by a pentanomial follow "Optimization
+Techniques for Finite Field Operations at Algorithm Levels" (S. Moon), sections
+II and III, and the constant multiplier of "Low Complexity Architecture for
+Fast-Serial Multiplier in GF(2^m)", section II. Because C is nonzero and P is
+irreducible, the map is a bijection, so h[63:10] is an exact tag within the
+bucket h[9:2] of slice h[1:0].
+
+Each bit of h is the XOR of a fixed set of key bits, so the unit is a single
+level of XOR trees, at most 64 inputs deep, with no carry. The test vectors
+below were computed by a bit-serial multiply and reduction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key
+     - Hash
+   * - 0x0000_0000_0000_0001
+     - 0x9E37_79B9_7F4A_7C15
+   * - 0x0123_4567_89AB_CDEF
+     - 0x8CE3_F7D1_9F33_17A2
+   * - 0xFFFF_FFFF_FFFF_FFFF
+     - 0x1A61_9CE5_AFDF_B722
+
+3 Units
+=======
+
+The units are listed below, each in its own file under rtl/.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - mvcc_pkg
+     - both
+     - widths, WAYS, codes and word layouts
+   * - mvcc_engine
+     - top
+     - top level, strips, slice instances
+   * - mvcc_lane_ingress (x2)
+     - top
+     - port register, hash, eight-entry lane FIFO, credit return
+   * - mvcc_hash (x2)
+     - top
+     - GF(2^64) constant multiply, one cycle
+   * - mvcc_req_xbar
+     - top
+     - head-of-lane steering, round-robin per slice, queue credits, feed
+       registers beside each slice
+   * - mvcc_rsp_gather
+     - top
+     - four-entry buffer per slice and lane, lane arbitration, response
+       credits, response port registers
+   * - mvcc_status_table
+     - top
+     - two table copies, lookup slots, commit queue and read-modify-write,
+       bypass, starvation hold, writer-state decode
+   * - mvcc_commit_ingress
+     - top
+     - commit port register, credits, W register and fan-out
+   * - mvcc_axi_regs
+     - top
+     - AXI4-Lite slave, registers and counters
+   * - mvcc_clock_reset
+     - top
+     - clock divider, reset synchronizers, reset distribution, issue phase
+   * - mvcc_slice
+     - partition
+     - one slice
+   * - mvcc_slice_queue
+     - partition
+     - eight-entry request queue and queue credit return
+   * - mvcc_slice_issue
+     - partition
+     - slot arbitration, response credits, macro address and enables,
+       memory clear
+   * - mvcc_way_bank (x WAYS)
+     - partition
+     - one way: row register, forwarding, compares, write-back data
+   * - mvcc_version_select
+     - partition
+     - all-pairs wts compare, one-hot pick of V, target and free way
+   * - mvcc_slice_update
+     - partition
+     - outcome, rts and floor update, new row, response word
+   * - mvcc_sram_256x128, mvcc_sram_256x64, mvcc_sram_256x256
+     - both
+     - macro wrappers
+   * - mvcc_clock_gate, mvcc_sync
+     - both
+     - clock-gate cell and synchronizer wrappers
+
+4 Slice
+=======
+
+4.1 Ports
+---------
+
+The slice ports are listed below. Every input is registered at the slice's
+edge, and every output leaves a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Description
+   * - clk
+     - in
+     - 1
+     - west
+     - core clock
+   * - rst_n
+     - in
+     - 1
+     - west
+     - core reset from the top's distribution pipeline, synchronous
+   * - req_valid, req_data
+     - in
+     - 1, 175
+     - west
+     - request from the feed register
+   * - req_credit
+     - out
+     - 1
+     - west
+     - queue credit pulse, one per issued request
+   * - watermark
+     - in
+     - 40
+     - west
+     - W from the fan-out register
+   * - issue_phase
+     - in
+     - 1
+     - west
+     - 1 in the slice's issue cycles, toggling every cycle
+   * - issue_hold
+     - in
+     - 1
+     - west
+     - withhold the issue slot (status-table starvation hold)
+   * - scan_en, scan_in
+     - in
+     - 1, 4
+     - west
+     - scan enable and chain inputs
+   * - rsp_valid, rsp_data
+     - out
+     - 1, 123
+     - east
+     - response to the lookup register at the top
+   * - rsp_credit
+     - in
+     - 2
+     - east
+     - response credit pulse for lane 0 and lane 1
+   * - floor
+     - out
+     - 40
+     - east
+     - eviction floor F
+   * - ready
+     - out
+     - 1
+     - east
+     - the bucket rows are cleared after reset
+   * - scan_out
+     - out
+     - 4
+     - east
+     - chain outputs
+
+The slice request word is {lane, op[1:0], bucket[7:0], tag[53:0], ts[39:0],
+slot[9:0], ptr[45:0], rtag[13:0]} (175 bits). The slice response word is
+{lane, rtag[13:0], outcome[3:0], found, lookup, writer[9:0], ptr[45:0],
+wts[39:0], occupancy[3:0], versions[1:0]} (123 bits). found says that V
+exists, and lookup that V.wts >= W, so that the top must read the writer's
+table entry.
+
+4.2 Way layout
+--------------
+
+A way is 192 bits, split over one 256x128 and one 256x64 macro at the bucket's
+address. The field layout is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 191:190
+     - state (0 free, 1 valid, 2 and 3 unused)
+   * - 189:180
+     - writer slot
+   * - 179:134
+     - ptr
+   * - 133:94
+     - rts
+   * - 93:54
+     - wts
+   * - 53:0
+     - tag
+
+4.3 Pipeline
+------------
+
+Each slice stage takes one cycle. The stages are listed below for an operation
+issued in cycle t.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - P
+     - t-1 or earlier
+     - port register, then the queue
+   * - I
+     - t
+     - issue the queue head if issue_phase is high, issue_hold is low and a
+       response credit for its lane is held; load the macro address register
+   * - M
+     - t+1
+     - the address register drives the sixteen macros, which capture it at the
+       end of the cycle
+   * - R
+     - t+2
+     - the row (1,536 bits) leaves the macros and is captured in the row
+       registers beside their pins
+   * - S
+     - t+3
+     - forwarding select, tag match, wts <= ts, wts = ts, all-pairs wts
+       compare, one-hot pick of V, of the reclaim target and of the lowest
+       free way
+   * - U
+     - t+4
+     - outcome, rts and floor update, new row, response word; the new row is
+       the newest forwarding source and the write-back data
+
+The macro address register alternates. At the end of an issue cycle it takes
+the read address of the issued operation, and at the end of the other cycle it
+takes the write-back address of the newest new row, if that row is not yet
+written. The macros therefore read at the end of M cycles and write at the end
+of the cycles between them. An operation issued at t is written at the end of
+t+6.
+
+4.4 Forwarding
+--------------
+
+An operation reads the macros at the end of t+1, before the write-backs of the
+operations issued at t-2 and t-4. S therefore takes each way from the new rows
+of the two preceding slots when their bucket matches, the newer one winning,
+and from the row registers otherwise. The two sources are the new-row registers
+of the preceding slots, shifted once per slot whether the slot issued or not,
+so an idle slot or an operation on another bucket between them changes
+nothing. A new row stays a source for two slots whether or not it has been
+written. The operation issued at t-6 was written at the end of t-1, before the
+read.
+
+The loop from the forwarding select in S through the update in U spans the
+two-cycle slot exactly. It is the slice's critical loop and has no multicycle
+exception. The bucket compares that drive the select are made in R, from the
+buckets of the two preceding slots, so that S starts from registered selects.
+
+4.5 Queue, credits and clear
+----------------------------
+
+The queue holds eight requests in arrival order, and the top's crossbar holds
+eight queue credits for it. A credit pulse leaves on req_credit in the cycle
+after each issue. Requests are issued from the head only, so a head without a
+response credit for its lane stalls the slice.
+
+The slice holds four response credits per lane, takes one at issue and gets it
+back from the gather buffer on rsp_credit.
+
+After reset the slice writes zeros to all 256 buckets, one a cycle, and then
+raises ready. It issues nothing before that.
+
+5 Top
+=====
+
+5.1 Request path
+----------------
+
+Each lane ingress registers the request at the port, hashes the key in the
+next cycle, and writes the hashed request into its eight-entry FIFO. The
+crossbar looks at the head of each lane and steers it to the feed register of
+slice h[1:0] when that slice has a queue credit and its feed register is free.
+When both heads want one slice in one cycle, a round-robin arbiter of that
+slice picks one. The FIFO returns a lane credit when its head leaves. The feed
+registers stand beside the slices, so the lane buses cross the top in one
+cycle each.
+
+5.2 Response path and status table
+----------------------------------
+
+Each slice response is registered beside the slice in a lookup register. The
+table copy of the slice's pair (copy A for slices 0 and 1, copy B for 2 and 3)
+reads the writer's row in the next cycle when the response needs a lookup. The
+row and the response are registered, the writer state is decoded as the
+interface datasheet gives it (section 4.5), and the response enters the
+four-entry buffer of its slice and lane, or goes straight to the response port
+register when the lane's buffers are empty. Each response lane sends one
+response a cycle, round-robin among the slices, and returns the response
+credit to the slice as its buffer entry leaves.
+
+Slices 0 and 2 issue on even cycles and slices 1 and 3 on odd ones, so a copy
+serves at most one lookup in each cycle, at a fixed delay after the slice's U
+stage and before any buffering. A table row holds four 64-bit entries,
+{22'b0, state[1:0], ts[39:0]}, at row slot[9:2], entry slot[1:0].
+
+A commit or abort is written in the cycles that no lookup takes. The head of
+the eight-entry commit queue reads its row from either copy, the row is merged
+with the new entry into a pending row register, and the pending row is written
+to each copy in a free cycle of that copy. The message then leaves the queue
+and returns its commit credit. A lookup of the pending row's row takes the
+entry from the pending row register until both copies are written. One message
+is in progress at a time.
+
+5.3 Starvation hold and D_cmt
+-----------------------------
+
+Lookups may take every cycle of both copies, for example when hosts poll
+pending versions. So when the head commit message has waited 24 cycles without
+completing, the table raises issue_hold towards all four slices for four
+cycles. Each slice then skips two issue slots, which frees four consecutive
+cycles of each copy about seven cycles later, enough for the read, the merge
+and both writes.
+
+A commit accepted in cycle c is therefore written by c + 2 + 8 x (24 + 4 + 8 +
+3) = c + 314, with seven messages ahead of it in the queue. A response whose
+lookup follows the write shows the commit. A response can wait in a gather
+buffer for at most 16 cycles (four slices with four credits each ahead of it),
+and leaves the port three cycles after its lookup. D_cmt = 400 covers
+314 + 16 + 3 with margin, and the testbench checks it.
+
+5.4 Watermark
+-------------
+
+The commit ingress keeps W, raises it to a watermark message's ts when that is
+larger, and sends it through a fan-out register beside each slice to the
+slice's port register. A watermark accepted in cycle c is in W at c + 2, in
+the fan-out register at c + 3 and in the slice at c + 4. An operation issued at
+t compares with W in S (t + 3), so every operation issued after c + 4 sees it,
+and D_wm = 4.
+
+5.5 AXI4-Lite, clocks and resets
+--------------------------------
+
+mvcc_axi_regs runs on axi_clk. It reads core state (W, F, counters, link-up)
+directly, since axi_clk edges coincide with clk edges and those paths are
+timed as synchronous. clear_counters is a one-cycle pulse of axi_clk, so the
+core sees it for two cycles, which clears the counters the same way.
+
+mvcc_clock_reset holds the divider. A phase register toggles every cycle and
+drives the enable of a clock-gate cell on clk, whose output is axi_clk and
+leaves on clk_axi. The phase register is cleared while both resets, as
+synchronized to clk, are asserted, so axi_clk stops low then and restarts with
+a full low phase when either is released. In scan mode the gate's test enable
+holds it open.
+
+rst_core_n is synchronized to clk by a two-stage synchronizer with
+asynchronous assertion. Its output resets the top's units and enters a
+three-stage pipeline whose last stage stands beside each slice. rst_axi_n is
+synchronized to axi_clk for the AXI registers, and separately to clk for the
+divider. All other flip-flops have synchronous resets, because no ASAP7 scan
+flop has an asynchronous one. The issue phase comes from one register that
+toggles every cycle, cleared by the core reset, and is inverted for slices 1
+and 3.
+
+6 Latency and throughput
+========================
+
+6.1 Latency
+-----------
+
+The table below follows an isolated request from the cycle in which its valid
+is on the port to the cycle in which the response is on the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register holding the request or response
+   * - 0
+     - request on the port
+   * - 1
+     - ingress port register
+   * - 2
+     - hash register
+   * - 3
+     - lane FIFO head
+   * - 4
+     - feed register beside the slice
+   * - 5
+     - slice port register
+   * - 6 (or 7)
+     - queue head, stage I (one more cycle when the issue phase is wrong)
+   * - 7 to 10
+     - stages M, R, S and U
+   * - 11
+     - slice response register
+   * - 12
+     - lookup register (table address on the macro pins)
+   * - 13
+     - table macro output
+   * - 14
+     - table row register and lookup data register
+   * - 15
+     - response port register, rsp*_valid high
+
+The worst case is 16 cycles against the limit of 17, so one cycle remains for
+a pipeline register that wire lengths may demand.
+
+6.2 Throughput
+--------------
+
+Four slices issue one operation every two cycles each, so the peak is two
+operations a cycle. Each lane keeps its order, so a blocked head stalls its
+lane. A queueing model of this structure (two in-order lanes of eight
+credits, eight-entry slice queues with a three-cycle credit loop, two-cycle
+slots, and an eight-cycle response credit loop with four credits per slice
+and lane) sustains about 1.66 operations per cycle on uniform keys, and with
+two response credits about 1.1. The sustained workload of the testbench
+measures the design itself against the required 1.5.
+
+A commit message costs three table accesses. The sustained workload uses
+transactions of eight operations on average with W advanced every 64 cycles,
+which needs about 0.19 commits per cycle against a capacity above 0.5. Short
+transactions with a lagging W can still saturate the table, and the commit
+credits then hold the host back, which is a property of the design.
+
+7 Memories
+==========
+
+The memories are single-port ASAP7 macros of the flow platform, each behind a
+wrapper. They are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Size (um)
+     - Count
+     - Power (specification)
+   * - way bits 127:0
+     - fakeram_256x128
+     - 16.72 x 84.0
+     - 8 per slice, 32
+     - 4 mW each
+   * - way bits 191:128
+     - fakeram_256x64
+     - 16.72 x 42.0
+     - 8 per slice, 32
+     - 2.5 mW each
+   * - status table copies
+     - fakeram7_256x256
+     - 33.25 x 84.0
+     - 2
+     - 6 mW each
+
+Their Liberty views are typical only, so their timing carries a 10% derate,
+and figures that rest on them are estimates. A read presents the row about
+218 ps after the edge (240 ps with the derate). Their pins lie on M4 along one
+long edge, and their obstructions cover M1 to M4. The macros have no bit mask,
+so every write writes the whole row. Their output is undefined after a cycle
+without a read, so every row register loads only in the cycle after a read.
+
+The sizing parameter WAYS (4 to 8, planned 8) is in mvcc_pkg, with two macros
+per way.
+
+8 Clocks, modes and scan
+========================
+
+The clocks and modes are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - clk
+     - axi_clk
+     - scan_mode, scan_en
+   * - func
+     - 909 ps
+     - 1,818 ps, generated from clk by the divider's gate
+     - 0, 0
+   * - shift
+     - 10 ns
+     - equal to clk (gate held open)
+     - 1, 1
+
+Each slice has four scan chains and the top has four, and each chain has its
+own scan_in and scan_out bit at the top (chains 4s to 4s+3 in slice s, 16 to
+19 at the top). The RTL declares the scan ports and ties scan_out low. The
+layout flow swaps flip-flops for scan flip-flops after the floorplan and
+stitches the chains by location after global placement. The synchronizers'
+flip-flops stay off the chains. Clock gates are the ASAP7 ICG cell behind
+mvcc_clock_gate, with scan_en on the test enable, except the divider's gate,
+which takes scan_mode.
+
+9 Partitions and floorplan
+==========================
+
+9.1 Slice
+---------
+
+The slice is about 2:1, long side east-west, and routes on M1 to M6. Requests,
+W, issue phase and hold, clock, reset and scan inputs, and the queue credit are
+on the west edge. Responses, response credits, floor, ready and scan outputs
+are on the east edge.
+
+Each way's two macros stand in one column, 84 + 42 um high. The eight columns
+form four pairs, mirrored so that each pair's pins face a shared vertical
+channel, and that channel holds both ways' banks (row register, forwarding,
+compares and write-back data). The 1,536-bit row therefore never leaves its
+channels. A west zone holds the port registers, queue, issue and the address
+drivers, and an east zone holds version select, update and the response
+register. Only match vectors, the timestamps for the all-pairs compare, and
+control cross the macros, on M5 and M6. Hold buffers at the macros' data
+inputs (about 1,700 pins a slice) are budgeted in the channels.
+
+The trial outline is 295 x 148 um, from 16,854 um^2 of macros and an estimate
+of 8,000 um^2 of cells after the final drop at 57% utilization. The outline is
+fixed at RTL freeze from the measured cell area.
+
+9.2 Top
+-------
+
+The four slices stand in one column from north to south, with 12 um channels
+between them. A west strip holds the lane ingress, hash units, crossbar and the
+feed registers beside each slice. An east strip holds the lookup registers
+beside each slice, the two table macros at mid-height with their pins facing
+west, the table controller and gather buffers beside the macros, and the
+response ports at mid-height. The AXI block and clock divider sit at the north
+end of the east strip. Commit messages reach the table through the middle
+channel, registered at both ends. The top routes to M7, and M7 over the slices
+carries north-south buses where the strips are full. The trial outline is
+about 410 x 640 um.
+
+10 Power grid
+=============
+
+Each slice has M1 and M2 rails, M5 and M6 straps, and a macro grid from the
+macros' M4 pins to M5. Its supply pins are its M6 straps. The top adds M7, M8
+and M9 straps and is fed from a micro-bump array, each rail on a 50 um grid,
+modelled as sources on M9. The static IR-drop limit of 3% per rail is shared
+as 1.0% in the slice, fed at its pins, and 2.0% at the top, from the bumps to
+the slice pins. The estimate is 220 mW in macros and 150 to 250 mW in logic.
+
+11 Timing
+=========
+
+11.1 Corners and margins
+------------------------
+
+Setup is closed at SS 0.63 V 100 C and hold at SS and FF, with 5% OCV derates
+early and late on cells and nets, 10% on the typical-only macros, and 27 ps
+setup and 10 ps hold uncertainty. Every path of one clock is single-cycle.
+
+11.2 Top port budgets
+---------------------
+
+The specification's port budgets, against the mean clock arrival at the port
+registers, are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay (max)
+     - Output delay (max)
+   * - req*
+     - clk
+     - 410 ps
+     - 455 ps (credits, link-up)
+   * - cmt*
+     - clk
+     - 360 ps
+     - 455 ps (credit, link-up)
+   * - rsp*
+     - clk
+     - none
+     - 455 ps
+   * - axi_*
+     - axi_clk
+     - 910 ps
+     - 910 ps
+
+11.3 Slice port budgets
+-----------------------
+
+Every slice port is registered on both sides of the boundary: a top register
+beside the slice launches each input, and a top register beside it captures
+each output. Of the 909 ps period, less 27 ps of uncertainty and 5% derate
+(45 ps), the top's share is its clock-to-output (about 60 ps at SS), the wire
+across the 12 um channel and a buffer, about 150 ps together, and the clock
+skew between the levels, which the top's tree holds to 50 ps. The slice
+therefore gets its inputs at 300 ps and must deliver its outputs 300 ps before
+the next edge, which leaves it about 500 ps from its pin to its port register.
+The minimum delay of both is 0 ps, so that hold at the port registers is
+closed inside the slice.
+
+12 Final drop
+=============
+
+The final drop adds a reclaim sweep to each slice. A bucket pointer walks the
+buckets in issue slots that no request takes and frees each way that a newer
+version strictly below W supersedes, raising F. It adds about 8% of slice
+logic, mostly at the write-back path and the issue arbiter, and no pins. It
+keeps the base outline, pins, macro placement and power grid, and is applied
+as a patch to a copy of the frozen RTL.
