@@ -291,7 +291,7 @@ and from the row registers otherwise. The two sources are the new-row registers
 of the preceding slots, shifted once per slot whether the slot issued or not,
 so an idle slot or an operation on another bucket between them changes
 nothing. A new row stays a source for two slots whether or not it has been
-written. The operation issued at t-6 was written at the end of t-1, before the
+written. The operation issued at t-6 was written at the end of t, before the
 read.
 
 The loop from the forwarding select in S through the update in U spans the
