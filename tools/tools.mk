@@ -1,0 +1,47 @@
+# ----------------------------------------------------------------------------
+# tools.mk  Command lines of the team's synthesis, layout and checks
+# ----------------------------------------------------------------------------
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE   ?= /usr/local/bin/laypnr
+SIM_EXE   ?= poppy
+EQUIV_EXE ?= eqcheck
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+# $(call synthesize,LOG): the settings come from the SYNTH_* variables that
+# the calling make file exports
+synthesize = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(1) 2>&1
+
+# $(call synthesis_summary,LOG): the cells, area and slack of a run
+synthesis_summary = grep -h "FLOW-040" $(1)
+
+# ============================================================================
+# Place and route
+# ============================================================================
+
+# The flow's make file, run by the layout tool on the synthesized netlist
+PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+           OPENROAD_EXE=$(PNR_EXE) \
+           YOSYS_EXE=$(shell command -v yosys)
+
+# $(call pnr_script,SCRIPT,LOG,THREADS): one layout session on a script
+pnr_script = $(PNR_EXE) -no_init -no_splash -threads $(3) -exit $(1) > $(2) 2>&1
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+# $(call simulate,FILELIST,TOP,SEED,LOG)
+simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# $(call equivalence,JOB,LOG): a job file in the job's own folder
+equivalence = $(EQUIV_EXE) --config $(1) > $(2) 2>&1
