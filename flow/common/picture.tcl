@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# picture.tcl  Image of a stage's DEF
+# ----------------------------------------------------------------------------
+
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# Supply straps hidden, so that the cells show
+save_image -resolution 0.1 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)

@@ -1,0 +1,188 @@
+# ----------------------------------------------------------------------------
+# flow.mk  Synthesis and layout of one level, stage by stage
+# ----------------------------------------------------------------------------
+
+# A stage runs again only when the content of its input files or the values
+# of its settings change, not their dates: each stage keeps a hash of them in
+# build/DESIGN/stamps.
+
+DESIGN    ?= mvcc_slice
+NUM_CORES ?= 6
+CPU_SET   ?=
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/$(PLATFORM)
+
+include $(ROOT)/tools/tools.mk
+include $(ROOT)/flow/$(DESIGN)/config.mk
+
+BUILD   := $(ROOT)/build/$(DESIGN)
+STAMPS  := $(BUILD)/stamps
+LOGS    := $(BUILD)/logs
+REPORTS := $(BUILD)/reports
+
+ORFS_WORK    := $(BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+
+PIN := $(if $(CPU_SET),taskset -c $(CPU_SET),)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+.PHONY: all synth floorplan place cts route final clean FORCE
+all: place
+
+# ============================================================================
+# Libraries at the slow corner
+# ============================================================================
+
+VT_TAGS      = $(patsubst %VT,%,$(ASAP7_USE_VT))
+LIB_FAMILIES = AO INVBUF OA SEQ SIMPLE
+SLOW_CELL_LIBS = $(foreach vt,$(VT_TAGS),$(foreach f,$(LIB_FAMILIES),\
+                   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(f)_$(vt)VT_SS_*.lib*)))
+SLOW_LIBS  = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+CELL_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+             $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PRIMARY_VT = $(firstword $(VT_TAGS))
+
+# ============================================================================
+# Stage inputs
+# ============================================================================
+
+# The settings of a stage are the variables that the layout flow reads in it,
+# as its own table of variables gives them, and the scan settings
+stage_variables = $(shell awk -v s=$(1) \
+  '/^[A-Za-z_0-9]+:/ {name = substr($$0, 1, length($$0) - 1); in_stages = 0; next} \
+   /^  stages:/ {in_stages = 1; next} \
+   in_stages && /^    - / {sub(/^    - /, ""); if ($$0 == s || $$0 == "All stages") print name; next} \
+   /^  [a-z]/ {in_stages = 0}' $(FLOW_HOME)/scripts/variables.yaml)
+
+COMMON_VARIABLES = DESIGN_NAME PLATFORM ASAP7_USE_VT CORNER CORNERS CELLS_NOT_USED \
+                   MACRO_NAMES NUM_CORES SCAN_ENABLE SCAN_INPUTS SCAN_OUTPUTS SCAN_EXCLUDE
+SYNTH_VARIABLES  = $(COMMON_VARIABLES) SYNTH_EFFORT SYNTH_BLACKBOXES
+FLOORPLAN_VARIABLES = $(COMMON_VARIABLES) $(call stage_variables,floorplan)
+PLACE_VARIABLES     = $(COMMON_VARIABLES) $(call stage_variables,place)
+
+# Files that the settings name are hashed by content
+named_files = $(sort $(wildcard $(foreach v,$(1),$($(v)))))
+
+EXPORT_FILES = $(TOOLS_DIR)/tools.mk $(addprefix $(ROOT)/flow/common/,export_stage.tcl picture.tcl)
+
+SYNTH_FILES = $(VERILOG_FILES) $(CONSTRAINTS) $(TOOLS_DIR)/tools.mk $(TOOLS_DIR)/synth.tcl \
+              $(SLOW_LIBS) $(CELL_LEFS) $(MACRO_LEFS)
+FLOORPLAN_FILES = $(BUILD)/synth.v $(BUILD)/synth.sdc $(EXPORT_FILES) \
+                  $(call named_files,$(FLOORPLAN_VARIABLES))
+PLACE_FILES     = $(BUILD)/floorplan.odb $(EXPORT_FILES) $(ROOT)/flow/common/scan_check.tcl \
+                  $(call named_files,$(PLACE_VARIABLES))
+
+# $(call stamp,FILES,VARIABLES): rewrites the target only when the hash moves
+define stamp
+	@mkdir -p $(STAMPS)
+	@{ $(foreach v,$(2),printf '%s=%s\n' '$(v)' '$(strip $($(v)))';) \
+	   sha256sum $(1) | sed 's| .*/| |'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# $(call timed,STAGE,COMMANDS): elapsed seconds go to reports/times.txt
+define timed
+	@mkdir -p $(REPORTS) $(LOGS)
+	@start=$$(date +%s); \
+	$(2); status=$$?; \
+	echo "$(1) $$(( $$(date +%s) - start )) s" >> $(REPORTS)/times.txt; \
+	exit $$status
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(SYNTH_FILES),$(SYNTH_VARIABLES))
+
+$(STAMPS)/floorplan.sha: $(BUILD)/synth.v FORCE
+	$(call stamp,$(FLOORPLAN_FILES),$(FLOORPLAN_VARIABLES))
+
+$(STAMPS)/place.sha: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$(PLACE_FILES),$(PLACE_VARIABLES))
+
+FORCE:
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+export SYNTH_TOP        = $(DESIGN_NAME)
+export SYNTH_SOURCES    = $(VERILOG_FILES)
+export SYNTH_LIBS       = $(SLOW_LIBS)
+export SYNTH_LEFS       = $(CELL_LEFS) $(MACRO_LEFS)
+export SYNTH_SDC        = $(CONSTRAINTS)
+export SYNTH_NETLIST    = $(BUILD)/synth.v
+export SYNTH_SDC_OUT    = $(BUILD)/synth.sdc
+export SYNTH_REPORTS    = $(REPORTS)
+export SYNTH_DONT_USE   = $(CELLS_NOT_USED)
+export SYNTH_THREADS    = $(NUM_CORES)
+export SYNTH_TIE_HIGH   = TIEHIx1_ASAP7_75t_$(PRIMARY_VT) H
+export SYNTH_TIE_LOW    = TIELOx1_ASAP7_75t_$(PRIMARY_VT) L
+export SYNTH_EFFORT
+export SYNTH_BLACKBOXES
+
+synth: $(BUILD)/synth.v
+
+$(BUILD)/synth.v $(BUILD)/synth.sdc &: $(STAMPS)/synth.sha
+	$(call timed,synth,$(PIN) $(call synthesize,$(LOGS)/synth.log))
+	@$(call synthesis_summary,$(LOGS)/synth.log) || true
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+ORFS = $(PIN) $(PNR_MAKE) \
+       DESIGN_CONFIG=$(ROOT)/flow/$(DESIGN)/config.mk \
+       WORK_HOME=$(ORFS_WORK) \
+       SYNTH_NETLIST_FILES=$(BUILD)/synth.v \
+       SDC_FILE=$(BUILD)/synth.sdc \
+       DONT_USE_CELLS="$(CELLS_NOT_USED)" \
+       NUM_CORES=$(NUM_CORES)
+
+# $(call export_stage,RESULT,NAME): database and DEF of a stage, and its
+# timing at the slow corner
+define export_stage
+	cp $(ORFS_RESULTS)/$(1).odb $(BUILD)/$(2).odb
+	cp $(ORFS_RESULTS)/$(1).sdc $(BUILD)/$(2).sdc
+	STAGE_ODB=$(BUILD)/$(2).odb STAGE_DEF=$(BUILD)/$(2).def STAGE_SDC=$(BUILD)/$(2).sdc \
+	STAGE_LIBS="$(SLOW_LIBS)" STAGE_RC=$(PLATFORM_DIR)/setRC.tcl STAGE_REPORT=$(REPORTS)/$(2).txt \
+	$(PIN) $(call pnr_script,$(ROOT)/flow/common/export_stage.tcl,$(LOGS)/$(2)_export.log,$(NUM_CORES))
+	@grep -E "^(cells|area|utilization|wns|tns)" $(REPORTS)/$(2).txt || true
+endef
+
+floorplan: $(BUILD)/floorplan.odb
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan.sha
+	$(call timed,floorplan,$(ORFS) do-yosys do-1_synth do-floorplan > $(LOGS)/floorplan.log 2>&1)
+	$(call export_stage,2_floorplan,floorplan)
+
+place: $(BUILD)/placed.odb
+
+$(BUILD)/placed.odb: $(STAMPS)/place.sha
+	$(call timed,place,$(ORFS) do-place > $(LOGS)/place.log 2>&1)
+	$(call export_stage,3_place,placed)
+	CHECK_ODB=$(BUILD)/placed.odb $(PIN) $(call pnr_script,$(ROOT)/flow/common/scan_check.tcl,$(LOGS)/scan_check.log,1) \
+	  || { grep "scan_check" $(LOGS)/scan_check.log; exit 1; }
+	@grep "scan_check" $(LOGS)/scan_check.log
+	$(call picture,placed)
+
+# $(call picture,NAME): NAME.png from NAME.def, drawn by OpenROAD
+define picture
+	PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" PICTURE_DEF=$(BUILD)/$(1).def PICTURE_PNG=$(BUILD)/$(1).png \
+	QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_init -exit $(ROOT)/flow/common/picture.tcl > $(LOGS)/$(1)_picture.log 2>&1
+endef
+
+# ============================================================================
+# Later stages
+# ============================================================================
+
+cts route final:
+	@echo "flow.mk: the $@ stage is not written yet" >&2
+	@exit 1
+
+clean:
+	rm -rf $(BUILD)

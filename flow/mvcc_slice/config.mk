@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------------
+# config.mk  Layout settings of the slice partition by stage
+# ----------------------------------------------------------------------------
+
+CONFIG_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(CONFIG_DIR)/../..)
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export DESIGN_NAME     = mvcc_slice
+export DESIGN_NICKNAME = mvcc_slice
+export PLATFORM        = asap7
+
+RTL_DIR = $(PROJECT_ROOT)/rtl
+export VERILOG_FILES = $(RTL_DIR)/mvcc_pkg.sv \
+                       $(RTL_DIR)/mvcc_clock_gate.sv \
+                       $(RTL_DIR)/mvcc_sram_256x128.sv \
+                       $(RTL_DIR)/mvcc_sram_256x64.sv \
+                       $(RTL_DIR)/mvcc_slice_queue.sv \
+                       $(RTL_DIR)/mvcc_slice_issue.sv \
+                       $(RTL_DIR)/mvcc_way_bank.sv \
+                       $(RTL_DIR)/mvcc_version_select.sv \
+                       $(RTL_DIR)/mvcc_slice_update.sv \
+                       $(RTL_DIR)/mvcc_slice.sv
+
+CONSTRAINTS = $(PROJECT_ROOT)/constraints/mvcc_slice.sdc
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+
+# The first threshold gives the flops and the clock buffers
+export ASAP7_USE_VT = RVT LVT
+
+export CORNER  = WC
+export CORNERS = slow fast
+
+MACRO_NAMES = fakeram_256x128 fakeram_256x64
+MACRO_LEFS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+MACRO_LIBS  = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# DFFHQx4 has no scan twin, and scan flops and clock gates come only from the
+# RTL and the scan swap. The platform sets this list after the design, so the
+# flow passes it on make's command line.
+CELLS_NOT_USED = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_EFFORT = medium
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Core of 5463 sites by 548 rows, 1.08 um inside the die
+export DIE_AREA  = 0 0 297.162 150.12
+export CORE_AREA = 1.08 1.08 296.082 149.04
+
+export MACRO_PLACEMENT_TCL = $(CONFIG_DIR)/floorplan.tcl
+export PDN_TCL             = $(CONFIG_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+
+export MACRO_ROWS_HALO_X = 1.5
+export MACRO_ROWS_HALO_Y = 1.08
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_RESIZE_TCL               = $(PROJECT_ROOT)/flow/common/place_repair.tcl
+
+# Scan ports and chains of the partition
+export SCAN_ENABLE  = scan_en
+export SCAN_INPUTS  = scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+export SCAN_OUTPUTS = scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+export SCAN_EXCLUDE = *u_sync*
