@@ -403,7 +403,11 @@ host keeps them, and the engine does not check them.
 4. The host sends a request or commit message only while it holds a credit for
    that port and its link-up output is high.
 5. Both resets are asserted together at power-up.
-6. Timestamps stay below 2^40. STATUS.epoch_warn rises when W reaches
+6. A retract names only a version that the slot's own aborted transaction
+   wrote. The engine cannot tell an earlier committed transaction of the same
+   slot from the aborted one, so a retract of a committed version at or above
+   W would free it.
+7. Timestamps stay below 2^40. STATUS.epoch_warn rises when W reaches
    0xF0_0000_0000, which leaves 2^36 timestamps, about five minutes at the
    planned commit rate. The host then quiesces, reads the live versions
    through its own store, asserts the core reset, and installs them again
@@ -421,7 +425,9 @@ engine frees the entry that the transfer took. A sender spends one credit for
 each cycle in which it raises a valid.
 
 Both link-up outputs fall at the first ``clk`` edge at which ``rst_core_n`` is
-low, and stay low until the memories are cleared. While a link-up output is low
+low, and stay low until the memories are cleared, which is at least 272
+cycles (16 of reset and 256 of clearing), so a sender that samples them every
+cycle always sees them low. While a link-up output is low
 the sender clears its credit count, and the engine ignores that interface's
 valid. Operations in flight when the core reset is asserted are lost without a
 response.
@@ -610,7 +616,11 @@ in the order in which its slice issues them.
      - equal to serial execution in issue order
    * - commit or abort of slot s against a lookup of slot s
      - a commit accepted in cycle c is seen by every response that leaves after
-       c + D_cmt, D_cmt = 400; earlier responses may show either state
+       c + D_cmt, D_cmt = 400; earlier responses may show either state. The
+       writer state of a response is looked up before the response of any
+       later operation of the same slice leaves, so a response never shows a
+       commit or abort that was sent after a later response of its slice was
+       received
    * - watermark against a reclaim, a write or a writer-state shortcut
      - a watermark accepted in cycle c is seen by every slice operation issued
        after c + D_wm, D_wm = 4; earlier operations may use the old W

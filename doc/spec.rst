@@ -649,3 +649,51 @@ version strictly below W supersedes, raising F. It adds about 8% of slice
 logic, mostly at the write-back path and the issue arbiter, and no pins. It
 keeps the base outline, pins, macro placement and power grid, and is applied
 as a patch to a copy of the frozen RTL.
+
+13 Protocol models
+=================
+
+The protocol models check sections 4.3 and 4.4 and the interface datasheet at
+reduced size. Forwarding equals serial execution for every sequence of up to
+four operations on two buckets, and a host that keeps the interface datasheet
+(section 4.6) sees no write conflict and no refused retraction. The cases that
+fail once their rule is removed are listed below with their test sequences.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Counterexample
+     - Testbench sequence
+   * - DR-1
+     - write at ts 2 installs, idle slot, read at ts 1 sees occupancy 0, not 1
+     - write A in bucket b, one idle or other-bucket slot, then any operation
+       on b, whose response must count A's way
+   * - DR-3
+     - lookup when the response leaves shows T1's aborted version committed
+     - T1 (slot 0) writes k and aborts, T2 reads k while its response waits in
+       the gather buffer, T1 retracts k, T3 (slot 0) commits, and the read must
+       not show committed
+   * - DR-4
+     - supersede by a pending version at exactly W frees the committed one
+     - T1 writes k at ts 1 and commits, T2 writes k at ts 2, W = 2, supersede
+       of ts 1 must be refused, T2 aborts and retracts, a read at ts 3 hits ts 1
+   * - DR-5
+     - a sender that keeps its credits over a core reset exceeds the limit
+     - reset with credits held, and check that the sender counts at most eight
+
+The models settled three rules that the plan left open, and the interface
+datasheet now states them. A retract is refused only below W, so a later
+transaction of the same slot could free a committed version at or above W
+(T1, slot 0, ts 1, writes k, W rises to 1, T1 commits, and T3, slot 0,
+retracts ts 1). A host obligation now forbids that retract (interface 4.6,
+item 6), and the model keeps the host action behind a switch that is off.
+DR-3 rests on every lookup being made before the response of any later
+operation of its slice leaves, which section 5.2 gives and interface section
+8 now states. DR-5 assumes that the sender samples link-up while it is low,
+and link-up now stays low for at least 272 cycles.
+
+The models leave out, to finish in minutes: more than three timestamps per
+epoch, more than two operations per transaction, eight credits (two are
+modelled), a second bucket in the message model, the queue, credits, issue
+hold, clear and W changes in the pipeline model, and more than two ways.
