@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------------
+# config.mk  Layout settings of the top level by stage
+# ----------------------------------------------------------------------------
+
+ENGINE_DIR  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+ENGINE_ROOT := $(abspath $(ENGINE_DIR)/../..)
+
+# ============================================================================
+# Design
+# ============================================================================
+
+export DESIGN_NAME     = mvcc_engine
+export DESIGN_NICKNAME = mvcc_engine
+export PLATFORM        = asap7
+
+# The slice's RTL is read so that its instances keep their ports, and is
+# built as a black box
+RTL_DIR = $(ENGINE_ROOT)/rtl
+export VERILOG_FILES = $(RTL_DIR)/mvcc_pkg.sv \
+                       $(RTL_DIR)/mvcc_sync.sv \
+                       $(RTL_DIR)/mvcc_clock_gate.sv \
+                       $(RTL_DIR)/mvcc_sram_256x128.sv \
+                       $(RTL_DIR)/mvcc_sram_256x64.sv \
+                       $(RTL_DIR)/mvcc_sram_256x256.sv \
+                       $(RTL_DIR)/mvcc_slice_queue.sv \
+                       $(RTL_DIR)/mvcc_slice_issue.sv \
+                       $(RTL_DIR)/mvcc_way_bank.sv \
+                       $(RTL_DIR)/mvcc_version_select.sv \
+                       $(RTL_DIR)/mvcc_slice_update.sv \
+                       $(RTL_DIR)/mvcc_slice.sv \
+                       $(RTL_DIR)/mvcc_hash.sv \
+                       $(RTL_DIR)/mvcc_lane_ingress.sv \
+                       $(RTL_DIR)/mvcc_req_xbar.sv \
+                       $(RTL_DIR)/mvcc_commit_ingress.sv \
+                       $(RTL_DIR)/mvcc_status_table.sv \
+                       $(RTL_DIR)/mvcc_rsp_gather.sv \
+                       $(RTL_DIR)/mvcc_axi_regs.sv \
+                       $(RTL_DIR)/mvcc_clock_reset.sv \
+                       $(RTL_DIR)/mvcc_engine.sv
+
+SYNTH_BLACKBOXES = mvcc_slice
+
+CONSTRAINTS = $(ENGINE_ROOT)/constraints/mvcc_engine.sdc
+
+# ============================================================================
+# Libraries, views and corners
+# ============================================================================
+
+# The first threshold gives the flops and the clock buffers
+export ASAP7_USE_VT = RVT LVT
+
+export CORNER  = WC
+export CORNERS = slow fast
+
+# Views of the hardened slice, as its own flow writes them
+SLICE_VIEWS ?= $(ENGINE_ROOT)/build/mvcc_slice
+
+MACRO_NAMES = fakeram7_256x256 mvcc_slice
+MACRO_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(SLICE_VIEWS)/mvcc_slice.lef
+MACRO_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SLICE_VIEWS)/mvcc_slice_slow.lib
+FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SLICE_VIEWS)/mvcc_slice_fast.lib
+
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS += $(MACRO_LIBS)
+export SLOW_LIB_FILES   = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(FAST_MACRO_LIBS)
+
+# DFFHQx4 has no scan twin, and scan flops and clock gates come only from the
+# RTL and the scan swap. The platform sets this list after the design, so the
+# flow passes it on make's command line.
+CELLS_NOT_USED = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_EFFORT = medium
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Die of 7,600 sites by 2,400 rows, core 1.08 um inside it. The column of
+# four slices and three 12 um channels leaves about 5 um at each end, and the
+# strips take the 112 um beside the slices.
+export DIE_AREA  = 0 0 410.4 648.0
+export CORE_AREA = 1.08 1.08 409.32 646.92
+
+# Slices, table macros, placement regions and the pin bands. The pins are
+# placed inside their bands after the first global placement.
+export IO_CONSTRAINTS = $(ENGINE_DIR)/floorplan.tcl
+export PDN_TCL        = $(ENGINE_DIR)/pdn.tcl
+
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export POST_FLOORPLAN_TCL = $(ENGINE_ROOT)/flow/common/scan_swap.tcl
+
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# The strips hold about 6,000 um2 of cells in 80,000 um2. A higher density
+# keeps each unit close to its pins and to the slice it serves.
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(ENGINE_ROOT)/flow/common/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL         = $(ENGINE_DIR)/place_repair.tcl
+
+# The top's own chains, 16 to 19; the slices' chains pass straight through
+export SCAN_ENABLE  = scan_en
+export SCAN_INPUTS  = scan_in[16] scan_in[17] scan_in[18] scan_in[19]
+export SCAN_OUTPUTS = scan_out[16] scan_out[17] scan_out[18] scan_out[19]
+export SCAN_EXCLUDE = *u_sync*

@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# mvcc_engine.toml  Sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+
+include = "signoff/mvcc_engine.limits.toml"
+design = "designs/mvcc_engine.json"
+
+# Views of the hardened slice, as its own flow writes them
+[vars]
+slice = "build/mvcc_slice"
+top = "build/mvcc_engine"
+
+[files]
+synth = "$top/synth.v"
+def = "$top/final.def"
+gds = "$top/final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mvcc_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mvcc_engine.sdc"]
+
+# ============================================================================
+# Ports the specification gives no budget
+# ============================================================================
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Asynchronous, bounded by set_max_delay
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk_axi"
+load_ff = 10
+
+# Chains carry nothing in functional use
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.1]
+output_ns = [0.0, 0.1]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# Functional ports are held to the shift budget while the chains shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "mvcc_slice"
+lef = "$slice/mvcc_slice.lef"
+gds = "$slice/mvcc_slice.gds"
+lib = { slow = "$slice/mvcc_slice_slow.lib", typical = "$slice/mvcc_slice_typical.lib", fast = "$slice/mvcc_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+# The slice's own memories, listed at both levels
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flip-flops are swapped for scan flip-flops after the floorplan and the top's chains are stitched after global placement"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_axi_n"]
+modes = ["func"]
+reason = "both resets assert asynchronously and are released through the two-stage synchronizers of the clock and reset unit"
