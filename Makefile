@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------------
+# Makefile  Builds, checks and sign-off of the Backstay-MVCC engine
+# ----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+ROOT   := $(abspath .)
+LEVELS := mvcc_slice mvcc_engine
+OUT    := build
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+include tools/tools.mk
+-include models/model.mk
+
+.PHONY: all ci lock bench synth place views early fpcheck signoff clean help
+all: place
+
+help:
+	@echo "make ci          CI checks: lock, design and bench, flow through placement, early sign-off, floorplan check"
+	@echo "make place       synthesis, floorplan and placement of both levels"
+	@echo "make model       protocol models (outside CI)"
+	@echo "make signoff     every level from a clean build, then the sign-off command"
+
+# ============================================================================
+# Flow, level by level
+# ============================================================================
+
+# The top places against the slice's abstract, so the slice goes first
+synth-%:
+	$(MAKE) -f flow/flow.mk DESIGN=$* synth
+
+place-%:
+	$(MAKE) -f flow/flow.mk DESIGN=$* place
+
+place-mvcc_engine: views
+
+views: place-mvcc_slice
+	$(MAKE) -f flow/views.mk views
+
+synth: $(addprefix synth-,$(LEVELS))
+place: $(addprefix place-,$(LEVELS))
+
+# ============================================================================
+# Sign-off command groups
+# ============================================================================
+
+lock:
+	signoff lock
+
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench --out $(OUT)/signoff_bench_$*
+
+bench: $(addprefix bench-,$(LEVELS))
+
+early-%: place-%
+	signoff run signoff/$*.toml --early $(OUT)/$*/placed.def --out $(OUT)/signoff_early_$*
+
+early: $(addprefix early-,$(LEVELS))
+
+# ============================================================================
+# Own checks
+# ============================================================================
+
+TECH_LEF  = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_[RLS]*_1x_220121a.lef)
+RAM_LEFS  = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x256.lef)
+
+fpcheck-%: place-%
+	LEVEL=$* DEF=$(OUT)/$*/placed.def CONFIG=flow/$*/config.mk \
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEFS) $(wildcard $(OUT)/mvcc_slice/mvcc_slice.lef)" \
+	openroad -exit -no_init -no_splash checks/floorplan_check.tcl
+
+fpcheck: $(addprefix fpcheck-,$(LEVELS))
+
+# The check must reject a damaged copy of the placed slice
+fpcheck-selftest: place-mvcc_slice
+	tests/cases/floorplan_bad_input.sh $(OUT)/mvcc_slice/placed.def $(OUT)/mvcc_slice/placed_bad.def
+	! LEVEL=mvcc_slice DEF=$(OUT)/mvcc_slice/placed_bad.def CONFIG=flow/mvcc_slice/config.mk \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEFS)" \
+	  openroad -exit -no_init -no_splash checks/floorplan_check.tcl > $(OUT)/mvcc_slice/fpcheck_bad.log 2>&1
+	grep -q "CHECK macro_orientation FAIL" $(OUT)/mvcc_slice/fpcheck_bad.log
+	grep -q "CHECK pin_sides FAIL" $(OUT)/mvcc_slice/fpcheck_bad.log
+	@echo "fpcheck-selftest: the damaged layout was rejected"
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine \
+           place-mvcc_slice early-mvcc_slice fpcheck-mvcc_slice fpcheck-selftest \
+           place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine
+
+ci:
+	@mkdir -p $(OUT)
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step > $(OUT)/ci_$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -n 30 $(OUT)/ci_$$step.log; \
+	  fi; \
+	  grep -E "^SIGNOFF|^CHECK|^(cells|utilization|wns|tns) " $(OUT)/ci_$$step.log | tail -n 12 || true; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+signoff:
+	rm -rf $(OUT)/mvcc_slice $(OUT)/mvcc_engine
+	$(MAKE) place
+	signoff run signoff/mvcc_slice.toml --out $(OUT)/signoff/mvcc_slice
+	signoff run signoff/mvcc_engine.toml --out $(OUT)/signoff/mvcc_engine
+
+clean:
+	rm -rf $(OUT)/mvcc_slice $(OUT)/mvcc_engine $(OUT)/signoff*
