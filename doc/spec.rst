@@ -505,7 +505,12 @@ so every write writes the whole row. Their output is undefined after a cycle
 without a read, so every row register loads only in the cycle after a read.
 
 The sizing parameter WAYS (4 to 8, planned 8) is in mvcc_pkg, with two macros
-per way.
+per way. The first synthesis (run trial-synth in runs/) gave 23,733 cells for
+the slice at WAYS = 8, far below the 65,000 of the original estimate, so WAYS
+stays 8 and the planned size is corrected to about 24,000 cells a slice after
+synthesis and 30,000 after placement with scan and repair. The top's own logic
+gave 23,809 cells against the estimated 35,000. No logic is added to reach the
+old estimates.
 
 8 Clocks, modes and scan
 ========================
