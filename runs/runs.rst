@@ -1,0 +1,66 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of flow runs
+.. ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run of the flow that decided something is listed below, newest last.
+Slack is at SS with OCV and uncertainty, from the flow's own timing of the
+saved stage; hold, overflow and DRC are given once the stage computes them.
+Records of the runs stand beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um^2)
+     - Record
+   * - trial-synth
+     - mvcc_slice
+     - synthesis
+     - +6 (estimate)
+     - 0
+     - not computed
+     - not computed
+     - not computed
+     - 3,771 (23,733 cells)
+     - trial_placement.rst
+   * - trial-synth
+     - mvcc_engine
+     - synthesis, slices as black boxes
+     - +5 (estimate)
+     - 0
+     - not computed
+     - not computed
+     - not computed
+     - 23,809 cells
+     - trial_placement.rst
+   * - trial-place
+     - mvcc_slice
+     - global and detailed placement
+     - -4.7
+     - -12.2
+     - not computed
+     - 1,105 (global-route probe)
+     - not computed
+     - 5,246.5 (29,943 cells)
+     - trial_placement.rst
+   * - trial-place
+     - mvcc_engine
+     - global and detailed placement
+     - +94.7
+     - 0
+     - not computed
+     - not computed
+     - not computed
+     - 5,738.2 (28,849 cells)
+     - trial_placement.rst
