@@ -18,7 +18,7 @@ include tools/tools.mk
 all: place
 
 help:
-	@echo "make ci          CI checks: lock, design and bench, flow through placement, early sign-off, floorplan check"
+	@echo "make ci          CI checks: lock, design, bench and mutants, flow through placement, early sign-off, floorplan check"
 	@echo "make place       synthesis, floorplan and placement of both levels"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every level from a clean build, then the sign-off command"
@@ -50,7 +50,7 @@ lock:
 	signoff lock
 
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench --out $(OUT)/signoff_bench_$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(OUT)/signoff_bench_$*
 
 bench: $(addprefix bench-,$(LEVELS))
 
