@@ -656,7 +656,7 @@ keeps the base outline, pins, macro placement and power grid, and is applied
 as a patch to a copy of the frozen RTL.
 
 13 Protocol models
-=================
+==================
 
 The protocol models check sections 4.3 and 4.4 and the interface datasheet at
 reduced size. Forwarding equals serial execution for every sequence of up to
