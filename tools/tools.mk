@@ -32,6 +32,13 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(call pnr_script,SCRIPT,LOG,THREADS): one layout session on a script
 pnr_script = $(PNR_EXE) -no_init -no_splash -threads $(3) -exit $(1) > $(2) 2>&1
 
+# $(call route_overflow,LOG): true where the last global route in the log
+# left overflow
+route_overflow = awk '/^global_route/ {left = 0} /GRT-9010/ {left = 1} END {exit !left}' $(1)
+
+# $(call route_summary,LOG): overflow and the tightest area of global routing
+route_summary = { grep -h "GRT-9010" $(1) | tail -1; grep -h "GRT-9011" $(1) | tail -1; }
+
 # ============================================================================
 # Simulation
 # ============================================================================
