@@ -14,11 +14,11 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 -include models/model.mk
 
-.PHONY: all ci lock bench synth place views early fpcheck signoff clean help
+.PHONY: all ci lock bench synth place views early fpcheck fpcheck-selftest route-check-selftest signoff clean help
 all: place
 
 help:
-	@echo "make ci          CI checks: lock, design, bench and mutants, flow through placement, early sign-off, floorplan check"
+	@echo "make ci          CI checks: lock, design, bench and mutants, the slice routed and the top placed, early sign-off, floorplan and route checks"
 	@echo "make place       synthesis, floorplan and placement of both levels"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every level from a clean build, then the sign-off command"
@@ -34,9 +34,12 @@ synth-%:
 place-%:
 	$(MAKE) -f flow/flow.mk DESIGN=$* place
 
+route-%:
+	$(MAKE) -f flow/flow.mk DESIGN=$* final
+
 place-mvcc_engine: views
 
-views: place-mvcc_slice
+views: route-mvcc_slice
 	$(MAKE) -f flow/views.mk views
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -74,6 +77,17 @@ fpcheck-%: place-%
 
 fpcheck: $(addprefix fpcheck-,$(LEVELS))
 
+route-check-%: route-%
+	checks/route_check.sh $* $(OUT)/$*
+
+# The route check must reject a router violation and a hold miss
+route-check-selftest: route-mvcc_slice
+	tests/cases/route_check_bad_input.sh $(OUT)/mvcc_slice $(OUT)/route_check_bad
+	! checks/route_check.sh mvcc_slice $(OUT)/route_check_bad > $(OUT)/route_check_bad.log
+	grep -q "CHECK drc FAIL" $(OUT)/route_check_bad.log
+	grep -q "CHECK hold/FF FAIL" $(OUT)/route_check_bad.log
+	@echo "route-check-selftest: the failing layout was rejected"
+
 # The check must reject a damaged copy of the placed slice
 fpcheck-selftest: place-mvcc_slice
 	tests/cases/floorplan_bad_input.sh $(OUT)/mvcc_slice/placed.def $(OUT)/mvcc_slice/placed_bad.def
@@ -90,6 +104,7 @@ fpcheck-selftest: place-mvcc_slice
 
 CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine \
            place-mvcc_slice early-mvcc_slice fpcheck-mvcc_slice fpcheck-selftest \
+           route-check-mvcc_slice route-check-selftest \
            place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine
 
 ci:

@@ -32,7 +32,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts route final clean FORCE
+.PHONY: all synth floorplan place cts grt route final abstract clean FORCE
 all: place
 
 # ============================================================================
@@ -44,6 +44,13 @@ LIB_FAMILIES = AO INVBUF OA SEQ SIMPLE
 SLOW_CELL_LIBS = $(foreach vt,$(VT_TAGS),$(foreach f,$(LIB_FAMILIES),\
                    $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(f)_$(vt)VT_SS_*.lib*)))
 SLOW_LIBS  = $(SLOW_CELL_LIBS) $(MACRO_LIBS)
+
+# $(call corner_libs,TAG): cell and macro Liberty of the corner SS, TT or FF,
+# the first file of each family where the platform has two. A design names
+# its macros' views of a corner in MACRO_LIBS_TAG, else MACRO_LIBS serve.
+corner_libs = $(foreach vt,$(VT_TAGS),$(foreach f,$(LIB_FAMILIES),\
+                $(firstword $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(f)_$(vt)VT_$(1)_*.lib*)))) \
+              $(or $(MACRO_LIBS_$(1)),$(MACRO_LIBS))
 CELL_LEFS  = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
              $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 PRIMARY_VT = $(firstword $(VT_TAGS))
@@ -65,6 +72,10 @@ COMMON_VARIABLES = DESIGN_NAME PLATFORM ASAP7_USE_VT CORNER CORNERS CELLS_NOT_US
 SYNTH_VARIABLES  = $(COMMON_VARIABLES) SYNTH_EFFORT SYNTH_BLACKBOXES
 FLOORPLAN_VARIABLES = $(COMMON_VARIABLES) $(call stage_variables,floorplan)
 PLACE_VARIABLES     = $(COMMON_VARIABLES) $(call stage_variables,place)
+CTS_VARIABLES       = $(COMMON_VARIABLES) $(call stage_variables,cts) CLOCK_WIRE_LAYER
+GRT_VARIABLES       = $(COMMON_VARIABLES) $(call stage_variables,grt)
+ROUTE_VARIABLES     = $(COMMON_VARIABLES) $(call stage_variables,route) ROUTE_REPAIR_MARGINS
+FINAL_VARIABLES     = $(COMMON_VARIABLES) $(call stage_variables,final)
 
 # Files that the settings name are hashed by content
 named_files = $(sort $(wildcard $(foreach v,$(1),$($(v)))))
@@ -77,6 +88,12 @@ FLOORPLAN_FILES = $(BUILD)/synth.v $(BUILD)/synth.sdc $(EXPORT_FILES) \
                   $(call named_files,$(FLOORPLAN_VARIABLES))
 PLACE_FILES     = $(BUILD)/floorplan.odb $(EXPORT_FILES) $(ROOT)/flow/common/scan_check.tcl \
                   $(call named_files,$(PLACE_VARIABLES))
+REPORT_FILES    = $(TOOLS_DIR)/tools.mk $(addprefix $(ROOT)/flow/common/,stage_timing.tcl picture.tcl)
+CTS_FILES       = $(BUILD)/placed.odb $(BUILD)/synth.sdc $(REPORT_FILES) $(call named_files,$(CTS_VARIABLES))
+GRT_FILES       = $(BUILD)/cts.odb $(REPORT_FILES) $(call named_files,$(GRT_VARIABLES))
+ROUTE_FILES     = $(BUILD)/global.odb $(REPORT_FILES) $(call named_files,$(ROUTE_VARIABLES))
+FINAL_FILES     = $(BUILD)/routed.odb $(REPORT_FILES) $(call named_files,$(FINAL_VARIABLES))
+ABSTRACT_FILES  = $(BUILD)/final.odb $(BUILD)/synth.sdc $(TOOLS_DIR)/tools.mk $(ROOT)/flow/common/partition_view.tcl
 
 # $(call stamp,FILES,VARIABLES): rewrites the target only when the hash moves
 define stamp
@@ -103,6 +120,21 @@ $(STAMPS)/floorplan.sha: $(BUILD)/synth.v FORCE
 
 $(STAMPS)/place.sha: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(PLACE_FILES),$(PLACE_VARIABLES))
+
+$(STAMPS)/cts.sha: $(BUILD)/placed.odb FORCE
+	$(call stamp,$(CTS_FILES),$(CTS_VARIABLES))
+
+$(STAMPS)/grt.sha: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(GRT_FILES),$(GRT_VARIABLES))
+
+$(STAMPS)/route.sha: $(BUILD)/global.odb FORCE
+	$(call stamp,$(ROUTE_FILES),$(ROUTE_VARIABLES))
+
+$(STAMPS)/final.sha: $(BUILD)/routed.odb FORCE
+	$(call stamp,$(FINAL_FILES),$(FINAL_VARIABLES))
+
+$(STAMPS)/abstract.sha: $(BUILD)/final.odb FORCE
+	$(call stamp,$(ABSTRACT_FILES),VIEW_CORNERS)
 
 FORCE:
 
@@ -141,6 +173,7 @@ ORFS = $(PIN) $(PNR_MAKE) \
        SYNTH_NETLIST_FILES=$(BUILD)/synth.v \
        SDC_FILE=$(BUILD)/synth.sdc \
        DONT_USE_CELLS="$(CELLS_NOT_USED)" \
+       FLOW_CONSTRAINTS=$(BUILD)/synth.sdc \
        NUM_CORES=$(NUM_CORES)
 
 # $(call export_stage,RESULT,NAME): database and DEF of a stage, and its
@@ -177,12 +210,96 @@ define picture
 endef
 
 # ============================================================================
-# Later stages
+# Clock tree, routing and final layout
 # ============================================================================
 
-cts route final:
-	@echo "flow.mk: the $@ stage is not written yet" >&2
-	@exit 1
+# $(call stage_report,NAME): database and constraints of a saved stage timed
+# at the slow and the fast corner, one session each, and its DEF
+define stage_report
+	STAGE_ODB=$(BUILD)/$(1).odb STAGE_DEF=$(BUILD)/$(1).def STAGE_CORNER=SS STAGE_LIBS="$(call corner_libs,SS)" \
+	STAGE_REPORT=$(REPORTS)/$(1).txt $(STAGE_SETTINGS) \
+	$(PIN) $(call pnr_script,$(ROOT)/flow/common/stage_timing.tcl,$(LOGS)/$(1)_ss.log,$(NUM_CORES))
+	STAGE_ODB=$(BUILD)/$(1).odb STAGE_CORNER=FF STAGE_LIBS="$(call corner_libs,FF)" \
+	STAGE_REPORT=$(REPORTS)/$(1)_ff.txt $(STAGE_SETTINGS) \
+	$(PIN) $(call pnr_script,$(ROOT)/flow/common/stage_timing.tcl,$(LOGS)/$(1)_ff.log,$(NUM_CORES))
+	@grep -hE "^(cells|area|utilization|corner|setup|hold|registers|port registers)" $(REPORTS)/$(1).txt $(REPORTS)/$(1)_ff.txt
+endef
+
+STAGE_SETTINGS = STAGE_RC=$(PLATFORM_DIR)/setRC.tcl STAGE_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
+                 STAGE_CONSTRAINTS=$(BUILD)/synth.sdc STAGE_HELD_PORTS="$(SCAN_ENABLE)" \
+                 STAGE_CLOCK_LAYER=$(CLOCK_WIRE_LAYER)
+
+# $(call save_stage,RESULT,NAME): a copy of the flow's database and constraints
+define save_stage
+	cp $(ORFS_RESULTS)/$(1).odb $(BUILD)/$(2).odb
+	cp $(ORFS_RESULTS)/$(1).sdc $(BUILD)/$(2).sdc
+endef
+
+cts: $(BUILD)/cts.odb
+
+$(BUILD)/cts.odb: $(STAMPS)/cts.sha
+	$(call timed,cts,$(ORFS) do-cts > $(LOGS)/cts.log 2>&1)
+	$(call save_stage,4_cts,cts)
+	$(call stage_report,cts)
+
+# Global routing stops the flow where it leaves overflow, unless
+# ALLOW_OVERFLOW is set
+GRT_LOG = $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_1_grt.log
+
+grt: $(BUILD)/global.odb
+
+$(BUILD)/global.odb: $(STAMPS)/grt.sha
+	$(call timed,grt,$(ORFS) do-5_1_grt > $(LOGS)/grt.log 2>&1)
+	$(call save_stage,5_1_grt,global)
+	$(call stage_report,global)
+	@$(call route_summary,$(GRT_LOG)) || true
+	@if $(call route_overflow,$(GRT_LOG)) && [ -z "$(ALLOW_OVERFLOW)" ]; then \
+	  echo "flow.mk: global routing left overflow" >&2; exit 1; fi
+
+route: $(BUILD)/routed.odb
+
+$(BUILD)/routed.odb: $(STAMPS)/route.sha
+	$(call timed,route,$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(LOGS)/route.log 2>&1)
+	$(call save_stage,5_route,routed)
+	$(call stage_report,routed)
+	@grep -h "Total number of violations\|DRT-0199" $(LOGS)/route.log | tail -1 || true
+
+final: $(BUILD)/final.odb
+
+$(BUILD)/final.odb: $(STAMPS)/final.sha
+	$(call timed,final,$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds > $(LOGS)/final.log 2>&1)
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final.v
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final.gds
+	$(call save_stage,6_final,final)
+	$(call stage_report,final)
+	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final.def
+	$(call picture,final)
+
+# ============================================================================
+# Abstract of a partition
+# ============================================================================
+
+# Abstract LEF and one Liberty view a corner from the final layout, each
+# corner in a session of its own, from constraints without driving cells
+VIEW_CORNERS ?= ss tt ff
+ABSTRACT := $(BUILD)/abstract
+
+abstract: $(ABSTRACT)/$(DESIGN_NAME).lef
+
+$(ABSTRACT)/$(DESIGN_NAME).lef: $(STAMPS)/abstract.sha
+	@mkdir -p $(ABSTRACT)
+	rm -f $(ABSTRACT)/*.spef
+	grep -v "set_driving_cell" $(BUILD)/synth.sdc > $(ABSTRACT)/$(DESIGN_NAME)_views.sdc
+	$(foreach corner,$(VIEW_CORNERS),\
+	  PARTITION_ODB=$(BUILD)/final.odb PARTITION_SDC=$(ABSTRACT)/$(DESIGN_NAME)_views.sdc \
+	  PARTITION_SPEF=$(ABSTRACT)/$(DESIGN_NAME).spef \
+	  PARTITION_CORNER=$(corner) PARTITION_LIBS="$(call corner_libs,$(call corner_tag,$(corner)))" \
+	  PARTITION_DIR=$(ABSTRACT) PARTITION_LEF=$(if $(filter $(firstword $(VIEW_CORNERS)),$(corner)),1,0) \
+	  $(STAGE_SETTINGS) \
+	  $(PIN) $(call pnr_script,$(ROOT)/flow/common/partition_view.tcl,$(LOGS)/abstract_$(corner).log,$(NUM_CORES)) &&) true
+	@ls -l $(ABSTRACT)
+
+corner_tag = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
 clean:
 	rm -rf $(BUILD)

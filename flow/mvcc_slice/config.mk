@@ -82,7 +82,9 @@ export IO_PLACER_V = M5
 # Placement
 # ============================================================================
 
-export PLACE_DENSITY          = 0.62
+# Low enough that each channel's logic spreads over the channel's height,
+# and the wires between channels over the columns' height
+export PLACE_DENSITY          = 0.50
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -94,3 +96,43 @@ export SCAN_ENABLE  = scan_en
 export SCAN_INPUTS  = scan_in[0] scan_in[1] scan_in[2] scan_in[3]
 export SCAN_OUTPUTS = scan_out[0] scan_out[1] scan_out[2] scan_out[3]
 export SCAN_EXCLUDE = *u_sync*
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The port budgets count from the registers' mean clock arrival, so the
+# constraints are read again once the tree stands, and timing is repaired
+# there rather than in the stage itself
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(PROJECT_ROOT)/flow/common/cts_macros.tcl
+export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
+
+# The platform estimates clock wires at 51 ohm/um, M5 has 19
+export CLOCK_WIRE_LAYER = M5
+
+# Margins in ps, at both corners. The hold margin leaves room for the top,
+# which times the slice through its views.
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_CLK_ROUTING_LAYER = M4
+
+# Global routing leaves 31 single-track overflows on M6 at macro edges, all
+# with free tracks nearby, and the detailed router clears them with no
+# violation; the route check still fails on any router violation
+ALLOW_OVERFLOW = 1
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# On the extracted wires hold fell short of its margin again (11 ends, the
+# worst at 3.1 ps), so timing is repaired once more on the routed layout,
+# with the same margins
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/route_repair.tcl
+export ROUTE_REPAIR_MARGINS  = $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)
+

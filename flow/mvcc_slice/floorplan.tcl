@@ -137,6 +137,20 @@ foreach column $columns {
   incr index
 }
 
+# The rows above and below a column are the only ones that cross it, and
+# the placer gathered the version select and the ways' wts logic there, so
+# that the east-west wires met on M6 over a few microns of the columns. Soft
+# blockages keep the global placer out of these rows and leave them to
+# routing. They are soft because the taps in them are fixed.
+foreach column $columns {
+  lassign $column wide narrow
+  set x1 [expr {[[$narrow getBBox] xMin] - [microns $halo_x]}]
+  set x2 [expr {[[$narrow getBBox] xMax] + [microns $halo_x]}]
+  foreach {y1 y2} [list [$core yMin] [[$narrow getBBox] yMin] [[$wide getBBox] yMax] [$core yMax]] {
+    [odb::dbBlockage_create $block $x1 $y1 $x2 $y2] setSoft
+  }
+}
+
 # ============================================================================
 # Pins by interface
 # ============================================================================

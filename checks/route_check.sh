@@ -1,0 +1,61 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# route_check.sh  Router violations and slack of a routed level
+# ----------------------------------------------------------------------------
+#
+# checks/route_check.sh LEVEL BUILD_DIR
+# Fails on a router violation, a missing figure, or negative setup or hold
+# slack at SS or FF, unless signoff/pending lists route_check_LEVEL.
+set -uo pipefail
+
+level=$1
+build=$2
+failures=0
+
+fail() {
+  echo "CHECK $1 FAIL $2"
+  failures=$((failures + 1))
+}
+
+pass() {
+  echo "CHECK $1 PASS $2"
+}
+
+# Router violations, from the last report of the detailed router
+violations=$(grep -h "Number of violations = " "$build/logs/route.log" 2>/dev/null | tail -1 | sed -E 's/.*= ([0-9]+).*/\1/')
+if [ -z "$violations" ]; then
+  fail drc "no violation count in $build/logs/route.log"
+elif [ "$violations" -ne 0 ]; then
+  fail drc "$violations router violations"
+else
+  pass drc "0 router violations"
+fi
+
+# Slack at each corner, on extracted parasitics
+for report in final.txt final_ff.txt; do
+  file=$build/reports/$report
+  if ! grep -q "^parasitics   extracted" "$file" 2>/dev/null; then
+    fail "$report" "no extracted timing in $file"
+    continue
+  fi
+  corner=$(awk '/^corner/ {print $2}' "$file")
+  for kind in setup hold; do
+    wns=$(awk -v k=$kind '$1 == k && $2 == "wns" {print $3}' "$file")
+    if [ -z "$wns" ]; then
+      fail "$kind/$corner" "no $kind figure in $file"
+    elif awk -v w="$wns" 'BEGIN {exit !(w < 0)}'; then
+      fail "$kind/$corner" "wns $wns ps"
+    else
+      pass "$kind/$corner" "wns $wns ps"
+    fi
+  done
+done
+
+echo "route check $level: $failures failed"
+if [ $failures -gt 0 ]; then
+  if grep -q "^route_check_$level " signoff/pending 2>/dev/null; then
+    echo "route check $level: listed in signoff/pending"
+    exit 0
+  fi
+  exit 1
+fi
