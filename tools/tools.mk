@@ -43,6 +43,9 @@ route_summary = { grep -h "GRT-9010" $(1) | tail -1; grep -h "GRT-9011" $(1) | t
 # Simulation
 # ============================================================================
 
+# Cell models in a file list run without their timing blocks
+SIM_NETLIST_OPTIONS = +nospecify
+
 # $(call simulate,FILELIST,TOP,SEED,LOG)
 simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
