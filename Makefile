@@ -98,14 +98,35 @@ fpcheck-selftest: place-mvcc_slice
 	grep -q "CHECK pin_sides FAIL" $(OUT)/mvcc_slice/fpcheck_bad.log
 	@echo "fpcheck-selftest: the damaged layout was rejected"
 
+# Scan shift through the netlist of each placed level, and the four-state
+# power-up reset of the RTL. They work on copies in $(OUT)/own_checks and read
+# the placed levels as they stand without starting the flow, so `make place`
+# comes first.
+SCAN_SHIFT = $(addprefix scan-shift-,$(LEVELS))
+.PHONY: $(SCAN_SHIFT) $(addsuffix -selftest,$(SCAN_SHIFT)) reset-x reset-x-selftest
+
+$(SCAN_SHIFT): scan-shift-%:
+	$(MAKE) -f checks/scan_shift.mk LEVEL=$* check
+
+$(addsuffix -selftest,$(SCAN_SHIFT)): scan-shift-%-selftest:
+	$(MAKE) -f checks/scan_shift.mk LEVEL=$* selftest
+
+reset-x:
+	$(MAKE) -f checks/reset_x.mk check
+
+reset-x-selftest:
+	$(MAKE) -f checks/reset_x.mk selftest
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine \
+CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine reset-x reset-x-selftest \
            place-mvcc_slice early-mvcc_slice fpcheck-mvcc_slice fpcheck-selftest \
+           scan-shift-mvcc_slice scan-shift-mvcc_slice-selftest \
            route-check-mvcc_slice route-check-selftest \
-           place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine
+           place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine \
+           scan-shift-mvcc_engine scan-shift-mvcc_engine-selftest
 
 ci:
 	@mkdir -p $(OUT)

@@ -64,3 +64,13 @@ Records of the runs stand beside this table.
      - not computed
      - 5,738.2 (28,849 cells)
      - trial_placement.rst
+   * - slice-route
+     - mvcc_slice
+     - detailed route, fill and GDS
+     - +30.1 (extracted)
+     - 0
+     - +29.9 SS, +14.4 FF
+     - 31 (global route), cleared by the router
+     - 0
+     - 6,389.2 (43,731 cells)
+     - slice_route.rst

@@ -1,0 +1,76 @@
+# ----------------------------------------------------------------------------
+# reset_x.mk  Four-state power-up reset check of the engine RTL
+# ----------------------------------------------------------------------------
+
+# make -f checks/reset_x.mk check
+# make -f checks/reset_x.mk selftest
+
+SEED    ?= 1
+CPU_SET ?= 0-2
+
+ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+
+include $(ROOT)/tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+HERE := $(ROOT)/build/own_checks/reset_x
+
+# The RTL and memory models in the order of the top testbench's list, and
+# the kit's clock-gate cell, read where it is installed
+DESIGN_FILES = $(shell grep -E '^(rtl|tb/models)/' $(ROOT)/tb/bench.f)
+CELL_MODEL   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BAD_PATCH    = $(ROOT)/tests/cases/reset_x_credit.patch
+
+.PHONY: check selftest
+check: $(HERE)/reset_x.log
+selftest: $(HERE)/reset_x_bad.log
+
+# ============================================================================
+# File lists
+# ============================================================================
+
+# $(call file_list,SOURCE_ROOT): timing checks and paths are off in the cell
+define file_list
+	@mkdir -p $(@D)
+	{ echo "$(SIM_NETLIST_OPTIONS)"; printf '%s\n' $(CELL_MODEL) $(addprefix $(1)/,$(DESIGN_FILES)) $(ROOT)/checks/reset_x_tb.sv; } > $@
+endef
+
+$(HERE)/reset_x.f: $(ROOT)/tb/bench.f
+	$(call file_list,$(ROOT))
+
+# The damaged RTL is a patched copy, and rtl/ stays as it is
+$(HERE)/bad/rtl: $(wildcard $(ROOT)/rtl/*.sv) $(BAD_PATCH)
+	rm -rf $(HERE)/bad
+	mkdir -p $(HERE)/bad/tb
+	cp -r $(ROOT)/rtl $(HERE)/bad/rtl
+	cp -r $(ROOT)/tb/models $(HERE)/bad/tb/models
+	patch -p1 -d $(HERE)/bad < $(BAD_PATCH)
+
+$(HERE)/reset_x_bad.f: $(ROOT)/tb/bench.f $(HERE)/bad/rtl
+	$(call file_list,$(HERE)/bad)
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+$(HERE)/reset_x.log: $(HERE)/reset_x.f $(ROOT)/checks/reset_x_tb.sv $(addprefix $(ROOT)/,$(DESIGN_FILES))
+	@start=$$(date +%s); \
+	taskset -c $(CPU_SET) $(call simulate,$<,reset_x_tb,$(SEED),$@.run); status=$$?; \
+	echo "reset_x: simulated in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	grep "^reset_x:\|RESET_X" $@.run; \
+	test $$status -eq 0 && grep -q "^RESET_X PASS" $@.run
+	mv $@.run $@
+
+# The damaged RTL must fail on unknown outputs, with link-up still reached
+$(HERE)/reset_x_bad.log: $(HERE)/reset_x_bad.f $(ROOT)/checks/reset_x_tb.sv
+	@start=$$(date +%s); \
+	taskset -c $(CPU_SET) $(call simulate,$<,reset_x_tb,$(SEED),$@.run); status=$$?; \
+	echo "reset_x: damaged RTL simulated in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	grep "^reset_x:\|RESET_X" $@.run; \
+	test $$status -ne 0 && grep -q "RESET_X FAIL [0-9]* unknown samples" $@.run
+	mv $@.run $@
+	@echo "reset_x: the damaged RTL was rejected"
