@@ -74,3 +74,13 @@ Records of the runs stand beside this table.
      - 0
      - 6,389.2 (43,731 cells)
      - slice_route.rst
+   * - top-place-routed-views
+     - mvcc_engine
+     - global and detailed placement
+     - +44.5
+     - 0
+     - not computed
+     - not computed
+     - not computed
+     - 5,751.8 (29,109 cells)
+     - slice_route.rst

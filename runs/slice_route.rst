@@ -94,13 +94,22 @@ hook repairs timing once more after detailed routing.
      - +30.1
      - +29.9 / +14.4
 
-The router reports 0 violations, and utilization is 53.3%. The port
+The router reports 0 violations, and utilization is 53.3%. The routed
+layout is drawn in doc/img/mvcc_slice_routed.png. The port
 registers' clock arrives between 353.7 and 375.3 ps at SS (mean 364.3 ps)
 and between 189.2 and 209.4 ps at FF. The macro clocks arrive 30 to 90 ps
 after the registers, which cost about 280 hold buffers; about 12,300 hold
 buffers stand in all, mostly on scan links and port inputs.
 
-3 Sign-off checks run
+3 The top against the routed views
+==================================
+
+The top was placed again against the abstract and Liberty views of the routed
+slice, which carry its extracted clock-to-output (about 500 ps at SS) in
+place of the placement estimate. Its worst setup slack fell from +94.7 ps to
++44.5 ps with ideal clocks at the top (29,109 cells).
+
+4 Sign-off checks run
 =====================
 
 ``signoff run signoff/mvcc_slice.toml --only slack,electrical`` on the routed
