@@ -1,0 +1,43 @@
+# ----------------------------------------------------------------------------
+# equiv.mk  Command lines of the equivalence reference and job
+# ----------------------------------------------------------------------------
+
+# $(call equivalence_reference,TOP,LIBS,DROPPED_PORTS,SOURCES,OUT,LOG): the
+# RTL as one flat module of word cells, its findings beside it
+equivalence_reference = $(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(2)) \
+                        $(addprefix --remove-port ,$(3)) --findings $(basename $(5)).findings \
+                        -o $(5) $(4) > $(6) 2>&1
+
+# $(call equivalence_job,JOB,TOP,LIBS,CLOCKS,HELD_LOW,NETLIST,THREADS,SECONDS):
+# a job that proves NETLIST against in/ref.v, both named from the job's
+# folder. Free registers under mode replace, and the reference's x values
+# taken at any value. Several clocks turn the control rule off.
+equivalence_comma := ,
+equivalence_empty :=
+equivalence_space := $(equivalence_empty) $(equivalence_empty)
+equivalence_list   = $(subst $(equivalence_space),$(equivalence_comma) ,$(strip $(patsubst %,'%',$(1))))
+equivalence_zeros  = $(subst @, ,$(subst $(equivalence_space),$(equivalence_comma) ,$(strip $(patsubst %,%:@0,$(1)))))
+
+equivalence_job = { \
+  echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['$(6)', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: '$(2)'"; \
+  echo "verilog_design2_top: '$(2)'"; \
+  echo "liberty_files: [$(call equivalence_list,$(3))]"; \
+  echo "mode: replace"; \
+  echo "golden_x: free"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(call equivalence_list,$(4))]"; \
+  $(if $(word 2,$(4)),echo "control_rule: off";) \
+  $(if $(strip $(5)),echo "constants: {$(call equivalence_zeros,$(5))}";) \
+  echo "threads: $(7)"; \
+  echo "budget_wall_s: $(8)"; \
+  echo "report_json: '$(basename $(notdir $(1))).json'"; \
+  echo "log_file: '$(basename $(notdir $(1))).log'"; } > $(1)
+
+# Exit code of a proof that found a difference
+EQUIV_UNEQUAL_EXIT = 1
+
+# $(call equivalence_verdict,LOG): the verdict and first difference of a run
+equivalence_verdict = grep -hE "Verdict:|Found difference for" $(1) | sed 's/^.*\] \[eqcheck\] /equivalence: /'
