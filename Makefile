@@ -34,7 +34,9 @@ synth-%:
 place-%:
 	$(MAKE) -f flow/flow.mk DESIGN=$* place
 
-route-%:
+ROUTE = $(addprefix route-,$(LEVELS))
+.PHONY: $(ROUTE)
+$(ROUTE): route-%:
 	$(MAKE) -f flow/flow.mk DESIGN=$* final
 
 place-mvcc_engine: views
@@ -77,7 +79,9 @@ fpcheck-%: place-%
 
 fpcheck: $(addprefix fpcheck-,$(LEVELS))
 
-route-check-%: route-%
+ROUTE_CHECK = $(addprefix route-check-,$(LEVELS))
+.PHONY: $(ROUTE_CHECK)
+$(ROUTE_CHECK): route-check-%: route-%
 	checks/route_check.sh $* $(OUT)/$*
 
 # The route check must reject a router violation and a hold miss
@@ -117,6 +121,13 @@ reset-x:
 reset-x-selftest:
 	$(MAKE) -f checks/reset_x.mk selftest
 
+# Equivalence of each level's last netlist with its RTL, on copies in
+# $(OUT)/equiv; like the scan shift, it reads the layouts as they stand
+EQUIV = $(addprefix equiv-,$(LEVELS))
+.PHONY: $(EQUIV) $(addsuffix -selftest,$(EQUIV))
+$(EQUIV) $(addsuffix -selftest,$(EQUIV)):
+	$(MAKE) -f checks/equiv.mk $@
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -125,7 +136,8 @@ CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine reset-x reset-x-selftest \
            place-mvcc_slice early-mvcc_slice fpcheck-mvcc_slice fpcheck-selftest \
            scan-shift-mvcc_slice scan-shift-mvcc_slice-selftest \
            route-check-mvcc_slice route-check-selftest \
-           place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine \
+           equiv-mvcc_slice equiv-mvcc_slice-selftest \
+           place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine equiv-mvcc_engine \
            scan-shift-mvcc_engine scan-shift-mvcc_engine-selftest
 
 ci:

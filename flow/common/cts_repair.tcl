@@ -31,9 +31,44 @@ proc register_leaves {} {
       continue
     }
     set inst [sta::sta_to_db_inst $buffer]
-    dict set leaves [$inst getName] $inst
+    if {[ungated $inst]} {
+      dict set leaves [$inst getName] $inst
+    }
   }
   return [dict values $leaves]
+}
+
+# A leaf behind a clock gate stops whenever its gate closes, so a macro
+# may only hang on a leaf that reaches the clock port through buffers, or
+# pairs of inverters, alone
+proc ungated {inst} {
+  set inversions 0
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return [expr {$inversions % 2 == 0}]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(CK)?INV} $master]} {
+      incr inversions
+    } elseif {![regexp {^(BUF|CKBUF|HB)} $master]} {
+      return 0
+    }
+  }
+  return 0
 }
 
 proc box_center {box} {
