@@ -84,3 +84,23 @@ Records of the runs stand beside this table.
      - not computed
      - 5,751.8 (29,109 cells)
      - slice_route.rst
+   * - slice-signoff-1
+     - mvcc_slice
+     - whole sign-off, SIGNOFF FAIL (gatesim, equiv, rtl, power, ir, record)
+     - +42.7
+     - 0
+     - +14.1
+     - 31 (global route), cleared by the router
+     - 0
+     - 6,389.2
+     - slice_signoff.rst
+   * - slice-signoff-2
+     - mvcc_slice
+     - whole sign-off, SIGNOFF PASS
+     - +50.1
+     - 0
+     - +14.2
+     - cleared by the router
+     - 0
+     - 6,504.6 (44,890 cells)
+     - slice_signoff.rst

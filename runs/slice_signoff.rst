@@ -1,0 +1,74 @@
+.. ----------------------------------------------------------------------------
+.. slice_signoff.rst  Whole sign-off runs of the slice partition
+.. ----------------------------------------------------------------------------
+
+=================
+Run slice-signoff
+=================
+
+1 First run
+===========
+
+``signoff run signoff/mvcc_slice.toml`` on the routed slice of commit
+1665bc6 took 8 minutes 49 seconds and ended::
+
+  SIGNOFF FAIL mvcc_slice (not signed off): 22 passed; failed: gatesim,
+  equiv, rtl, power, ir, record
+
+Lock, size, placement, structure, design, grid, coverage, macros, bench,
+crossings, parasitics, electrical, slack, corners, LVS, mutants, routing,
+exceptions, clocks, constrained, sdc and DRC passed (setup +42.7 ps, hold
++14.1 ps). Every gate-level run of the final netlist failed from every start
+state, the first wrong response about 315 cycles in, just after the clear::
+
+  FAIL  gatesim      12 of 24 items passed
+        fail final/test=workload: fails from seed1, seed2, seed3, ones:
+        BENCH FAIL (12 errors), after: ERROR cycle 315: wrong response
+
+The synthesized netlist passed every run, so the fault came from layout.
+The project's own equivalence check of the routed netlist pointed at it in
+six seconds: the first difference was the clock pin of
+``g_way[0].u_sram_low.u_macro``. The clock-tree hook had hung each macro's
+clock pin on the nearest buffer that drives register clock pins, and 14 of
+the 16 nearest buffers stood behind clock gates of the row registers and
+queue entries. Those macros were clocked only while an unrelated gate was
+open. Power and IR drop failed because they run the workload on the final
+netlist, and record because runs/signoff.csv did not exist yet.
+
+The hook now takes only leaves that reach the clock port through buffers or
+pairs of inverters (commit ae6238b). A copy of the routed netlist with the 16
+macro clock buffers fed from the clock port passed equivalence in 18 seconds,
+so this was the only difference between the layout and the RTL.
+
+2 Second run
+============
+
+The slice was taken again from its clock tree through routing with the
+corrected hook (44,890 cells, 53.5%, 0 router violations, WNS +39.5 ps at SS
+and hold +14.6 ps at FF in the flow's own report), the equivalence check of
+the routed netlist passed in 11 seconds, and ``signoff run
+signoff/mvcc_slice.toml --record`` took 8 minutes 8 seconds. The report's
+verdict and main items::
+
+  PASS  equiv        6 of 6 items passed
+  PASS  rtl          6 of 6 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  slack        36 of 36 items passed
+        setup/func/SS 0.050061 ns, hold/func/SS 0.029992 ns
+  PASS  clocks       10 of 10 items passed
+        port_skew/func/SS/clk 0.025065 ns (at most 0.04545)
+  PASS  power        3 of 3 items passed
+        total 114.9 mW on the run test=workload, mode func, corner TT
+  PASS  ir           2 of 2 items passed
+        drop/VDD 0.71571 % (at most 1), drop/VSS 0.71 % (at most 1)
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  SIGNOFF PASS mvcc_slice: 27 passed; not applicable: frozen, antenna,
+  rebuilt, levels, goals, faults, record
+
+The notes of that run say what it could not judge. The fakeram macros are
+black boxes taken as their LEF pins in DRC and LVS, ASAP7 has no LVS deck
+(the GDS's metal and vias were traced to the cells' pins), the DRC deck ran
+on 96 of the die's 480 windows, and power and IR drop rest on the macros'
+stated power and on activity without cell delays, so they are estimates.
+The figures are recorded in runs/signoff.csv.
