@@ -59,6 +59,7 @@ MACRO_NAMES = fakeram7_256x256 mvcc_slice
 MACRO_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(SLICE_VIEWS)/mvcc_slice.lef
 MACRO_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SLICE_VIEWS)/mvcc_slice_slow.lib
 FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SLICE_VIEWS)/mvcc_slice_fast.lib
+MACRO_LIBS_FF   = $(FAST_MACRO_LIBS)
 
 export ADDITIONAL_LEFS += $(MACRO_LEFS)
 export ADDITIONAL_LIBS += $(MACRO_LIBS)
@@ -120,3 +121,52 @@ export SCAN_ENABLE  = scan_en
 export SCAN_INPUTS  = scan_in[16] scan_in[17] scan_in[18] scan_in[19]
 export SCAN_OUTPUTS = scan_out[16] scan_out[17] scan_out[18] scan_out[19]
 export SCAN_EXCLUDE = *u_sync*
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The port budgets count from the registers' mean clock arrival, so timing
+# is repaired once the tree stands and the constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(ENGINE_DIR)/cts_macros.tcl
+export POST_CTS_TCL           = $(ENGINE_ROOT)/flow/common/cts_repair.tcl
+
+export CLOCK_WIRE_LAYER = M5
+
+# Margins in ps, at both corners
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export MIN_CLK_ROUTING_LAYER = M4
+
+# The slices' pins are brought onto the M4 tracks before global routing,
+# and the repaired netlist is routed once more in full after it
+export PRE_GLOBAL_ROUTE_TCL  = $(ENGINE_DIR)/slice_tracks.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ENGINE_DIR)/grt_reroute.tcl
+
+# Global routing leaves 8 single-track overflows, all in front of table copy
+# A's lower pins, where its M4 pins enter, each with free tracks beside it.
+# Detailed routing is started with them and judged by its own violation
+# count.
+ALLOW_OVERFLOW = 1
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+export POST_DETAIL_ROUTE_TCL = $(ENGINE_ROOT)/tools/route_repair.tcl
+export ROUTE_REPAIR_MARGINS  = $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)
+
+# ============================================================================
+# Final layout
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(ENGINE_DIR)/final_rc.tcl
+
+# The slices' own layout is merged into the top's GDS. The table macros have
+# no layout of their own, as the platform ships none.
+export ADDITIONAL_GDS = $(SLICE_VIEWS)/mvcc_slice.gds
