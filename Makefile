@@ -18,10 +18,10 @@ include tools/tools.mk
 all: place
 
 help:
-	@echo "make ci          CI checks: lock, design, bench and mutants, the slice routed and the top placed, early sign-off, floorplan and route checks"
+	@echo "make ci          CI checks: lock, design, bench and mutants, both levels routed, early sign-off, floorplan, route, scan, reset and equivalence checks"
 	@echo "make place       synthesis, floorplan and placement of both levels"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make signoff     every level from a clean build, then the sign-off command"
+	@echo "make signoff     every level routed from a clean build, each followed by the sign-off command"
 
 # ============================================================================
 # Flow, level by level
@@ -39,7 +39,7 @@ ROUTE = $(addprefix route-,$(LEVELS))
 $(ROUTE): route-%:
 	$(MAKE) -f flow/flow.mk DESIGN=$* final
 
-place-mvcc_engine: views
+place-mvcc_engine route-mvcc_engine: views
 
 views: route-mvcc_slice
 	$(MAKE) -f flow/views.mk views
@@ -138,6 +138,7 @@ CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine reset-x reset-x-selftest \
            route-check-mvcc_slice route-check-selftest \
            equiv-mvcc_slice equiv-mvcc_slice-selftest \
            place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine equiv-mvcc_engine \
+           route-check-mvcc_engine \
            scan-shift-mvcc_engine scan-shift-mvcc_engine-selftest
 
 ci:
@@ -161,8 +162,9 @@ ci:
 
 signoff:
 	rm -rf $(OUT)/mvcc_slice $(OUT)/mvcc_engine
-	$(MAKE) place
+	$(MAKE) route-mvcc_slice
 	signoff run signoff/mvcc_slice.toml --out $(OUT)/signoff/mvcc_slice
+	$(MAKE) route-mvcc_engine
 	signoff run signoff/mvcc_engine.toml --out $(OUT)/signoff/mvcc_engine
 
 clean:

@@ -104,3 +104,17 @@ scheme = "reset"
 from = ["rst_core_n", "rst_axi_n"]
 modes = ["func"]
 reason = "both resets assert asynchronously and are released through the two-stage synchronizers of the clock and reset unit"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "registers are 32-bit words decoded from address bits 11:2, as the interface datasheet gives"
