@@ -104,3 +104,33 @@ Records of the runs stand beside this table.
      - 0
      - 6,504.6 (44,890 cells)
      - slice_signoff.rst
+   * - top-route-1
+     - mvcc_engine
+     - detailed route, fill and GDS, against the slice views before its clock fix
+     - +2.3
+     - 0
+     - +24.7 SS, +11.3 FF
+     - 8 (global route), cleared by the router
+     - 0
+     - 7,899.8 (54,440 cells)
+     - top_route.rst
+   * - top-route-2
+     - mvcc_engine
+     - detailed route, fill and GDS, against the signed-off slice
+     - +23.3
+     - 0
+     - +28.5 SS, +10.4 FF
+     - 8 (global route), cleared by the router
+     - 0
+     - 7,983.2 (56,823 cells)
+     - top_route.rst
+   * - engine-signoff-1
+     - mvcc_engine
+     - whole sign-off of top-route-2, SIGNOFF FAIL
+     - slack check passed
+     - 0
+     - slack check passed
+     - as top-route-2
+     - see record
+     - 7,983.2
+     - engine_signoff.rst
