@@ -126,11 +126,11 @@ Records of the runs stand beside this table.
      - top_route.rst
    * - engine-signoff-1
      - mvcc_engine
-     - whole sign-off of top-route-2, SIGNOFF FAIL
+     - whole sign-off of top-route-2, SIGNOFF FAIL (structure, ir, clocks, electrical)
      - slack check passed
      - 0
      - slack check passed
      - as top-route-2
-     - see record
+     - 0 (sign-off DRC passed)
      - 7,983.2
      - engine_signoff.rst
