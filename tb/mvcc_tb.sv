@@ -1925,6 +1925,68 @@ module mvcc_tb;
         wait_credits_home(400);
       end
       check_core_registers();
+
+      // One lane alone on each slice
+      ts = 40'd6000;
+      for (int l = 0; l < 2; l++)
+        for (int s = 0; s < SLICES; s++) slot_rate(l, s, ts + 40'(4 * l + s));
+      check_core_registers();
+
+      // Responses of three slices on one lane
+      for (int l = 0; l < 2; l++)
+        for (int s = 0; s < SLICES; s++) response_burst(l, s, ts + 40'(16 + 4 * l + s));
+      check_core_registers();
+    endtask
+
+    // In the latency table of the design specification, section 6.1, a request
+    // issued in cycle 6 loads the response port register in 15, and its
+    // credit returns with it. The slice registers the credit in 16, counts
+    // it in 17 and can spend it in the slot of 18, so each of the four
+    // credits goes round in twelve cycles and one lane alone gets 4 / 12 =
+    // 0.33 operations per cycle from one slice. The floor is 0.30, taken
+    // over 39 responses after the first eight.
+    task slot_rate(input int lane, input int slice, input logic [TS_W-1:0] ts);
+      bench_op ops[$];
+      longint span;
+
+      for (int i = 0; i < 48; i++)
+        ops.push_back(send(lane, OP_READ, key_at(slice, {lane[0], 7'(i)}, 54'(i + 1)), ts, '0, '0));
+      wait_quiet(600);
+
+      span = ops[47].s - ops[8].s;
+      note($sformatf("lane %0d alone on slice %0d: 39 responses in %0d cycles", lane, slice, span));
+      if (span * 30 > 39 * 100)
+        fail($sformatf("lane %0d alone on slice %0d: 39 responses took %0d cycles, floor 0.30 per cycle",
+                       lane, slice, span));
+    endtask
+
+    // The lane first gives two slices more requests than their credits let
+    // them issue, with the other lane taking some of their slots at the
+    // start, so that their queues fill. It then sends every second request
+    // to a third slice. All three answer on the lane, which sends one
+    // response a cycle, so each slice must stop at four responses in flight
+    // on the lane, or its four-entry gather buffer overflows and the
+    // scoreboard sees responses lost or repeated.
+    task response_burst(input int lane, input int slice, input logic [TS_W-1:0] ts);
+      int first;
+      int second;
+      int target;
+      bench_op b;
+
+      first = (slice + 1) % SLICES;
+      second = (slice + 2) % SLICES;
+      for (int i = 0; i < 24; i++) begin
+        target = (i % 2 == 0) ? first : second;
+        b = send(lane, OP_READ, key_at(target, {lane[0], 7'(i / 2)}, 54'(i + 1)), ts, '0, '0);
+        if (i < 8)
+          b = send(1 - lane, OP_READ, key_at(target, {!lane[0], 7'(i / 2)}, 54'(i + 1)), ts, '0, '0);
+      end
+
+      for (int i = 0; i < 64; i++) begin
+        target = (i % 2 == 0) ? slice : (i % 4 == 1) ? first : second;
+        b = send(lane, OP_READ, key_at(target, {lane[0], 7'(64 + i / 2)}, 54'(i + 1)), ts, '0, '0);
+      end
+      wait_quiet(1000);
     endtask
 
     // ==========================================================================
