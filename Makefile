@@ -21,7 +21,7 @@ help:
 	@echo "make ci          CI checks: lock, design, bench and mutants, both levels routed, early sign-off, floorplan, route, scan, reset and equivalence checks"
 	@echo "make place       synthesis, floorplan and placement of both levels"
 	@echo "make model       protocol models (outside CI)"
-	@echo "make signoff     every level routed from a clean build, each followed by the sign-off command"
+	@echo "make signoff     every level routed from a clean build, the sign-off command on each, then the own scripts"
 
 # ============================================================================
 # Flow, level by level
@@ -79,17 +79,33 @@ fpcheck-%: place-%
 
 fpcheck: $(addprefix fpcheck-,$(LEVELS))
 
+# The route check also reads the gate's logs: constraints that match
+# nothing, unconstrained endpoints, macros, supply pins and unrouted nets.
+# A gate that fails still leaves its logs for the route check to count.
 ROUTE_CHECK = $(addprefix route-check-,$(LEVELS))
+ROUTE_GATE  = $(OUT)/own_checks2/route_gate
 .PHONY: $(ROUTE_CHECK)
 $(ROUTE_CHECK): route-check-%: route-%
-	checks/route_check.sh $* $(OUT)/$*
+	-$(MAKE) --no-print-directory -f checks/routed_checks.mk route-gate LEVEL=$* \
+	  BUILD_DIR=$(abspath $(OUT))/$* GATE_DIR=$(abspath $(ROUTE_GATE))/$* SLICE_VIEWS=$(abspath $(OUT))/mvcc_slice
+	checks/route_check.sh $* $(OUT)/$* $(ROUTE_GATE)/$*
 
-# The route check must reject a router violation and a hold miss
+# The route check must reject a router violation, a hold miss, overlapping
+# macros, an unrouted net, open ground pins, unconstrained outputs and a
+# constraint on a port that does not exist
 route-check-selftest: route-mvcc_slice
-	tests/cases/route_check_bad_input.sh $(OUT)/mvcc_slice $(OUT)/route_check_bad
-	! checks/route_check.sh mvcc_slice $(OUT)/route_check_bad > $(OUT)/route_check_bad.log
+	tests/cases/route_check_bad_input.sh $(OUT)/mvcc_slice $(OUT)/route_check_bad constraints/mvcc_slice.sdc
+	-$(MAKE) --no-print-directory -f checks/routed_checks.mk route-gate LEVEL=mvcc_slice \
+	  BUILD_DIR=$(abspath $(OUT))/route_check_bad GATE_DIR=$(abspath $(OUT))/route_check_bad/gate \
+	  GATE_SDC=$(abspath $(OUT))/route_check_bad/constraints.sdc
+	! checks/route_check.sh mvcc_slice $(OUT)/route_check_bad $(OUT)/route_check_bad/gate > $(OUT)/route_check_bad.log
 	grep -q "CHECK drc FAIL" $(OUT)/route_check_bad.log
 	grep -q "CHECK hold/FF FAIL" $(OUT)/route_check_bad.log
+	grep -q "CHECK macros FAIL" $(OUT)/route_check_bad.log
+	grep -q "CHECK unrouted FAIL" $(OUT)/route_check_bad.log
+	grep -q "CHECK supply_pins FAIL" $(OUT)/route_check_bad.log
+	grep -q "CHECK unconstrained/func FAIL" $(OUT)/route_check_bad.log
+	grep -q "CHECK sdc_match/func FAIL" $(OUT)/route_check_bad.log
 	@echo "route-check-selftest: the failing layout was rejected"
 
 # The check must reject a damaged copy of the placed slice
@@ -128,6 +144,39 @@ EQUIV = $(addprefix equiv-,$(LEVELS))
 $(EQUIV) $(addsuffix -selftest,$(EQUIV)):
 	$(MAKE) -f checks/equiv.mk $@
 
+# Timing of the routed levels on copies in $(OUT)/own_checks2: the top with
+# its slices read flat, and the clock arrival at the port registers of both
+# levels. Like the scan shift they read the layouts as they stand, so both
+# levels are routed first.
+ROUTED_TIMING = flat-timing flat-timing-selftest port-clocks port-clocks-selftest
+.PHONY: $(ROUTED_TIMING)
+$(ROUTED_TIMING):
+	$(MAKE) --no-print-directory -f checks/routed_checks.mk $@
+
+# SLVT share of each level's cells, at most 32%
+# Macros and the slice partition are no cells of the level that holds them.
+VT_SHARE_LIMIT = 32
+VT_SHARE = $(addprefix vt-share-,$(LEVELS))
+.PHONY: vt-share vt-share-selftest $(VT_SHARE)
+macro_names = $(shell sed -n 's/^MACRO_NAMES *= *//p' flow/$(1)/config.mk)
+
+$(VT_SHARE): vt-share-%:
+	checks/vt_share.py $* $(OUT)/$*/final.v $(VT_SHARE_LIMIT) --not-cells $(call macro_names,$*) --pending signoff/pending
+
+vt-share: $(VT_SHARE)
+
+# The check must reject a slice netlist with two cells in five renamed to
+# SLVT, and an empty netlist
+VT_BAD = $(OUT)/own_checks2/vt_share
+vt-share-selftest:
+	tests/cases/vt_share_bad_netlist.sh $(OUT)/mvcc_slice/final.v $(VT_BAD)/slvt.v
+	! checks/vt_share.py mvcc_slice $(VT_BAD)/slvt.v $(VT_SHARE_LIMIT) --not-cells $(call macro_names,mvcc_slice) > $(VT_BAD)/slvt.log
+	grep -q "CHECK vt_share/mvcc_slice FAIL" $(VT_BAD)/slvt.log
+	: > $(VT_BAD)/empty.v
+	! checks/vt_share.py mvcc_slice $(VT_BAD)/empty.v $(VT_SHARE_LIMIT) > $(VT_BAD)/empty.log
+	grep -q "CHECK netlist/mvcc_slice FAIL" $(VT_BAD)/empty.log
+	@echo "vt-share-selftest: the SLVT-heavy and the empty netlist were rejected"
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -138,7 +187,8 @@ CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine reset-x reset-x-selftest \
            route-check-mvcc_slice route-check-selftest \
            equiv-mvcc_slice equiv-mvcc_slice-selftest \
            place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine equiv-mvcc_engine \
-           route-check-mvcc_engine \
+           route-check-mvcc_engine vt-share vt-share-selftest \
+           flat-timing flat-timing-selftest port-clocks port-clocks-selftest \
            scan-shift-mvcc_engine scan-shift-mvcc_engine-selftest
 
 ci:
@@ -166,6 +216,11 @@ signoff:
 	signoff run signoff/mvcc_slice.toml --out $(OUT)/signoff/mvcc_slice
 	$(MAKE) route-mvcc_engine
 	signoff run signoff/mvcc_engine.toml --out $(OUT)/signoff/mvcc_engine
+	$(MAKE) -k $(OWN_SIGNOFF)
+
+# The project's own scripts that sign-off needs beside the command
+OWN_SIGNOFF = route-check-mvcc_slice route-check-mvcc_engine flat-timing port-clocks vt-share \
+              scan-shift-mvcc_slice scan-shift-mvcc_engine reset-x equiv-mvcc_slice equiv-mvcc_engine
 
 clean:
 	rm -rf $(OUT)/mvcc_slice $(OUT)/mvcc_engine $(OUT)/signoff*

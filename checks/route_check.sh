@@ -1,15 +1,17 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------------
-# route_check.sh  Router violations and slack of a routed level
+# route_check.sh  Router violations, slack and gate of a routed level
 # ----------------------------------------------------------------------------
 #
-# checks/route_check.sh LEVEL BUILD_DIR
-# Fails on a router violation, a missing figure, or negative setup or hold
-# slack at SS or FF, unless signoff/pending lists route_check_LEVEL.
+# checks/route_check.sh LEVEL BUILD_DIR GATE_DIR
+# Fails on a router violation, a missing figure, negative setup or hold
+# slack at SS or FF, or a failed item of the constraint and connection gate
+# whose logs GATE_DIR holds, unless signoff/pending lists route_check_LEVEL.
 set -uo pipefail
 
 level=$1
 build=$2
+gate=${3:-}
 failures=0
 
 fail() {
@@ -49,6 +51,19 @@ for report in final.txt final_ff.txt; do
       pass "$kind/$corner" "wns $wns ps"
     fi
   done
+done
+
+# Constraint and connection gate, one log a mode; the layout items are in
+# the first
+for mode in func shift; do
+  log=$gate/$mode.log
+  if [ -z "$gate" ] || ! grep -q "^route gate $level $mode: [0-9]* failed" "$log" 2>/dev/null; then
+    fail "gate/$mode" "no complete gate log $log"
+    continue
+  fi
+  grep "^CHECK " "$log"
+  gate_failures=$(grep -c "^CHECK [^ ]* FAIL" "$log")
+  failures=$((failures + gate_failures))
 done
 
 echo "route check $level: $failures failed"
