@@ -177,6 +177,24 @@ vt-share-selftest:
 	grep -q "CHECK netlist/mvcc_slice FAIL" $(VT_BAD)/empty.log
 	@echo "vt-share-selftest: the SLVT-heavy and the empty netlist were rejected"
 
+# The top's supply sources are generated from its routed DEF and committed.
+# The check regenerates them and fails where the committed file differs,
+# and its self-test must reject a copy with one point moved off its strap.
+BUMPS = $(OUT)/own_checks/bumps
+.PHONY: bumps-check bumps-check-selftest
+bumps-check: route-mvcc_engine
+	@mkdir -p $(BUMPS)
+	flow/mvcc_engine/bumps.py $(OUT)/mvcc_engine/final.def $(BUMPS)/power.toml
+	cmp $(BUMPS)/power.toml signoff/mvcc_engine.power.toml
+	@echo "bumps-check: signoff/mvcc_engine.power.toml matches the routed top"
+
+bumps-check-selftest: route-mvcc_engine
+	@mkdir -p $(BUMPS)
+	sed '0,/\["M9", \([0-9.]*\), /s//["M9", 1.000, /' signoff/mvcc_engine.power.toml > $(BUMPS)/moved.toml
+	flow/mvcc_engine/bumps.py $(OUT)/mvcc_engine/final.def $(BUMPS)/power.toml
+	! cmp -s $(BUMPS)/power.toml $(BUMPS)/moved.toml
+	@echo "bumps-check-selftest: the moved point was rejected"
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -187,7 +205,7 @@ CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine reset-x reset-x-selftest \
            route-check-mvcc_slice route-check-selftest \
            equiv-mvcc_slice equiv-mvcc_slice-selftest \
            place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine equiv-mvcc_engine \
-           route-check-mvcc_engine vt-share vt-share-selftest \
+           route-check-mvcc_engine bumps-check bumps-check-selftest vt-share vt-share-selftest \
            flat-timing flat-timing-selftest port-clocks port-clocks-selftest \
            scan-shift-mvcc_engine scan-shift-mvcc_engine-selftest
 

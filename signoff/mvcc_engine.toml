@@ -2,7 +2,7 @@
 # mvcc_engine.toml  Sign-off configuration of the top level
 # ----------------------------------------------------------------------------
 
-include = "signoff/mvcc_engine.limits.toml"
+include = ["signoff/mvcc_engine.limits.toml", "signoff/mvcc_engine.power.toml"]
 design = "designs/mvcc_engine.json"
 
 # Views of the hardened slice, as its own flow writes them

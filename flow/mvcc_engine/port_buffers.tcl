@@ -21,6 +21,23 @@ foreach term [[ord::get_db_block] getBTerms] {
       continue
     }
   }
-  lappend open [$term getName]
+  lappend open $term
 }
-puts "port_buffers: $kept input buffers kept, [llength $open] inputs without one: $open"
+
+# Repair before the tree can remove a buffer that nothing kept yet, so an
+# input that drives logic directly gets a new one here
+set added {}
+set unbuffered {}
+foreach term $open {
+  set net [$term getNet]
+  if {[$term getName] eq "clk" || [llength [$net getITerms]] == 0} {
+    lappend unbuffered [$term getName]
+    continue
+  }
+  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+    -buffer_name port_buffer -net_name port_net]
+  [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+  lappend added [$term getName]
+}
+puts "port_buffers: $kept input buffers kept, [llength $added] added ($added),\
+  [llength $unbuffered] inputs without one: $unbuffered"
