@@ -461,6 +461,16 @@ and lane) sustains about 1.66 operations per cycle on uniform keys, and with
 two response credits about 1.1. The sustained workload of the testbench
 measures the design itself against the required 1.5.
 
+The design's response credit loop is twelve cycles, not the eight of that
+model. A credit is taken at issue in cycle 6 of the table in section 6.1,
+returns with the response in cycle 15 and can be taken again at the issue
+slot of cycle 18. One lane alone on one slice therefore reaches 4 / 12
+operations per cycle instead of the slot rate of 0.5, and the testbench
+measures 0.34. On uniform keys the lanes spread over four slices, so the
+loop binds less: the sustained workload measures 1.553 operations per cycle
+against the required 1.5. The margin is 3.5%, and a workload that keeps
+one lane on one slice falls to a third of an operation per cycle.
+
 A commit message costs three table accesses. The sustained workload uses
 transactions of eight operations on average with W advanced every 64 cycles,
 which needs about 0.19 commits per cycle against a capacity above 0.5. Short
@@ -581,6 +591,47 @@ channel, registered at both ends. The top routes to M7, and M7 over the slices
 carries north-south buses where the strips are full. The trial outline is
 about 410 x 640 um.
 
+9.3 Outlines at RTL freeze
+--------------------------
+
+The RTL is frozen at commit f7228db. Later RTL changes need a reason from a
+report, a review or a failing test. The slice's outline for the final drop
+is sized from the routed base of sign-off run slice-signoff-2 (layout of
+commit ae6238b), whose cells take 6,504.6 um^2 with the hold buffers and
+197.5 um^2 of taps. No patch of the reclaim sweep exists yet, so the drop is
+taken as 8% of the slice's cell area. The derivation is given below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area (um^2)
+   * - macros, 16 of them
+     - 16,853.8
+   * - cells of the routed base, hold buffers included
+     - 6,504.6
+   * - final drop, 8% of the cells
+     - 520.4
+   * - taps
+     - 197.5
+   * - total
+     - 24,076.3
+   * - core at 57% utilization
+     - 42,239
+
+At 2:1 with the long side east-west, the core is 538 rows (145.26 um) high
+and 5,385 sites (290.79 um) wide, 42,240 um^2, which gives 57.0%. With the
+1.08 um margin on every side the slice's outline is 292.95 x 147.42 um,
+against the trial's 297.16 x 150.12 um. The macro columns (126 um) keep
+19 um of rows above and below them.
+
+The top is sized from four such slices in one column with three 12 um
+channels (625.7 um), 4.7 um of rows at each end, the 49.68 um west strip
+and the 61.4 um east strip of the trial layout. Its core is then 404.03 x
+635.04 um (7,482 sites by 2,352 rows) and its outline 406.19 x 637.20 um,
+against the trial's 410.4 x 648.0 um. The slices stand on the 2.16 um grid
+that both the rows and the M4 tracks share.
+
 10 Power grid
 =============
 
@@ -590,6 +641,31 @@ and M9 straps and is fed from a micro-bump array, each rail on a 50 um grid,
 modelled as sources on M9. The static IR-drop limit of 3% per rail is shared
 as 1.0% in the slice, fed at its pins, and 2.0% at the top, from the bumps to
 the slice pins. The estimate is 220 mW in macros and 150 to 250 mW in logic.
+
+The grid layers are listed below. Every layer from M6 up has a sheet
+resistance of about 0.4 ohm, so M8 and M9, which carry no signals, are made
+dense.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps (width, pitch for each net)
+     - Joins
+   * - M7
+     - 0.544 um, 10.8 um, north-south
+     - the slices' M6 straps and the top's M6
+   * - M8
+     - 1.6 um, 8.0 um, east-west
+     - M7 below, M9 above
+   * - M9
+     - 1.6 um, 8.0 um, north-south
+     - the bumps
+
+The VDD bumps stand at (25 + 50i, 25 + 50j) um and the VSS bumps half a
+pitch off, at (50 + 50i, 50 + 50j) um, 104 and 96 of them on the 410 x 648 um
+die. Each 16 um pad covers two M9 straps of its net, and sign-off feeds
+those straps at points 2 um apart under the pad.
 
 11 Timing
 =========
