@@ -18,7 +18,7 @@ include tools/tools.mk
 all: place
 
 help:
-	@echo "make ci          CI checks: lock, design, bench and mutants, both levels routed, early sign-off, floorplan, route, scan, reset and equivalence checks"
+	@echo "make ci          CI checks: lock, design, bench, mutants and coverage, both levels routed, early sign-off, the own checks and equivalence"
 	@echo "make place       synthesis, floorplan and placement of both levels"
 	@echo "make model       protocol models (outside CI)"
 	@echo "make signoff     every level routed from a clean build, the sign-off command on each, then the own scripts"
@@ -55,7 +55,7 @@ lock:
 	signoff lock
 
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out $(OUT)/signoff_bench_$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(OUT)/signoff_bench_$*
 
 bench: $(addprefix bench-,$(LEVELS))
 

@@ -149,8 +149,9 @@ export MIN_CLK_ROUTING_LAYER = M4
 export PRE_GLOBAL_ROUTE_TCL  = $(ENGINE_DIR)/slice_tracks.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ENGINE_DIR)/grt_reroute.tcl
 
-# Global routing leaves 8 single-track overflows, all in front of table copy
-# A's lower pins, where its M4 pins enter, each with free tracks beside it.
+# Global routing leaves 3 to 9 single-track overflows (8 in front of table
+# copy A's lower M4 pins in top-route-2, 9 in top-route-5), each with free
+# tracks beside it.
 # Detailed routing is started with them and judged by its own violation
 # count.
 ALLOW_OVERFLOW = 1
