@@ -118,10 +118,10 @@ fpcheck-selftest: place-mvcc_slice
 	grep -q "CHECK pin_sides FAIL" $(OUT)/mvcc_slice/fpcheck_bad.log
 	@echo "fpcheck-selftest: the damaged layout was rejected"
 
-# Scan shift through the netlist of each placed level, and the four-state
-# power-up reset of the RTL. They work on copies in $(OUT)/own_checks and read
-# the placed levels as they stand without starting the flow, so `make place`
-# comes first.
+# Scan shift through the final netlist of each routed level, and the
+# four-state power-up reset of the RTL. They work on copies in
+# $(OUT)/own_checks and read the routed levels as they stand without starting
+# the flow, so the levels are routed first.
 SCAN_SHIFT = $(addprefix scan-shift-,$(LEVELS))
 .PHONY: $(SCAN_SHIFT) $(addsuffix -selftest,$(SCAN_SHIFT)) reset-x reset-x-selftest
 
@@ -201,8 +201,8 @@ bumps-check-selftest: route-mvcc_engine
 
 CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine reset-x reset-x-selftest \
            place-mvcc_slice early-mvcc_slice fpcheck-mvcc_slice fpcheck-selftest \
-           scan-shift-mvcc_slice scan-shift-mvcc_slice-selftest \
            route-check-mvcc_slice route-check-selftest \
+           scan-shift-mvcc_slice scan-shift-mvcc_slice-selftest \
            equiv-mvcc_slice equiv-mvcc_slice-selftest \
            place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine equiv-mvcc_engine \
            route-check-mvcc_engine bumps-check bumps-check-selftest vt-share vt-share-selftest \

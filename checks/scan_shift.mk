@@ -1,11 +1,12 @@
 # ----------------------------------------------------------------------------
-# scan_shift.mk  Scan shift simulation of a placed level
+# scan_shift.mk  Scan shift simulation of a routed level
 # ----------------------------------------------------------------------------
 
 # make -f checks/scan_shift.mk LEVEL=mvcc_slice check
 # make -f checks/scan_shift.mk LEVEL=mvcc_engine selftest
 
 LEVEL   ?= mvcc_slice
+STAGE   ?= final
 SEED    ?= 1
 THREADS ?= 3
 CPU_SET ?= 0-2
@@ -34,30 +35,30 @@ check: $(HERE)/scan_shift.log
 selftest: $(HERE)/scan_shift_cut.log
 
 # ============================================================================
-# Copies of the placed levels
+# Copies of the levels' last databases
 # ============================================================================
 
-$(WORK)/%/placed.odb: $(ROOT)/build/%/placed.odb
+$(WORK)/%/$(STAGE).odb: $(ROOT)/build/%/$(STAGE).odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(WORK)/%/placed.v: $(WORK)/%/placed.odb
+$(WORK)/%/$(STAGE).v: $(WORK)/%/$(STAGE).odb
 	printf 'read_db %s\nwrite_verilog %s\n' $< $@ > $(@D)/write_netlist.tcl
 	$(call pnr_script,$(@D)/write_netlist.tcl,$(@D)/write_netlist.log,$(THREADS))
 
 # The kit's cell models cover the RVT cells alone. An LVT cell has the same
 # function as its RVT twin, so the simulated copy names the RVT model.
-$(WORK)/%/placed_sim.v: $(WORK)/%/placed.v
+$(WORK)/%/$(STAGE)_sim.v: $(WORK)/%/$(STAGE).v
 	sed -E 's/(_ASAP7_75t)_L\b/\1_R/g' $< > $@
 
-$(WORK)/%/placed_cut.v: $(WORK)/%/placed_sim.v $(ROOT)/tests/cases/scan_cut_chain.sh
+$(WORK)/%/$(STAGE)_cut.v: $(WORK)/%/$(STAGE)_sim.v $(ROOT)/tests/cases/scan_cut_chain.sh
 	$(ROOT)/tests/cases/scan_cut_chain.sh $< $@
 
 # ============================================================================
-# Chains traced in the placed database
+# Chains traced in the database
 # ============================================================================
 
-$(WORK)/%/scan_trace.txt: $(WORK)/%/placed.odb $(ROOT)/flow/common/scan_check.tcl
+$(WORK)/%/scan_trace.txt: $(WORK)/%/$(STAGE).odb $(ROOT)/flow/common/scan_check.tcl
 	CHECK_ODB=$< SCAN_INPUTS="$(call config,$*,SCAN_INPUTS)" SCAN_OUTPUTS="$(call config,$*,SCAN_OUTPUTS)" \
 	$(call pnr_script,$(ROOT)/flow/common/scan_check.tcl,$(@D)/scan_check.log,$(THREADS)) \
 	  || { grep "scan_check" $(@D)/scan_check.log; exit 1; }
@@ -91,9 +92,9 @@ $(HERE)/scan_chains.svh: $(HERE)/scan_chains.txt
 # Simulation
 # ============================================================================
 
-# The top runs with the placed slice as the model of each slice instance
-NETLIST_SIM = $(HERE)/placed_sim.v $(if $(filter mvcc_engine,$(LEVEL)),$(WORK)/mvcc_slice/placed_sim.v)
-NETLIST_CUT = $(HERE)/placed_cut.v $(if $(filter mvcc_engine,$(LEVEL)),$(WORK)/mvcc_slice/placed_sim.v)
+# The top runs with the slice's netlist as the model of each slice instance
+NETLIST_SIM = $(HERE)/$(STAGE)_sim.v $(if $(filter mvcc_engine,$(LEVEL)),$(WORK)/mvcc_slice/$(STAGE)_sim.v)
+NETLIST_CUT = $(HERE)/$(STAGE)_cut.v $(if $(filter mvcc_engine,$(LEVEL)),$(WORK)/mvcc_slice/$(STAGE)_sim.v)
 
 # $(call file_list,NETLISTS): timing checks and paths are off in the cells
 define file_list
