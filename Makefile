@@ -14,7 +14,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 -include models/model.mk
 
-.PHONY: all ci lock bench synth place views early fpcheck fpcheck-selftest route-check-selftest signoff clean help
+.PHONY: all ci lock bench synth place views early fpcheck fpcheck-selftest fpcheck-outline-selftest route-check-selftest signoff clean help
 all: place
 
 help:
@@ -118,6 +118,21 @@ fpcheck-selftest: place-mvcc_slice
 	grep -q "CHECK pin_sides FAIL" $(OUT)/mvcc_slice/fpcheck_bad.log
 	@echo "fpcheck-selftest: the damaged layout was rejected"
 
+# The check must reject a slice whose core lost half its rows (utilization)
+# and a top whose southern channel is 16 um wide (channels)
+fpcheck-outline-selftest: place-mvcc_slice place-mvcc_engine
+	tests/cases/floorplan_bad_outline.sh mvcc_slice $(OUT)/mvcc_slice/placed.def $(OUT)/mvcc_slice/placed_rows.def
+	! LEVEL=mvcc_slice DEF=$(OUT)/mvcc_slice/placed_rows.def CONFIG=flow/mvcc_slice/config.mk \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEFS)" \
+	  openroad -exit -no_init -no_splash checks/floorplan_check.tcl > $(OUT)/mvcc_slice/fpcheck_rows.log 2>&1
+	grep -q "CHECK utilization FAIL" $(OUT)/mvcc_slice/fpcheck_rows.log
+	tests/cases/floorplan_bad_outline.sh mvcc_engine $(OUT)/mvcc_engine/placed.def $(OUT)/mvcc_engine/placed_channel.def
+	! LEVEL=mvcc_engine DEF=$(OUT)/mvcc_engine/placed_channel.def CONFIG=flow/mvcc_engine/config.mk \
+	  LEFS="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEFS) $(OUT)/mvcc_slice/mvcc_slice.lef" \
+	  openroad -exit -no_init -no_splash checks/floorplan_check.tcl > $(OUT)/mvcc_engine/fpcheck_channel.log 2>&1
+	grep -q "CHECK channels FAIL" $(OUT)/mvcc_engine/fpcheck_channel.log
+	@echo "fpcheck-outline-selftest: the halved core and the wide channel were rejected"
+
 # Scan shift through the final netlist of each routed level, and the
 # four-state power-up reset of the RTL. They work on copies in
 # $(OUT)/own_checks and read the routed levels as they stand without starting
@@ -204,7 +219,7 @@ CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine reset-x reset-x-selftest \
            route-check-mvcc_slice route-check-selftest \
            scan-shift-mvcc_slice scan-shift-mvcc_slice-selftest \
            equiv-mvcc_slice equiv-mvcc_slice-selftest \
-           place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine equiv-mvcc_engine \
+           place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine fpcheck-outline-selftest equiv-mvcc_engine \
            route-check-mvcc_engine bumps-check bumps-check-selftest vt-share vt-share-selftest \
            flat-timing flat-timing-selftest port-clocks port-clocks-selftest \
            scan-shift-mvcc_engine scan-shift-mvcc_engine-selftest
