@@ -67,3 +67,49 @@ The run took 32 minutes, most of it in DRC, and wrote the top's figures to
 runs/signoff.csv. Paths through the table macros rest on their
 typical-only views, and the slices are timed by their Liberty views, not
 flat.
+
+4 Runs engine-signoff-2 and engine-signoff-3
+============================================
+
+Both ran ``signoff run signoff/mvcc_engine.toml --record`` on the layout of
+top-route-5: the micro-bump sources, M8 and M9 straps 8 um apart for each
+net, and the kept buffer on cmt_data[2]. The second run took 32 minutes and
+failed on the levels check alone, apart from pending rows that nothing
+failed under any more (port buffers, clock slew, IR)::
+
+  FAIL  levels       0 of 1 items passed
+        fail mvcc_slice: no run of its own has judged this GDS
+
+The slice's GDS had been written again when the slice was rebuilt
+(slice-signoff-3), so that run's power took no current for the slices
+(34.3 mW in all), and its IR result is void. After slice-signoff-3 judged
+that GDS, the third run took 36 minutes beside a CI run and gave::
+
+  PASS  slack        42 of 42 items passed
+        setup/func/SS 0.031676 ns, hold/func/FF 0.010455 ns
+  PASS  clocks       13 of 13 items passed
+        slew/func/TT 50.601 ps (at most 60)
+        port_skew/func/SS/clk 0.041397 ns (at most 0.04545)
+  PASS  electrical   13 of 13 items passed
+  PASS  power        3 of 3 items passed
+        total 493.9 mW on the run test=workload, mode func, corner TT
+  PASS  coverage     3 of 3 items passed
+        lines 100 % (678 of 678), branches 100 % (244 of 244)
+  FAIL  ir           0 of 2 items passed
+        fail drop/VDD: 4.2909 % (at most 2), 30 mV at g_slice[3].u_slice
+        (199.341, 80.541)
+        fail drop/VSS: 3.3183 % (at most 2), 23.2 mV at g_slice[3].u_slice
+        (199.341, 80.157)
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  levels       1 of 1 items passed
+  SIGNOFF FAIL mvcc_engine (not signed off): 28 passed; failed: ir
+
+The drop is the one miss. The analysis hangs each slice's current on the
+centre of each of its M6 pin straps (x = 199.341 um), so every slice draws
+about 164 mA a rail through a column near its centre line, and the worst
+node is that column in slice 3. With the trial grid and the same bump
+sources the drop read 8.67% (VDD) and 8.25% (VSS), and over the 17 full M9
+straps of the first run 4.94% and 5.39%. VSS reads lower than VDD because
+its bumps stand at x = 200 um, over the column, and the VDD bumps 25 um to
+either side. The miss stands in signoff/pending with its figure.

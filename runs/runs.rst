@@ -134,3 +134,65 @@ Records of the runs stand beside this table.
      - 0 (sign-off DRC passed)
      - 7,983.2
      - engine_signoff.rst
+   * - top-route-3
+     - mvcc_engine
+     - detailed route, fill and GDS; bump grid, tree skew bound 40 ps
+     - +10.6
+     - 0
+     - +29.3 SS, +11.6 FF
+     - 3 (global route), cleared by the router
+     - 0
+     - 8,056.9 (57,204 cells)
+     - top_route.rst
+   * - top-route-4
+     - mvcc_engine
+     - detailed route, fill and GDS; bump grid, sink slew aim alone
+     - -14.8
+     - -20.2
+     - +11.4 SS, +10.6 FF
+     - 4 (global route), cleared by the router
+     - 0
+     - 7,813.5 (53,894 cells)
+     - top_route.rst
+   * - top-route-5
+     - mvcc_engine
+     - detailed route, fill and GDS; bump grid, stock tree
+     - +15.5
+     - 0
+     - +35.8 SS, +10.7 FF
+     - 9 (global route), cleared by the router
+     - 0
+     - 7,931.9 (54,741 cells)
+     - top_route.rst
+   * - engine-signoff-2
+     - mvcc_engine
+     - whole sign-off of top-route-5, SIGNOFF FAIL (levels; ir, clocks and
+       electrical only on pending rows that nothing failed under)
+     - +31.7 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - as top-route-5
+     - 0 (sign-off DRC passed)
+     - 7,931.9
+     - engine_signoff.rst
+   * - slice-signoff-3
+     - mvcc_slice
+     - whole sign-off of the rebuilt, unchanged slice, SIGNOFF PASS
+     - +50.1
+     - 0
+     - +14.2
+     - cleared by the router
+     - 0
+     - 6,504.6 (44,890 cells)
+     - slice_signoff.rst
+   * - engine-signoff-3
+     - mvcc_engine
+     - whole sign-off of top-route-5 after slice-signoff-3, SIGNOFF FAIL
+       (ir)
+     - +31.7 (sign-off)
+     - 0
+     - +10.5 (sign-off)
+     - as top-route-5
+     - 0 (sign-off DRC passed)
+     - 7,931.9 (54,741 cells)
+     - engine_signoff.rst

@@ -72,3 +72,19 @@ black boxes taken as their LEF pins in DRC and LVS, ASAP7 has no LVS deck
 on 96 of the die's 480 windows, and power and IR drop rest on the macros'
 stated power and on activity without cell delays, so they are estimates.
 The figures are recorded in runs/signoff.csv.
+
+3 Third run
+===========
+
+A change of the flow's thread count restarted the slice from synthesis by
+mistake. It was rebuilt at the pinned count (six threads) and came out
+equal: 44,890 cells, 6,504.6 um^2, the same LEF and Liberty views, byte for
+byte. Only its GDS was written again, and the top's levels check then asked
+for a run of the slice's own on it (engine-signoff-2). ``signoff run
+signoff/mvcc_slice.toml --record`` on that GDS gave the same figures as
+slice-signoff-2 and left runs/signoff.csv unchanged::
+
+  SIGNOFF PASS mvcc_slice: 27 passed; not applicable: frozen, antenna,
+  rebuilt, levels, goals, faults, record
+
+It took 10 minutes 50 seconds beside a CI run in a clean clone.
