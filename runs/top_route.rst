@@ -71,6 +71,12 @@ gives the flow's own figures at SS and FF on extracted wires.
      - +35.8 / +10.7
      - 9
      - 0
+   * - top-route-6 (M8 and M9 at 2.0 um every 6 um, stock tree)
+     - 55,556
+     - +6.3
+     - +15.8 / +10.3
+     - 1
+     - 0
 
 In the second run the top's registers are clocked between 555.8 and
 655.2 ps at SS (skew 99.5 ps), and its 805 port registers between 555.8
@@ -99,13 +105,19 @@ fall (23,039), so skew is not what drives them (section 4). Run 4 kept the
 slew aim alone: the response port registers were then clocked up to 117 ps
 after the port reference and setup missed by 14.8 ps at rsp0_data[22].
 Run 5 returned to the stock tree with the new grid and the input buffer,
-and is the layout of sign-off run engine-signoff-2.
+and is the layout of sign-off runs engine-signoff-2 and -3. Run 6 widened
+the M8 and M9 straps to the layers' largest width (2.0 um) at 6 um for
+each net, which took the drop from 4.29% to 2.82% (runs/engine_signoff.rst).
+The new grid moved placement a little: setup came out at +6.3 ps and the
+top's registers at a skew of 94.7 ps at SS; it is the layout of
+engine-signoff-4.
 
 4 Hold buffers
 ==============
 
-About 23,000 of the top's cells are hold buffers, 7,200 of the chains
-ending on scan inputs of the gather buffers, lane stores and status table.
+About 23,000 of the top's cells are hold buffers (22,058 in top-route-6),
+and in top-route-2 7,200 of their chains ended on scan inputs of the
+gather buffers, lane stores and status table.
 A sampled path after routing, u_rsp_gather slice 2 lane 1 count[2] to the
 scan input of entry 3 of lane 0, keeps 57.9 ps of hold slack at FF behind
 three hold buffers, where it needed none: without them it would still
