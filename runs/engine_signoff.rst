@@ -113,3 +113,41 @@ sources the drop read 8.67% (VDD) and 8.25% (VSS), and over the 17 full M9
 straps of the first run 4.94% and 5.39%. VSS reads lower than VDD because
 its bumps stand at x = 200 um, over the column, and the VDD bumps 25 um to
 either side. The miss stands in signoff/pending with its figure.
+
+5 Run engine-signoff-4
+======================
+
+The third grid (top-route-6) widens the M8 and M9 straps to 2.0 um, the
+layers' largest width, at 6 um for each net. A run of the IR check alone on
+it read 2.82% (VDD) and 2.64% (VSS), and the whole run, 38 minutes beside a
+CI run, gave::
+
+  FAIL  slack        41 of 42 items passed
+        fail setup/func/SS: -0.000799 ns, req0_data[174] to
+        u_lane0.port_word[174]$_DFF_P_/D; 1 of 23209 endpoints miss
+  FAIL  clocks       10 of 13 items passed
+        fail port_skew/func/SS/clk: 0.046336 ns (at most 0.04545),
+        u_rsp_gather.g_port[1].port_data[83]$_DFF_P_/CLK; 7 of 639 over
+        fail port_skew/func/TT/clk: 0.054382 ns; 29 of 639 over
+        fail port_skew/func/FF/clk: 0.056374 ns; 42 of 639 over
+  OPEN  ir           0 of 2 items passed
+        fail drop/VDD: 2.816 % (at most 2), 19.7 mV at g_slice[3].u_slice
+        fail drop/VSS: 2.6421 % (at most 2), 18.5 mV at g_slice[3].u_slice
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  SIGNOFF FAIL mvcc_engine (not signed off): 26 passed; failed: slack,
+  clocks; open: ir
+
+The grid changed placement and the tree a little. The response port
+registers of lane 1 are now clocked up to 56 ps after the mean at FF, and
+the one failing input path carries five hold buffers (about 350 ps) behind
+its input buffer, the surplus hold repair of runs/top_route.rst, section 4.
+The drop is the third well-founded attempt at the 2.0% (8.67%, 4.29%,
+2.82% with the bump sources), and stays listed with its best figure and
+cause. The setup and port skew misses are listed too; both are candidates
+for a scripted ECO on the routed top (removing surplus hold buffers on the
+port paths, and moving the late port registers to earlier leaves).
+
+Top-route-6 is the layout that the committed flow builds, since its drop is
+the lower by a third. Top-route-5 (engine-signoff-3) failed only on the
+drop, at 4.29%.

@@ -196,3 +196,24 @@ Records of the runs stand beside this table.
      - 0 (sign-off DRC passed)
      - 7,931.9 (54,741 cells)
      - engine_signoff.rst
+   * - top-route-6
+     - mvcc_engine
+     - detailed route, fill and GDS; M8 and M9 at 2.0 um every 6 um
+     - +6.3
+     - 0
+     - +15.8 SS, +10.3 FF
+     - 1 (global route), cleared by the router
+     - 0
+     - 7,888.2 (55,556 cells)
+     - top_route.rst
+   * - engine-signoff-4
+     - mvcc_engine
+     - whole sign-off of top-route-6, SIGNOFF FAIL (slack, clocks; ir
+       pending)
+     - -0.8 (sign-off, one input path)
+     - -0.8
+     - +10.0 (sign-off)
+     - as top-route-6
+     - 0 (sign-off DRC passed)
+     - 7,888.2 (55,556 cells)
+     - engine_signoff.rst

@@ -3,19 +3,19 @@ mvcc_engine,bench_commits_per_kcycle,135
 mvcc_engine,bench_cycles,11317
 mvcc_engine,bench_latency_max_cycles,16
 mvcc_engine,bench_ops_per_kcycle,1553
-mvcc_engine,cell_area_um2,7931.9
+mvcc_engine,cell_area_um2,7888.17
 mvcc_engine,core_area_um2,263658
 mvcc_engine,die_area_um2,265939
 mvcc_engine,excepted_endpoints,24
 mvcc_engine,exceptions,6
-mvcc_engine,hold_slack_ns,0.010455
+mvcc_engine,hold_slack_ns,0.010006
 mvcc_engine,max_delays_ns,0.909
 mvcc_engine,period_ns,0.909
-mvcc_engine,power_mw,493.933
-mvcc_engine,setup_slack_ns,0.031676
+mvcc_engine,power_mw,493.592
+mvcc_engine,setup_slack_ns,-0.000799
 mvcc_engine,synth_cells,23500
 mvcc_engine,timed_endpoints,47010
-mvcc_engine,wire_length_um,709018
+mvcc_engine,wire_length_um,704214
 mvcc_slice,bench_commits_per_kcycle,135
 mvcc_slice,bench_cycles,11317
 mvcc_slice,bench_latency_max_cycles,16
