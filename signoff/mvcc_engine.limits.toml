@@ -76,3 +76,8 @@ min = 1500
 [[goal]]
 figure = "bench_latency_max_cycles"  # FIGURE latency_max_cycles, idle engine
 max = 17
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 406.19 x 637.20 um
+min = 258824
+max = 258825

@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0                   # scan shift at 100 MHz
 uncertainty_ns = [0.010, 0.027]
+
+[[goal]]
+figure = "die_area_um2"            # outline at RTL freeze: 292.95 x 147.42 um, 57% with the final drop
+min = 43186
+max = 43187
