@@ -13,7 +13,9 @@ mvcc_engine is the multiversion timestamp-ordering engine of one host link. A
 host sends reads, writes and reclaims on two request lanes, and commits, aborts
 and the low watermark on the commit port. Every request receives exactly one
 response on the response lane of the same number, unless a core reset removes
-it first. AXI4-Lite gives access to status and counters.
+it first. AXI4-Lite gives access to status and counters. The engine is
+delivered in two revisions. The final revision adds the reclaim sweep of
+section 4.7, and everything else in this datasheet holds for both.
 
 All ports are synchronous to ``clk`` (1.1 GHz) except the AXI4-Lite port, which
 is synchronous to the divided clock that the engine drives on ``clk_axi``
@@ -413,6 +415,65 @@ host keeps them, and the engine does not check them.
    through its own store, asserts the core reset, and installs them again
    with restarted timestamps. The engine has no wrap-around.
 
+In the final revision obligations 2 and 3 also protect the reclaim sweep,
+which takes every valid version below W as committed (section 4.7).
+
+4.7 Reclaim sweep (final revision)
+----------------------------------
+
+In the final revision each slice frees superseded versions by itself, in
+issue slots that no request takes. A version x of key k is eligible when
+another valid version y of k has x.wts < y.wts < W. The sweep frees only
+eligible versions, and each version x that it frees leaves the state that a
+supersede reclaim of x would leave (section 4.3). Its way becomes free and
+F = max(F, x.rts). The sweep sends no response and changes no counter.
+Because y is visible at every timestamp at or above W, no transaction that
+obligation 2 allows can read x. The newest version of a key below W, every
+version at or above W and the only version of a key are never freed by the
+sweep.
+
+A version is freed only after the watermark that makes it eligible has been
+accepted. On a slice that receives no request, every version that is
+eligible under a watermark accepted in cycle c is freed by c + D_sweep, with
+D_sweep = 27,700 cycles, so every request sent from that cycle on finds it
+freed. Under load the sweep uses only the slots that requests leave and has
+no time bound. The design specification derives D_sweep (section 12.3).
+
+The host sees the sweep in the fields and outcomes listed below. Everything
+else is as in the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field or outcome
+     - In the final revision
+   * - occupancy, versions
+     - lower than the base's after the same requests by the eligible
+       versions freed so far
+   * - WRITE_ABORT_FULL
+     - only when the bucket is full with the sweep's frees so far
+   * - supersede reclaim of a version that the sweep has freed
+     - RECLAIM_REFUSED, since there is no target
+   * - FLOOR(s)
+     - also raised by the sweep, to a value below W
+   * - read below W
+     - may miss or return an older version where the sweep has freed the
+       version it would see (outside obligation 2)
+   * - V, its wts, ptr and writer_state for ts at or above W
+     - as in the base
+
+The host no longer has to send supersede reclaims. It may still send them,
+for example for a bucket that reports WRITE_ABORT_FULL, and receives
+RECLAIM_FREED or RECLAIM_REFUSED as section 8 gives. Retractions
+(obligation 3) and evictions stay with the host, because the sweep frees
+neither an aborted version nor the only version of a key. STATUS.sweep reads
+1 in the final revision and 0 in the base, so that host software can tell
+whether supersede reclaims are its task.
+
+A core reset stops the sweep and clears its state. The sweep starts again
+once W is raised above 0 after the memory clear. The latency limit of
+section 5 holds while the sweep runs.
+
 5 Credits and link-up
 =====================
 
@@ -434,7 +495,8 @@ response.
 
 Responses have no back-pressure. A response leaves within 17 cycles of its
 request when the engine is otherwise idle, counted from the cycle in which
-req*_valid is high to the cycle in which rsp*_valid is high.
+req*_valid is high to the cycle in which rsp*_valid is high. The reclaim
+sweep of the final revision (section 4.7) does not count as activity here.
 
 6 AXI4-Lite registers
 =====================
@@ -458,8 +520,9 @@ are 32 bits wide, and the engine decodes axi_awaddr[11:2] and axi_araddr[11:2].
    * - 0x004
      - STATUS
      - RO
-     - 0
-     - bit 0 ready (link-up high), bit 1 epoch_warn (W >= 0xF0_0000_0000)
+     - 0, except bit 2
+     - bit 0 ready (link-up high), bit 1 epoch_warn (W >= 0xF0_0000_0000),
+       bit 2 sweep (constant, 1 in the final revision and 0 in the base)
    * - 0x008
      - CONTROL
      - RW
@@ -626,6 +689,24 @@ in the order in which its slice issues them.
        after c + D_wm, D_wm = 4; earlier operations may use the old W
    * - two watermark messages
      - W takes the larger; a lower value is ignored
+   * - a request and the reclaim sweep on one bucket (final revision)
+     - each sweep step takes effect atomically between two operations of the
+       slice, and every response equals serial execution with the steps in
+       their places. Which operations a step falls between is free.
+   * - supersede reclaim of an eligible version against the sweep (final
+       revision)
+     - RECLAIM_FREED when the reclaim comes first and RECLAIM_REFUSED
+       otherwise. The version is freed once, and F rises the same way in
+       both cases.
+   * - write to a full bucket that holds eligible versions (final revision)
+     - WRITE_INSTALLED or WRITE_ABORT_FULL, depending on whether the sweep
+       has freed a way of the bucket first
+   * - watermark against the sweep (final revision)
+     - no version is freed before the watermark that makes it eligible has
+       been accepted. On an idle slice it is freed by c + D_sweep (section
+       4.7).
+   * - commit or abort against the sweep (final revision)
+     - no effect, since the sweep uses only W
    * - commit message against a later commit of the same slot
      - written in arrival order
    * - core reset against operations or messages in flight

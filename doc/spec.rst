@@ -724,12 +724,464 @@ closed inside the slice.
 12 Final drop
 =============
 
-The final drop adds a reclaim sweep to each slice. A bucket pointer walks the
-buckets in issue slots that no request takes and frees each way that a newer
-version strictly below W supersedes, raising F. It adds about 8% of slice
-logic, mostly at the write-back path and the issue arbiter, and no pins. It
-keeps the base outline, pins, macro placement and power grid, and is applied
-as a patch to a copy of the frozen RTL.
+The final drop adds a reclaim sweep to each slice. In issue slots that no
+request takes, the slice reads a bucket, frees the versions that a newer
+version below W supersedes, and writes the bucket back. Each freed version
+leaves the state that a supersede reclaim of it would leave (interface
+datasheet, section 4.3), but no request or response is involved, so the host
+no longer sends supersede reclaims. What the host sees is given in the
+interface datasheet, section 4.7. The drop adds no pins and keeps the base
+outline, pins, macro placement and power grid. Its RTL is a patch to a copy of
+the frozen tree (section 12.9).
+
+12.1 Sweep slot
+---------------
+
+A sweep slot carries a bucket, a key tag T and a limit L, and passes through
+stages I to U as a request does (section 4.3). L is W - 1. It comes from a
+limit register that follows the slice's W register one cycle later, and a slot
+takes the value of its issue cycle. No sweep slot issues while W is 0. In S
+the slot takes the forwarded row as any operation does, and its candidates are
+the valid ways with tag T and wts <= L. These are the candidates of a read of
+T at timestamp L, so the existing compares and the all-pairs pick of V give
+the newest candidate K. In U every candidate other than K is freed. K, the
+versions of T above L and the ways of other keys are left as they are, and no
+rts changes. A slot with fewer than two candidates frees nothing. Its new row
+is written back in the cycle after U and is a forwarding source for the next
+two slots, as for a request.
+
+A freed version x has x.wts < K.wts <= L < W, and W only rises between core
+resets, so K supersedes x and is below W at every later cycle. The slice
+cannot see the status table, so it takes a version below W as committed, as
+the writer-state shortcut does (interface datasheet, section 4.5). Host
+obligations 2 and 3 of the interface datasheet (section 4.6) make that true:
+an active transaction is at or above W, and an aborted version is retracted
+before W passes it. The sweep therefore frees only a committed version x for
+which a newer committed version of the same key with a wts strictly below W
+exists. The cases that it never frees are listed below with the reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Version
+     - Why it is not freed
+   * - pending, or committed at or above W
+     - its wts is above L, so it is not a candidate
+   * - the only version of a key
+     - it is the newest candidate K
+   * - the newest version below W, superseded by one at exactly W
+     - the newer version is not a candidate, so the older one is K (DR-4)
+   * - one that a transaction at or above W can read
+     - such a transaction reads K or a newer version, because K.wts <= L < W
+       <= ts
+
+12.2 Slot arbitration
+---------------------
+
+Sweep slots come from two sources. Pointer slots walk the buckets (section
+12.3), and hint slots serve a key that a request has just found with
+superseded versions (section 12.4). In each issue cycle with ready high, the
+slice takes the first choice in the table below whose condition holds. A
+pointer slot may issue when W is above 0, a round is in progress and the
+previous pointer slot has left U.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Slot
+     - Condition
+   * - 1
+     - request
+     - the issue condition of section 4.3 (head valid, issue_hold low and a
+       response credit for the head's lane), unchanged
+   * - 2
+     - pointer slot
+     - a pointer slot may issue and three hint slots have issued since the
+       last pointer slot
+   * - 3
+     - hint slot
+     - a hint is pending
+   * - 4
+     - pointer slot
+     - a pointer slot may issue
+   * - 5
+     - idle
+     - otherwise
+
+The choice is made in the issue cycle from the same registered inputs as the
+request's issue, so a request at the head with its credit always takes the
+slot (section 12.6). A sweep slot needs no response credit and sends no
+response, so it takes no table lookup and no gather buffer entry. It may
+therefore take a slot that issue_hold withholds from requests, since the hold
+only has to keep lookups away from the table copies (section 5.3). Commit
+messages keep every table cycle that the hold frees, so D_cmt is unchanged.
+No sweep slot issues during the memory clear after reset.
+
+12.3 Bucket pointer and rounds
+------------------------------
+
+Pointer slots visit the buckets in rounds, in the order 0 to 255. The visit of
+a bucket begins with a probe, a pointer slot without a key, which frees
+nothing. In S every pointer slot picks the next key of the visit. It is the
+tag of the lowest way above the current anchor way (any way for the probe)
+that is valid, has wts <= L and a tag other than T. U stores that tag and way
+as the anchor of the next pointer slot, whose T it becomes. A slot that finds
+no such way ends the visit, and the pointer moves to the next bucket. Anchors
+move to higher ways only, so a visit takes at most nine slots. The anchor is
+used as a tag only. If its way changes before the next pointer slot reaches S,
+that slot acts on the row as it then is, and frees only what section 12.1
+allows.
+
+A pointer slot needs the anchor that the previous one stores at the end of U,
+so pointer slots issue at most once in three slots, or every six cycles. Hint
+slots can take the slots between them. On a slice that takes no request, a
+round therefore takes 6 x (256 + a) cycles, where a is the number of pointer
+slots with a key. That is 1,536 cycles for a slice without versions below W
+and at most 6 x 256 x 9 = 13,824 cycles.
+
+The slice sets a round flag whenever L takes a new value. A round begins only
+at bucket 0 and only while the flag is set, and beginning a round clears the
+flag, unless L changes in that cycle. After bucket 255 the pointer wraps to
+bucket 0. A new round then begins at once if W changed during the last round,
+and otherwise the sweep waits at bucket 0 until W changes, which keeps the
+macros quiet in an idle engine. The wait loses nothing, for the reason below.
+After a core reset the pointer stands at bucket 0 with the flag clear. Hint
+slots do not depend on rounds.
+
+A round that begins with limit L0 frees every version that is eligible under
+L0 (x.wts < y.wts <= L0 for versions x and y of one key) and still present at
+the end of the round. Under obligation 2 no version with wts <= L0 is
+installed once the round has begun, so x and y stay in their ways through the
+visit of their bucket, unless the host frees one of them. Let j be the lower
+of their two ways. Way j stays valid with wts <= L for every slot of the
+round, so the visit either takes way j as an anchor or passes over it in a
+slot whose own key is that of x and y. Either way some pointer slot of the
+visit has that key and a limit of at least L0, and it frees x.
+
+A watermark accepted in cycle c is in the slice's W register at c + 4 (section
+5.4) and in L at c + 5, where it sets the round flag. On a slice that takes no
+request, the round in progress then ends within 13,824 cycles, and the round
+that follows frees every version eligible under the new W within 13,824 more.
+With one pending hint slot and the write-back of the last slot, c + 5 + 27,648
++ 8 stays below c + 27,700, which is D_sweep of the interface datasheet,
+section 4.7.
+
+12.4 Hints
+----------
+
+Requests find superseded keys for the sweep. A request whose key has two or
+more valid versions with wts below W in its S stage leaves its bucket and tag
+in the hint register at the end of its U stage, unless a hint is already
+pending. The hint slot carries that bucket and tag and the limit of its own
+issue cycle, and clears the hint when it issues. For a request issued in cycle
+t, the hint slot can issue at t + 6 at the earliest. A hint is a tag only,
+like an anchor, and a stale hint frees nothing that section 12.1 does not
+allow. Sweep slots leave no hint, so a slice without requests has no hint
+slots.
+
+Under load the idle slots are few and far apart, and the pointer would then
+reach a bucket only after many thousands of cycles. Hints let the sweep free
+the keys that are in use first, while the pointer still gets at least every
+fourth sweep slot (section 12.2), so every bucket is still visited.
+
+12.5 Eviction floor
+-------------------
+
+F is the read timestamp that a slice assumes for every key without a visible
+version. A write without a visible version aborts late when F is above its ts
+(interface datasheet, section 4.2). F is 0 after a core reset and only rises.
+The base raises it to ts on a read miss and to the target's rts on a freed
+reclaim. In the final drop, a sweep slot that frees at least one version also
+raises F to the rts of the newest version that it frees, when that is higher.
+
+That value is the largest rts among the versions freed by the slot. For two
+valid versions a and b of one key with a.wts < b.wts, a.rts <= b.wts holds
+under the rules of the interface datasheet, section 4.2, because a read raises
+only the rts of its visible version, and a write aborts when the rts of its
+visible version is above its ts. F therefore ends where supersede reclaims of
+the same versions would leave it, and the testbench of the final drop must
+check the inequality in its reference model. Every freed rts is at most K.wts
+<= L < W, so the sweep never raises F to W or above, and a write of a host
+that keeps obligation 2 never aborts on F because of the sweep. F changes at
+the end of the sweep slot's U stage, and the next slot compares with the new
+value in S.
+
+For this, the sweep slot presents its newest freed way to the way banks in
+place of V, so that the rts gather and the floor compare of the base serve it.
+A sweep slot sends no response, so the other fields of V are not used.
+
+12.6 Latency and throughput
+---------------------------
+
+A sweep slot adds no delay to a request. The slot decision of section 12.2 is
+taken in the issue cycle, and the request's condition does not depend on the
+sweep, so a request that reaches the queue head in an issue cycle with its
+credit issues in that cycle, and one that reaches the head in the other cycle
+issues in the next cycle, as in the base. A sweep slot uses the macros in the
+same two cycles that the base gives every slot, the read at the end of M and
+the write-back in the cycle between two issue cycles, so it never holds them
+into a later slot. A request on the same bucket in either of the next two
+slots takes the sweep's new row by forwarding (section 4.4), without a stall.
+The worst case of a request that reaches an idle slice while a sweep slot
+holds the macros is therefore the 16 cycles of section 6.1, against the limit
+of 17.
+
+The decision must stay in the issue cycle. A sweep decision registered one
+cycle earlier, for example to ease the path from the queue head to the macro
+address register, would let a sweep slot take an issue cycle in which a
+request had just reached the head. That request would issue one slot later, at
+18 cycles.
+
+For the same arrivals, requests issue in the same cycles as in the base, so
+the slice's request rate is unchanged, and the sustained workload must measure
+at least 1,500 operations per 1,000 cycles as the base does (1,553 measured,
+section 6.2). At that rate each slice issues about 0.39 of its 0.5 slots a
+cycle, which leaves the sweep about 0.11 slots a cycle per slice. In the final
+workload the host's former supersede reclaims become transaction operations.
+When versions are written faster than about 0.11 a cycle per slice, each sweep
+slot must free more than one version on average, so the buckets hold more
+superseded versions than with a host that reclaims as soon as W passes them,
+and more writes may abort as full. The host may still send supersede reclaims,
+for example for a bucket that reports full.
+
+Sweep slots raise the macro activity of an idle or lightly loaded slice up to
+that of a full one, but only while a round or a hint is pending. The static
+IR-drop analysis uses the fixed macro powers of section 7 and does not change.
+The logic's share of the workload power is measured on the final netlist.
+
+12.7 Special cases
+------------------
+
+Same-bucket operations and updates in flight. A sweep slot is one operation of
+its slice for section 4.4. It takes each way from the new rows of the two
+preceding slots when their bucket matches, and its own new row is a source for
+the two slots after it. Results therefore equal serial execution in issue
+order with each sweep slot at its place. A write that issues right after a
+sweep slot on its bucket sees the ways that the sweep freed, and a supersede
+reclaim of a version that a sweep slot has freed finds no target and is
+refused. The anchor and the hint hold only a tag and a bucket, so an update of
+their way before the sweep slot's S stage makes the slot act on the new row.
+
+Watermark change. Each slot uses the L of its own issue cycle. A change of W
+between a slot's issue and its S stage leaves the slot with the older, lower
+limit, which frees no more than the newer one would. A lower watermark message
+does not change W (interface datasheet, section 4.5), so L never falls. A
+change sets the round flag (section 12.3) and is used by every sweep slot
+issued from c + 5 on.
+
+Commit or abort. Commit and abort messages only reach the status table, and
+the slice never sees them. A version committed at or above W stays until W
+passes a newer committed version of its key, whatever the commit's timing. A
+version of an aborted transaction is above W until its retraction (host
+obligation 3), so it is never a candidate, and its retraction is freed as in
+the base.
+
+Core reset. The core reset clears the slice's stage valids, so sweep slots in
+flight are lost, and the memory clear then writes every bucket. The reset also
+clears the pointer (bucket 0), the anchor, the hint, the turn count and the
+round flag, and W is 0 at the top before the slice's own reset ends (section
+5.5), so the sweep starts waiting. The minimum core reset of 16 cycles is
+unchanged, because every control register of the sweep has a synchronous
+reset. The first request after link-up issues as in the base. If the host
+raises W in the same cycle, a round begins from bucket 0, but the request
+still takes every issue cycle in which it is at the head.
+
+12.8 Models and tests
+---------------------
+
+The message model (section 13) already frees live versions below W at any time
+through its collector's supersede reclaims, which covers the sweep's effect at
+the level of messages, so it is not changed. The pipeline model must be
+extended before the patch is written. In any slot that it leaves idle it may
+issue a sweep slot on either bucket with either tag, or a probe, with L = W -
+1, and serial execution applies the rule of section 12.1 at issue. It must
+show that responses, rows and F equal serial execution, and that no version at
+or above W and no only version of a key is freed. It leaves out the way a
+slot's bucket and tag are chosen (pointer, anchors, hints, rounds, the turn
+count and the wait at bucket 0), because any choice must be safe, as well as W
+changes between slots, the core reset and more than two ways, so that a slot
+frees at most one version. The completeness of a round (section 12.3) and the
+slot arbitration are covered by the tests below.
+
+The testbench of the final drop checks every response against the rule of the
+interface datasheet, section 4.7, which lets each eligible version be present
+or freed, and every base run passes with it. The directed runs that the final
+drop adds are listed below with their pass criteria.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 44 38
+
+   * - Run
+     - Sequence
+     - Pass criteria
+   * - +test=sweep_rule
+     - In every slice, with W = 100 at the end: key A with committed
+       versions at 60, 70 and 80; key B at 90, committed, and 100, pending
+       (DR-4); key C with one version at 50; key D at 50 and a pending
+       version at 120; key E with five versions from 10 to 50; key G at 98
+       and 99; a bucket of four keys with two versions each below W, then
+       four installs. Wait D_sweep, then read every key at W.
+     - versions and occupancy equal the model with exactly the eligible
+       versions freed (60, 70, four of E, 98 and one of each pair); no
+       other version is ever missing from a response; supersede reclaims
+       of freed versions are refused; the four installs succeed
+   * - +test=sweep_floor
+     - Reads at several timestamps raise the rts of versions that become
+       eligible; F below and above W beforehand; one slot that frees three
+       versions
+     - after D_sweep every FLOOR register equals the maximum of its value
+       before and the rts of every version freed; F is unchanged in a slice
+       where nothing was eligible
+   * - +test=sweep_hazard
+     - With rounds running in every slice, same-bucket requests at gaps of 0
+       to 5 cycles on buckets with eligible versions; writes to a full bucket
+       holding eligible versions; supersede reclaims racing the sweep for
+       one target; the hazard run's two-lane cases
+     - every response equals serial execution with sweep steps between the
+       operations; each version is freed once (one RECLAIM_FREED at most);
+       a write aborts as full only if the bucket is full without any
+       eligible version freed
+   * - +test=sweep_watermark
+     - W raised at 16 times spread over a round of an idle slice, while the
+       sweep waits at bucket 0, and by 1 in consecutive messages, with lower
+       watermarks between
+     - no version is freed before the watermark that makes it eligible has
+       been accepted; every eligible version is freed by D_sweep after the
+       last raise
+   * - +test=sweep_commit
+     - Commits and aborts of writers at and above W, retractions and slot
+       reuse while rounds run; then W raised past the commits
+     - no version at or above W and no aborted version is freed by the
+       sweep; every retraction is freed; superseded committed versions are
+       freed once W has passed their successors
+   * - +test=sweep_reset
+     - A core reset of 16 cycles, asserted at each of 12 consecutive cycle
+       offsets after a raise of W that starts a round on a slice full of
+       eligible versions, so that it meets every stage of a sweep slot, with
+       requests in flight; then W raised and a request sent in the first
+       cycle that link-up and the credits allow; eligible versions built
+       again
+     - the checks of the links run pass (no response from before the reset,
+       credits from zero); the first response within 17 cycles; every FLOOR
+       reads 0 at link-up and reads miss; eligible versions freed by D_sweep
+       after the new W
+   * - +test=sweep_hint
+     - The pointer waits at bucket 0, then W rises and makes a key in bucket
+       255 eligible; the key is read once, and read again after the first
+       response
+     - the second response shows the key without its superseded versions,
+       where the pointer alone needs at least 1,530 cycles to reach bucket
+       255
+   * - +test=sweep_latency
+     - Every slice kept sweeping by eligible versions in many buckets and W
+       raised every 64 cycles; isolated requests on every lane, slice and
+       operation, in both issue phases, each at six consecutive cycle
+       offsets so that it meets every phase of the six-cycle rhythm of the
+       pointer slots
+     - every latency equals the base latency for its phase and is at most
+       17 cycles
+   * - +test=workload
+     - The sustained workload of the base without supersede reclaims from
+       the host, then isolated requests; after the drain, D_sweep without
+       requests
+     - the goals below; every version eligible at the end is freed
+
+In RTL runs the testbench also binds assertions to each slice: no sweep slot
+issues in a cycle in which a request may issue, before ready or while W is 0,
+pointer slots are at least six cycles apart, and no pointer slot issues while
+the sweep waits at bucket 0. The sign-off mutant check of the final slice
+covers the sweep's logic, and a surviving mutant gets a better test.
+
+The sustained-workload goals of the final drop are listed below. They are the
+figures of the testbench's workload run on the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+   * - FIGURE ops_per_kcycle
+     - at least 1,500 operations per 1,000 cycles
+   * - FIGURE latency_max_cycles
+     - at most 17 cycles, idle engine, sweep running
+   * - FIGURE full_per_kwrite
+     - reported, no goal (WRITE_ABORT_FULL per 1,000 writes)
+
+12.9 Plan
+---------
+
+The units that change are listed below. All but the last are in the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Change
+   * - mvcc_slice_sweep (new)
+     - limit register, round flag, pointer, anchor tag and way, hint
+       register, turn count, sweep word for the M stage
+   * - mvcc_slice_issue
+     - slot choice of section 12.2, sweep bucket on the macro address
+   * - mvcc_slice
+     - sweep and probe flags from M to U, sweep word into the M stage,
+       response valid held low for sweep slots
+   * - mvcc_version_select
+     - candidate vector, newest freed way, next anchor way, hint test
+   * - mvcc_way_bank
+     - anchor tag gather, newest freed way in place of V for the rts gather
+   * - mvcc_slice_update
+     - free vector of a sweep slot, floor update, hint load
+   * - mvcc_axi_regs (top)
+     - STATUS bit 2 reads 1 (interface datasheet, section 6)
+
+The added logic is estimated below from the widths of section 4.1, in cells
+after synthesis. It has not been synthesized.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Addition
+     - Cells (estimate)
+   * - sweep registers (175 flip-flops with scan)
+     - 175
+   * - L = W - 1 and the compare that sets the round flag
+     - 130
+   * - slot choice, sweep word and macro address multiplexers
+     - 190
+   * - flags from M to U
+     - 20
+   * - picks and hint test in version select
+     - 115
+   * - anchor tag gather, 54 bits over eight ways
+     - 450
+   * - free vector, floor select, hint load, response valid
+     - 40
+   * - total
+     - about 1,120
+
+That is about 4.7% of the 23,733 cells of the slice's first synthesis. At that
+synthesis's mean cell area it is about 180 um^2, and with the growth from
+synthesis to the routed base (3,771 to 6,504.6 um^2) about 310 um^2, inside
+the 520.4 um^2 that section 9.3 reserves for the drop. No logic is added to
+reach the 8% of the plan.
+
+Three paths need care. The free vector of a sweep slot joins the forwarding
+loop of section 4.4 in U with one more gate, and only registered signals feed
+the sweep's term. The anchor tag gather adds 54 bits to the traffic that
+crosses the macro columns on M5 and M6, where the base routed with 31
+overflowing tracks before detailed routing. The sweep word and the slot choice
+add one multiplexer between the queue head and the macro address register.
+
+eco/ holds the final drop as one patch against the frozen tree (commit
+f7228db) for rtl/ and tb/. ``make final-drop`` copies both into
+build/final-drop/, applies the patch there and runs the slice and top flows on
+the copy, with the base's floorplan, pin, macro placement and power grid
+scripts unchanged. The base keeps building from rtl/ as before. The final drop
+has its own sign-off configuration with the same limits, a frozen table that
+holds the base's outline, pins, macro placement and grid, and the goals of
+section 12.8.
 
 13 Protocol models
 ==================
@@ -778,3 +1230,5 @@ The models leave out, to finish in minutes: more than three timestamps per
 epoch, more than two operations per transaction, eight credits (two are
 modelled), a second bucket in the message model, the queue, credits, issue
 hold, clear and W changes in the pipeline model, and more than two ways.
+Neither model holds the reclaim sweep of the final drop yet. Section 12.8
+gives the extension of the pipeline model and what it leaves out.
