@@ -16,6 +16,14 @@ case, its severity, the change made, and the test or run that covers it. Test
 names are runs of the top-level testbench (tb/README.rst), and models are the
 protocol models (models/README.rst).
 
+The final drop's plan (spec 12) was reviewed in the same way before its RTL,
+against the requirements, the rest of the specification and the interface
+datasheet, and gave DR-9 to DR-14. Their fixes are in spec 12 and the
+interface datasheet. The tests named for them are specified in spec 12.8 and
+have not been written or run, and no timing run of the final drop exists yet.
+The cases that were worked through without showing a fault are listed in
+section 3.
+
 2 Findings
 ==========
 
@@ -128,3 +136,158 @@ protocol models (models/README.rst).
      - STATUS.epoch_warn at W >= 0xF0_0000_0000 and a changeover procedure in
        the host obligations (interface 4.6); the engine has no wrap-around.
      - test=axi (epoch_warn)
+   * - DR-9
+     - A request on bucket b issues at t and a sweep slot on b at t+2. In S
+       (t+5) the sweep slot takes the request's row through the forwarding
+       select, compares with L, makes the all-pairs compare, and then has to
+       pick its newest freed way, the candidate with exactly one newer
+       candidate, for the rts gather and floor compare in U (t+6). That pick
+       is deeper than the pick of V and sits on the S half of the loop of
+       spec 4.4, which has no spare cycle. Spec 12.9 did not list it.
+     - medium
+     - S registers the candidate vector and the all-pairs compare. U picks
+       the newest freed way and gathers its rts into a floor candidate
+       register, and F takes the raise at the end of the cycle after U. Only
+       a write below W in the following slot can tell (spec 12.5, interface
+       4.7 and 8).
+     - test=sweep_floor (read miss and write without V at or above W in the
+       slot after a sweep slot that raises F; F ends at the maximum and the
+       write installs); setup timing of the final slice
+   * - DR-10
+     - Key A holds committed versions at 70 and 80, and W is 100. An evict
+       of 80 is RECLAIM_REFUSED in the base, because 70 is still valid. In
+       the final revision the sweep frees 70, and the same evict is
+       RECLAIM_FREED and raises F to the rts of 80. The host view of
+       interface 4.7 did not list the change, so a testbench written from it
+       expects the refusal.
+     - medium
+     - Interface 4.7 and 8 give both outcomes and when each can occur.
+     - test=sweep_rule (after D_sweep the evict of A at 80 is freed and
+       raises F, and the evict of B at 90, below B's pending 100, is refused)
+   * - DR-11
+     - Spec 4.5 sends a pulse on req_credit in the cycle after each issue,
+       and spec 12 says that sweep slots issue. After a raise of W an idle
+       slice issues at least 256 pointer slots, and pulses tied to the issue
+       strobe would give the crossbar 256 credits that the queue never
+       granted. The next burst then overfills the eight-entry queue and
+       requests are lost.
+     - low
+     - A sweep slot holds no queue entry, pops nothing and sends no pulse on
+       req_credit (spec 12.2).
+     - test=sweep_latency (after a round, 16 requests from each lane to one
+       slice are all answered in lane order); slice assertion that the
+       req_credit pulses equal the issued requests
+   * - DR-12
+     - Spec 12.6 placed a sweep slot's write-back in the cycle between two
+       issue cycles, and spec 12.1 in the cycle after U. For a slot issued at
+       t that is t+5, the M cycle of the operation issued at t+4, whose read
+       the macros take at the end of t+5. Spec 4.3 writes every slot at the
+       end of t+6.
+     - low
+     - Both sentences give the base's timing, the write-back address at the
+       end of t+5 and the write at the end of t+6 (spec 12.1 and 12.6).
+     - test=sweep_hazard (same-bucket requests 0 to 5 cycles after sweep
+       slots equal serial execution)
+   * - DR-13
+     - The hint test counted the key's valid versions with wts below W. S
+       compares each way with ts only, so the test needs eight more 40-bit
+       compares with W, about 400 cells, which the 115 cells that spec 12.9
+       gives the picks and the hint test do not hold.
+     - low
+     - The test uses V.wts < W, the compare behind lookup, and a second
+       candidate from the all-pairs compare (spec 12.4). A key with a version
+       between W and the request's ts leaves no hint, and the pointer frees
+       its versions.
+     - test=sweep_hint (the key of bucket 255 is freed through its hint, and
+       the key of bucket 254, with a version between W and ts, leaves none)
+   * - DR-14
+     - T1 (ts 85) sends a read of key k on lane 0, where it waits behind
+       requests to a busy slice. The host counts T1 finished once it has
+       sent T1's commit, and raises W to 100. A read of k by T2 on lane 1
+       leaves a hint, and the hint slot frees k's version at 80, which the
+       committed 90 supersedes. T1's read then gets READ_MISS and raises F to
+       85, where the base returns READ_HIT at 80.
+     - low
+     - For obligation 2 a transaction stays active until the responses to
+       all its requests have been received (interface 4.6).
+     - test=sweep_commit, with a host assertion in every final-drop run that
+       W never exceeds the ts of a transaction with a response outstanding
+
+3 Cases without a fault
+=======================
+
+The cases below were worked through against the final drop's plan and showed
+no fault. Each is listed with the reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Reason
+   * - A request that reaches an idle slice while a sweep slot holds the
+       macros leaves after more than 17 cycles.
+     - The request's valid is on the port in cycle 0, in the slice port
+       register at 5 and at the queue head at 6. A pointer slot issued at 4
+       is read at the end of 5, passes S at 7 and U at 8, and is written at
+       the end of 10. At 6 the request's issue condition holds, and it takes
+       order 1 of spec 12.2 from registered inputs. The address register
+       loads its bucket at the end of 6, the macros read it at the end of 7,
+       the request passes U at 10, and its response is on the port at 15, or
+       16 when 6 is not an issue cycle. The sweep's write at the end of 10
+       uses the edge that the base gives that slot, and a request on the
+       same bucket takes its row by forwarding. The worst case stays 16
+       against 17.
+   * - The sweep takes the sustained workload below 1,500 operations per
+       1,000 cycles.
+     - A sweep slot takes no queue entry, credit, table lookup or gather
+       entry, and never a slot in which a request can issue. For the same
+       arrivals requests issue in the same cycles as in the base, and the
+       table sees the same lookups and starvation holds. The 1,553 of the
+       base can move only through different outcomes, mainly more
+       WRITE_ABORT_FULL when versions are written faster than the 0.11 sweep
+       slots a cycle that each slice keeps at that rate. That figure is
+       reported without a goal.
+   * - W rises between a sweep slot's issue and its S stage.
+     - The slot keeps the lower L of its issue cycle and frees a subset of
+       what the new L allows. W does not fall between core resets.
+   * - A commit or abort arrives while a round runs.
+     - The slice never sees it. A pending version is at or above W
+       (obligation 2), and an aborted one is retracted before W passes it
+       (obligation 3).
+   * - A core reset in the middle of a sweep slot, and the first access
+       after it.
+     - W is 0 at the slice before the slice's own reset, which comes through
+       the three-stage pipeline, and W = 0 stops the sweep. Slots in flight
+       are lost, the memory clear overwrites any partial write-back, and the
+       sweep's registers, the floor candidate included, are reset. The first
+       request after link-up issues in its first issue cycle at the head.
+   * - L follows W one cycle late, so in the first cycle with W above 0
+       after a reset L is still 2^40 - 1.
+     - Only the probe of bucket 0 can issue in that cycle, and a probe frees
+       nothing. A hint needs a request whose S stage saw W above 0, so the
+       first hint slot issues at least two cycles later.
+   * - A visit skips the way of an eligible version x.
+     - The way of x stays valid with wts <= L through the visit, so the
+       visit takes it as an anchor or passes over it in a slot whose key is
+       that of x, and that slot frees x while its newer version is present.
+   * - The sweep raises F above what supersede reclaims of the same
+       versions would give.
+     - For valid versions a and b of one key with a.wts < b.wts, a.rts <=
+       b.wts holds under interface 4.2, so the newest freed version has the
+       largest rts, and that rts is at most K.wts < W.
+   * - Requests queued in the slice when the watermark arrives delay the
+       sweep past D_sweep.
+     - At most about ten queued or issued requests and the hints that they
+       leave take pointer-slot turns, about 30 cycles in all, inside the 39
+       cycles between the derived 27,661 and D_sweep.
+   * - A hint loaded by a request's U stage in the cycle in which the
+       pending hint issues is lost.
+     - A hint only brings a key forward. The pointer still reaches it.
+   * - Pointer slots could issue every second slot.
+     - That would shorten rounds but is a choice of rate, not a fault, and
+       D_sweep is derived from the rate that spec 12.3 states.
+   * - The anchor tag gather adds 54 bits across the macro columns on M5 and
+       M6.
+     - Spec 12.9 lists it. No route of the final drop exists, so no failing
+       case can be shown yet.

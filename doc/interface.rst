@@ -416,7 +416,10 @@ host keeps them, and the engine does not check them.
    with restarted timestamps. The engine has no wrap-around.
 
 In the final revision obligations 2 and 3 also protect the reclaim sweep,
-which takes every valid version below W as committed (section 4.7).
+which takes every valid version below W as committed (section 4.7). For
+obligation 2 a transaction then stays active until the responses to all its
+requests have been received. A request still in flight when W passes its ts
+can otherwise find that the sweep has freed the version it would read.
 
 4.7 Reclaim sweep (final revision)
 ----------------------------------
@@ -459,6 +462,14 @@ else is as in the base.
    * - read below W
      - may miss or return an older version where the sweep has freed the
        version it would see (outside obligation 2)
+   * - evict of the newest version below W of a key that has eligible
+       versions
+     - RECLAIM_REFUSED while an older version of the key is valid, as in
+       the base, and RECLAIM_FREED once the sweep has freed them all
+   * - write below W without V, in the operation right after a sweep step
+       of its slice
+     - compares with F as it was before that step's raise, so it may
+       install where serial execution aborts it late (outside obligation 2)
    * - V, its wts, ptr and writer_state for ts at or above W
      - as in the base
 
@@ -692,7 +703,14 @@ in the order in which its slice issues them.
    * - a request and the reclaim sweep on one bucket (final revision)
      - each sweep step takes effect atomically between two operations of the
        slice, and every response equals serial execution with the steps in
-       their places. Which operations a step falls between is free.
+       their places. Which operations a step falls between is free. The
+       raise of F by a step takes effect after the operation that follows
+       the step in its slice (section 4.7).
+   * - evict against the sweep on one key (final revision)
+     - an evict of the key's newest version below W is RECLAIM_REFUSED
+       while an older version is valid and RECLAIM_FREED after the sweep
+       has freed the older versions. Until the sweep reaches the key either
+       outcome can occur, and section 4.7 bounds that time on an idle slice.
    * - supersede reclaim of an eligible version against the sweep (final
        revision)
      - RECLAIM_FREED when the reclaim comes first and RECLAIM_REFUSED

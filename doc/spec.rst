@@ -747,8 +747,10 @@ T at timestamp L, so the existing compares and the all-pairs pick of V give
 the newest candidate K. In U every candidate other than K is freed. K, the
 versions of T above L and the ways of other keys are left as they are, and no
 rts changes. A slot with fewer than two candidates frees nothing. Its new row
-is written back in the cycle after U and is a forwarding source for the next
-two slots, as for a request.
+is a forwarding source for the next two slots and is written back as a
+request's row is. For a slot issued at t, the address register takes the
+write-back address at the end of t+5 and the macros write the row at the end
+of t+6 (section 4.3, DR-12).
 
 A freed version x has x.wts < K.wts <= L < W, and W only rises between core
 resets, so K supersedes x and is below W at every later cycle. The slice
@@ -812,7 +814,9 @@ previous pointer slot has left U.
 The choice is made in the issue cycle from the same registered inputs as the
 request's issue, so a request at the head with its credit always takes the
 slot (section 12.6). A sweep slot needs no response credit and sends no
-response, so it takes no table lookup and no gather buffer entry. It may
+response, so it takes no table lookup and no gather buffer entry. It holds no
+queue entry either. It pops nothing and sends no pulse on req_credit, which
+counts issued requests only (section 4.5, DR-11). It may
 therefore take a slot that issue_hold withholds from requests, since the hold
 only has to keep lookups away from the table copies (section 5.3). Commit
 messages keep every table cycle that the hold frees, so D_cmt is unchanged.
@@ -870,15 +874,19 @@ section 4.7.
 12.4 Hints
 ----------
 
-Requests find superseded keys for the sweep. A request whose key has two or
-more valid versions with wts below W in its S stage leaves its bucket and tag
-in the hint register at the end of its U stage, unless a hint is already
-pending. The hint slot carries that bucket and tag and the limit of its own
-issue cycle, and clears the hint when it issues. For a request issued in cycle
-t, the hint slot can issue at t + 6 at the earliest. A hint is a tag only,
-like an anchor, and a stale hint frees nothing that section 12.1 does not
-allow. Sweep slots leave no hint, so a slice without requests has no hint
-slots.
+Requests find superseded keys for the sweep. A request leaves its bucket and
+tag in the hint register at the end of its U stage when its visible version V
+is below W and its key has a second candidate, an older valid version at or
+below its ts, unless a hint is already pending. V.wts < W is the compare that
+clears lookup (section 4.1), and the second candidate comes from the all-pairs
+compare, so the test needs no compare with W in each way (DR-13). The older
+version is then eligible. A key with a version between W and the request's ts
+leaves no hint, and the pointer frees its versions. The hint slot carries that
+bucket and tag and the limit of its own issue cycle, and clears the hint when
+it issues. For a request issued in cycle t, the hint slot can issue at t + 6 at
+the earliest. A hint is a tag only, like an anchor, and a stale hint frees
+nothing that section 12.1 does not allow. Sweep slots leave no hint, so a slice
+without requests has no hint slots.
 
 Under load the idle slots are few and far apart, and the pointer would then
 reach a bucket only after many thousands of cycles. Hints let the sweep free
@@ -903,13 +911,21 @@ visible version is above its ts. F therefore ends where supersede reclaims of
 the same versions would leave it, and the testbench of the final drop must
 check the inequality in its reference model. Every freed rts is at most K.wts
 <= L < W, so the sweep never raises F to W or above, and a write of a host
-that keeps obligation 2 never aborts on F because of the sweep. F changes at
-the end of the sweep slot's U stage, and the next slot compares with the new
-value in S.
+that keeps obligation 2 never aborts on F because of the sweep.
 
-For this, the sweep slot presents its newest freed way to the way banks in
-place of V, so that the rts gather and the floor compare of the base serve it.
-A sweep slot sends no response, so the other fields of V are not used.
+The newest freed way is the candidate with exactly one newer candidate. That
+pick is a gate level or two deeper than the pick of V, so it is kept out of
+the loop of section 4.4 (DR-9). In S the sweep slot registers its candidate
+vector and the all-pairs compare. U picks the newest freed way from those
+registers and gathers its rts into a floor candidate register. F takes the
+maximum of itself and that register at the end of the cycle after U. The slot
+that follows the sweep slot therefore compares with the old F in S, and every
+later slot compares with the new one. In serial execution the raise takes
+effect after the operation of the following slot. Only a write below W
+without a visible version can tell the difference, and such a write is outside
+obligation 2, because every raise by the sweep is below W. Every update of F
+in U takes the maximum with the value that F holds in that cycle, so no raise
+is lost and F still only rises.
 
 12.6 Latency and throughput
 ---------------------------
@@ -918,14 +934,13 @@ A sweep slot adds no delay to a request. The slot decision of section 12.2 is
 taken in the issue cycle, and the request's condition does not depend on the
 sweep, so a request that reaches the queue head in an issue cycle with its
 credit issues in that cycle, and one that reaches the head in the other cycle
-issues in the next cycle, as in the base. A sweep slot uses the macros in the
-same two cycles that the base gives every slot, the read at the end of M and
-the write-back in the cycle between two issue cycles, so it never holds them
-into a later slot. A request on the same bucket in either of the next two
-slots takes the sweep's new row by forwarding (section 4.4), without a stall.
-The worst case of a request that reaches an idle slice while a sweep slot
-holds the macros is therefore the 16 cycles of section 6.1, against the limit
-of 17.
+issues in the next cycle, as in the base. A sweep slot uses the macros at the
+same two edges that the base gives every slot, the read at the end of M (t+1)
+and the write at the end of t+6, so it never holds them into a later slot. A
+request on the same bucket in either of the next two slots takes the sweep's
+new row by forwarding (section 4.4), without a stall. The worst case of a
+request that reaches an idle slice while a sweep slot holds the macros is
+therefore the 16 cycles of section 6.1, against the limit of 17.
 
 The decision must stay in the issue cycle. A sweep decision registered one
 cycle earlier, for example to ease the path from the queue head to the macro
@@ -933,8 +948,11 @@ address register, would let a sweep slot take an issue cycle in which a
 request had just reached the head. That request would issue one slot later, at
 18 cycles.
 
-For the same arrivals, requests issue in the same cycles as in the base, so
-the slice's request rate is unchanged, and the sustained workload must measure
+For the same arrivals, requests issue in the same cycles as in the base,
+because a sweep slot takes no queue entry, credit, table lookup or gather
+entry, so the queue, the credit counts, the table's free cycles and the
+starvation hold evolve as in the base. The slice's request rate is therefore
+unchanged, and the sustained workload must measure
 at least 1,500 operations per 1,000 cycles as the base does (1,553 measured,
 section 6.2). At that rate each slice issues about 0.39 of its 0.5 slots a
 cycle, which leaves the sweep about 0.11 slots a cycle per slice. In the final
@@ -956,8 +974,9 @@ The logic's share of the workload power is measured on the final netlist.
 Same-bucket operations and updates in flight. A sweep slot is one operation of
 its slice for section 4.4. It takes each way from the new rows of the two
 preceding slots when their bucket matches, and its own new row is a source for
-the two slots after it. Results therefore equal serial execution in issue
-order with each sweep slot at its place. A write that issues right after a
+the two slots after it. Results therefore equal serial execution in issue order
+with each sweep slot at its place, except that its raise of F takes effect
+after the following operation (section 12.5). A write that issues right after a
 sweep slot on its bucket sees the ways that the sweep freed, and a supersede
 reclaim of a version that a sweep slot has freed finds no target and is
 refused. The anchor and the hint hold only a tag and a bucket, so an update of
@@ -979,13 +998,14 @@ the base.
 
 Core reset. The core reset clears the slice's stage valids, so sweep slots in
 flight are lost, and the memory clear then writes every bucket. The reset also
-clears the pointer (bucket 0), the anchor, the hint, the turn count and the
-round flag, and W is 0 at the top before the slice's own reset ends (section
+clears the pointer (bucket 0), the anchor, the hint, the turn count, the round
+flag and the floor candidate, so no raise of F from before the reset reaches
+the cleared F, and W is 0 at the top before the slice's own reset ends (section
 5.5), so the sweep starts waiting. The minimum core reset of 16 cycles is
-unchanged, because every control register of the sweep has a synchronous
-reset. The first request after link-up issues as in the base. If the host
-raises W in the same cycle, a round begins from bucket 0, but the request
-still takes every issue cycle in which it is at the head.
+unchanged, because every control register of the sweep has a synchronous reset.
+The first request after link-up issues as in the base. If the host raises W in
+the same cycle, a round begins from bucket 0, but the request still takes every
+issue cycle in which it is at the head.
 
 12.8 Models and tests
 ---------------------
@@ -994,8 +1014,10 @@ The message model (section 13) already frees live versions below W at any time
 through its collector's supersede reclaims, which covers the sweep's effect at
 the level of messages, so it is not changed. The pipeline model must be
 extended before the patch is written. In any slot that it leaves idle it may
-issue a sweep slot on either bucket with either tag, or a probe, with L = W -
-1, and serial execution applies the rule of section 12.1 at issue. It must
+issue a sweep slot on either bucket with either tag, or a probe, with a
+limit L = W - 1. Serial execution applies the rule of section 12.1 at issue
+and the slot's raise of F after the operation of the following slot (section
+12.5). It must
 show that responses, rows and F equal serial execution, and that no version at
 or above W and no only version of a key is freed. It leaves out the way a
 slot's bucket and tag are chosen (pointer, anchors, hints, rounds, the turn
@@ -1022,18 +1044,24 @@ drop adds are listed below with their pass criteria.
        (DR-4); key C with one version at 50; key D at 50 and a pending
        version at 120; key E with five versions from 10 to 50; key G at 98
        and 99; a bucket of four keys with two versions each below W, then
-       four installs. Wait D_sweep, then read every key at W.
+       four installs. Wait D_sweep, then read every key at W. Then evict
+       A at 80 and B at 90 (DR-10).
      - versions and occupancy equal the model with exactly the eligible
        versions freed (60, 70, four of E, 98 and one of each pair); no
        other version is ever missing from a response; supersede reclaims
-       of freed versions are refused; the four installs succeed
+       of freed versions are refused; the four installs succeed; the
+       evict of A at 80 is freed and raises F to its rts, the evict of B
+       at 90 is refused
    * - +test=sweep_floor
      - Reads at several timestamps raise the rts of versions that become
        eligible; F below and above W beforehand; one slot that frees three
-       versions
+       versions; in the slot right after a sweep slot that raises F, a read
+       miss at a ts at or above W, and in another run a write at or above W
+       to a key without a visible version (DR-9)
      - after D_sweep every FLOOR register equals the maximum of its value
        before and the rts of every version freed; F is unchanged in a slice
-       where nothing was eligible
+       where nothing was eligible; the read miss leaves F at the larger of
+       its ts and the raise, and the write installs
    * - +test=sweep_hazard
      - With rounds running in every slice, same-bucket requests at gaps of 0
        to 5 cycles on buckets with eligible versions; writes to a full bucket
@@ -1055,7 +1083,8 @@ drop adds are listed below with their pass criteria.
        reuse while rounds run; then W raised past the commits
      - no version at or above W and no aborted version is freed by the
        sweep; every retraction is freed; superseded committed versions are
-       freed once W has passed their successors
+       freed once W has passed their successors; the host never raises W
+       above the ts of a transaction with a response outstanding (DR-14)
    * - +test=sweep_reset
      - A core reset of 16 cycles, asserted at each of 12 consecutive cycle
        offsets after a raise of W that starts a round on a slice full of
@@ -1070,18 +1099,21 @@ drop adds are listed below with their pass criteria.
    * - +test=sweep_hint
      - The pointer waits at bucket 0, then W rises and makes a key in bucket
        255 eligible; the key is read once, and read again after the first
-       response
+       response. A key in bucket 254 with two versions below W and one
+       between W and the read's ts is read once (DR-13).
      - the second response shows the key without its superseded versions,
        where the pointer alone needs at least 1,530 cycles to reach bucket
-       255
+       255; the read in bucket 254 leaves no hint
    * - +test=sweep_latency
      - Every slice kept sweeping by eligible versions in many buckets and W
        raised every 64 cycles; isolated requests on every lane, slice and
        operation, in both issue phases, each at six consecutive cycle
        offsets so that it meets every phase of the six-cycle rhythm of the
-       pointer slots
+       pointer slots. After a round, both lanes send 16 requests each to
+       one slice (DR-11).
      - every latency equals the base latency for its phase and is at most
-       17 cycles
+       17 cycles; every request of the burst is answered in lane order, and
+       the slice queue never holds more than eight requests
    * - +test=workload
      - The sustained workload of the base without supersede reclaims from
        the host, then isolated requests; after the drain, D_sweep without
@@ -1090,9 +1122,10 @@ drop adds are listed below with their pass criteria.
 
 In RTL runs the testbench also binds assertions to each slice: no sweep slot
 issues in a cycle in which a request may issue, before ready or while W is 0,
-pointer slots are at least six cycles apart, and no pointer slot issues while
-the sweep waits at bucket 0. The sign-off mutant check of the final slice
-covers the sweep's logic, and a surviving mutant gets a better test.
+pointer slots are at least six cycles apart, no pointer slot issues while the
+sweep waits at bucket 0, and the pulses on req_credit equal the requests
+issued. The sign-off mutant check of the final slice covers the sweep's logic,
+and a surviving mutant gets a better test.
 
 The sustained-workload goals of the final drop are listed below. They are the
 figures of the testbench's workload run on the final netlist.
@@ -1128,11 +1161,13 @@ The units that change are listed below. All but the last are in the slice.
      - sweep and probe flags from M to U, sweep word into the M stage,
        response valid held low for sweep slots
    * - mvcc_version_select
-     - candidate vector, newest freed way, next anchor way, hint test
+     - candidate vector, next anchor way, second candidate for the hint
+       test, candidate and all-pairs registers at the end of S
    * - mvcc_way_bank
-     - anchor tag gather, newest freed way in place of V for the rts gather
+     - anchor tag gather, rts gather of the newest freed way
    * - mvcc_slice_update
-     - free vector of a sweep slot, floor update, hint load
+     - free vector of a sweep slot, pick of the newest freed way, floor
+       candidate register and its raise of F, hint test and load
    * - mvcc_axi_regs (top)
      - STATUS bit 2 reads 1 (interface datasheet, section 6)
 
@@ -1158,12 +1193,15 @@ after synthesis. It has not been synthesized.
      - 450
    * - free vector, floor select, hint load, response valid
      - 40
+   * - candidate and all-pairs registers (36 flip-flops), floor candidate
+       register (40 flip-flops) and its compare with F
+     - 130
    * - total
-     - about 1,120
+     - about 1,250
 
-That is about 4.7% of the 23,733 cells of the slice's first synthesis. At that
-synthesis's mean cell area it is about 180 um^2, and with the growth from
-synthesis to the routed base (3,771 to 6,504.6 um^2) about 310 um^2, inside
+That is about 5.3% of the 23,733 cells of the slice's first synthesis. At that
+synthesis's mean cell area it is about 200 um^2, and with the growth from
+synthesis to the routed base (3,771 to 6,504.6 um^2) about 340 um^2, inside
 the 520.4 um^2 that section 9.3 reserves for the drop. No logic is added to
 reach the 8% of the plan.
 
@@ -1172,7 +1210,9 @@ loop of section 4.4 in U with one more gate, and only registered signals feed
 the sweep's term. The anchor tag gather adds 54 bits to the traffic that
 crosses the macro columns on M5 and M6, where the base routed with 31
 overflowing tracks before detailed routing. The sweep word and the slot choice
-add one multiplexer between the queue head and the macro address register.
+add one multiplexer between the queue head and the macro address register. The
+pick of the newest freed way would be a fourth path, on the loop, so section
+12.5 moves it out of S and takes the raise of F that it feeds a cycle later.
 
 eco/ holds the final drop as one patch against the frozen tree (commit
 f7228db) for rtl/ and tb/. ``make final-drop`` copies both into
