@@ -19,4 +19,4 @@ source $::env(FLOW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rules]
+  -hold_args $::env(HOLD_REPAIR_OPTIONS) -extract_args [list -ext_model_file $rules]

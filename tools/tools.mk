@@ -32,6 +32,10 @@ PNR_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # $(call pnr_script,SCRIPT,LOG,THREADS): one layout session on a script
 pnr_script = $(PNR_EXE) -no_init -no_splash -threads $(3) -exit $(1) > $(2) 2>&1
 
+# Hold repair lifts an end that misses the margin to it, and keeps nothing
+# in hand at an end that meets it
+export HOLD_REPAIR_OPTIONS = -hold_missed_only
+
 # $(call route_overflow,LOG): true where the last global route in the log
 # left overflow
 route_overflow = awk '/^global_route/ {left = 0} /GRT-9010/ {left = 1} END {exit !left}' $(1)
