@@ -12,6 +12,7 @@
 set targets [dict create \
   mvcc_slice [dict create \
     util_max     0.57 \
+    drop_share   0.08 \
     top_layer    M6 \
     chains       4 \
     macro_pins   channel \
@@ -88,6 +89,58 @@ if {[dict get $target util_max] eq ""} {
 } else {
   report utilization [expr {$util <= [dict get $target util_max]}] \
     "$util_text, at most [format %.0f [expr {100 * [dict get $target util_max]}]]%"
+}
+
+# Room for the final drop: the reclaim sweep adds about 8% of the slice's
+# cells (specification, section 9.3) beside the macros, on the write-back
+# path in the channels and at the issue logic in the west zone. Each zone
+# between and beside the macro columns must keep half its rows free.
+if {[dict exists $target drop_share]} {
+  set with_drop [expr {($cell_area * (1.0 + [dict get $target drop_share]) + $macro_area) / $core_area}]
+  report utilization_with_drop [expr {$with_drop <= [dict get $target util_max]}] \
+    [format "%.1f%% with the drop at %.0f%% of the cells, at most %.0f%%" [expr {100 * $with_drop}] \
+      [expr {100 * [dict get $target drop_share]}] [expr {100 * [dict get $target util_max]}]]
+
+  set edges [list [expr {[$core xMin] / double($dbu)}]]
+  foreach macro [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros] {
+    set box [$macro getBBox]
+    lappend edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+  }
+  lappend edges [expr {[$core xMax] / double($dbu)}]
+  set zones {}
+  foreach {x0 x1} $edges {
+    if {$x1 - $x0 > 5.0} {
+      lappend zones [list $x0 $x1 0.0]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] eq "CORE_WELLTAP" || [$master isEndCap]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {$x / double($dbu)}]
+    set index 0
+    foreach zone $zones {
+      lassign $zone x0 x1 area
+      if {$x >= $x0 && $x < $x1} {
+        lset zones $index 2 [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        break
+      }
+      incr index
+    }
+  }
+  set height [expr {[$core dy] / double($dbu)}]
+  set fullest 0.0
+  set texts {}
+  foreach zone $zones {
+    lassign $zone x0 x1 area
+    set share [expr {$area / (($x1 - $x0) * $height)}]
+    set fullest [expr {max($fullest, $share)}]
+    lappend texts [format "%.0f-%.0f um %.0f%%" $x0 $x1 [expr {100 * $share}]]
+  }
+  report zone_room [expr {[llength $zones] >= 6 && $fullest <= 0.5}] \
+    "[llength $zones] zones, cells in [join $texts {, }] of their rows, at most 50%"
 }
 
 # Pin sides
@@ -248,6 +301,18 @@ if {[dict exists $target channel_max]} {
     }
   }
   report channels $ok "[llength $sorted] partitions, channel widths $widths um, at most [dict get $target channel_max]"
+
+  # A partition's rows and M4 tracks meet the top's every 2.16 um in y, its
+  # sites and M5 tracks every 0.432 um in x
+  set off_grid {}
+  foreach inst $sorted {
+    lassign [$inst getLocation] x y
+    if {(round($x * 1000.0 / $dbu) % 432) != 0 || (round($y * 1000.0 / $dbu) % 2160) != 0} {
+      lappend off_grid "[$inst getName] ([expr {double($x) / $dbu}], [expr {double($y) / $dbu}])"
+    }
+  }
+  report partition_grid [expr {[llength $sorted] == 4 && [llength $off_grid] == 0}] \
+    "[llength $off_grid] of [llength $sorted] partitions off the 0.432 x 2.16 um grid $off_grid"
 }
 
 # Scan chains, traced back from each scan_out port

@@ -32,7 +32,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts grt route final abstract clean FORCE
+.PHONY: all synth floorplan place cts grt route eco final abstract clean FORCE
 all: place
 
 # ============================================================================
@@ -72,9 +72,12 @@ COMMON_VARIABLES = DESIGN_NAME PLATFORM ASAP7_USE_VT CORNER CORNERS CELLS_NOT_US
 SYNTH_VARIABLES  = $(COMMON_VARIABLES) SYNTH_EFFORT SYNTH_BLACKBOXES
 FLOORPLAN_VARIABLES = $(COMMON_VARIABLES) $(call stage_variables,floorplan)
 PLACE_VARIABLES     = $(COMMON_VARIABLES) $(call stage_variables,place)
-CTS_VARIABLES       = $(COMMON_VARIABLES) $(call stage_variables,cts) CLOCK_WIRE_LAYER
-GRT_VARIABLES       = $(COMMON_VARIABLES) $(call stage_variables,grt)
-ROUTE_VARIABLES     = $(COMMON_VARIABLES) $(call stage_variables,route) ROUTE_REPAIR_MARGINS
+CTS_VARIABLES       = $(COMMON_VARIABLES) $(call stage_variables,cts) CLOCK_WIRE_LAYER HOLD_REPAIR_OPTIONS \
+                      CTS_BALANCE_TCL CTS_SLICE_INSERTION
+GRT_VARIABLES       = $(COMMON_VARIABLES) $(call stage_variables,grt) GRT_HOLD_SLACK_MARGIN
+ROUTE_VARIABLES     = $(COMMON_VARIABLES) $(call stage_variables,route) ROUTE_REPAIR_MARGINS HOLD_REPAIR_OPTIONS
+ECO_VARIABLES       = $(COMMON_VARIABLES) ECO_MARGINS HOLD_REPAIR_OPTIONS CTS_BALANCE_TCL CTS_SLICE_INSERTION \
+                      MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 FINAL_VARIABLES     = $(COMMON_VARIABLES) $(call stage_variables,final)
 
 # Files that the settings name are hashed by content
@@ -89,10 +92,13 @@ FLOORPLAN_FILES = $(BUILD)/synth.v $(BUILD)/synth.sdc $(EXPORT_FILES) \
 PLACE_FILES     = $(BUILD)/floorplan.odb $(EXPORT_FILES) $(ROOT)/flow/common/scan_check.tcl \
                   $(call named_files,$(PLACE_VARIABLES))
 REPORT_FILES    = $(TOOLS_DIR)/tools.mk $(addprefix $(ROOT)/flow/common/,stage_timing.tcl picture.tcl)
-CTS_FILES       = $(BUILD)/placed.odb $(BUILD)/synth.sdc $(REPORT_FILES) $(call named_files,$(CTS_VARIABLES))
+CTS_FILES       = $(BUILD)/placed.odb $(BUILD)/synth.sdc $(REPORT_FILES) $(ROOT)/flow/common/scan_restitch.tcl \
+                  $(ROOT)/flow/common/scan_check.tcl $(call named_files,$(CTS_VARIABLES))
 GRT_FILES       = $(BUILD)/cts.odb $(REPORT_FILES) $(call named_files,$(GRT_VARIABLES))
 ROUTE_FILES     = $(BUILD)/global.odb $(REPORT_FILES) $(call named_files,$(ROUTE_VARIABLES))
-FINAL_FILES     = $(BUILD)/routed.odb $(REPORT_FILES) $(call named_files,$(FINAL_VARIABLES))
+ECO_FILES       = $(BUILD)/routed.odb $(BUILD)/synth.sdc $(REPORT_FILES) $(TOOLS_DIR)/eco.tcl \
+                  $(call corner_libs,SS) $(call corner_libs,FF) $(call named_files,$(ECO_VARIABLES))
+FINAL_FILES     = $(BUILD)/eco.odb $(REPORT_FILES) $(call named_files,$(FINAL_VARIABLES))
 ABSTRACT_FILES  = $(BUILD)/final.odb $(BUILD)/synth.sdc $(TOOLS_DIR)/tools.mk $(ROOT)/flow/common/partition_view.tcl
 
 # $(call stamp,FILES,VARIABLES): rewrites the target only when the hash moves
@@ -130,7 +136,10 @@ $(STAMPS)/grt.sha: $(BUILD)/cts.odb FORCE
 $(STAMPS)/route.sha: $(BUILD)/global.odb FORCE
 	$(call stamp,$(ROUTE_FILES),$(ROUTE_VARIABLES))
 
-$(STAMPS)/final.sha: $(BUILD)/routed.odb FORCE
+$(STAMPS)/eco.sha: $(BUILD)/routed.odb FORCE
+	$(call stamp,$(ECO_FILES),$(ECO_VARIABLES))
+
+$(STAMPS)/final.sha: $(BUILD)/eco.odb FORCE
 	$(call stamp,$(FINAL_FILES),$(FINAL_VARIABLES))
 
 $(STAMPS)/abstract.sha: $(BUILD)/final.odb FORCE
@@ -240,6 +249,9 @@ cts: $(BUILD)/cts.odb
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha
 	$(call timed,cts,$(ORFS) do-cts > $(LOGS)/cts.log 2>&1)
 	$(call save_stage,4_cts,cts)
+	CHECK_ODB=$(BUILD)/cts.odb $(PIN) $(call pnr_script,$(ROOT)/flow/common/scan_check.tcl,$(LOGS)/scan_check_cts.log,1) \
+	  || { grep "scan_check" $(LOGS)/scan_check_cts.log; exit 1; }
+	@grep -h "scan_restitch\|scan_check: PASS" $(LOGS)/cts.log $(LOGS)/scan_check_cts.log
 	$(call stage_report,cts)
 
 # Global routing stops the flow where it leaves overflow, unless
@@ -249,7 +261,7 @@ GRT_LOG = $(ORFS_WORK)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/5_1_grt.log
 grt: $(BUILD)/global.odb
 
 $(BUILD)/global.odb: $(STAMPS)/grt.sha
-	$(call timed,grt,$(ORFS) do-5_1_grt > $(LOGS)/grt.log 2>&1)
+	$(call timed,grt,$(ORFS) HOLD_SLACK_MARGIN=$(GRT_HOLD_SLACK_MARGIN) do-5_1_grt > $(LOGS)/grt.log 2>&1)
 	$(call save_stage,5_1_grt,global)
 	$(call stage_report,global)
 	@$(call route_summary,$(GRT_LOG)) || true
@@ -263,6 +275,28 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sha
 	$(call save_stage,5_route,routed)
 	$(call stage_report,routed)
 	@grep -h "Total number of violations\|DRT-0199" $(LOGS)/route.log | tail -1 || true
+
+# ECO on the routed database: the level's clock balance again on the
+# extracted wires, then repair rounds that route what they touch. The
+# result takes the routed database's place for the final stage.
+ECO_MARGINS ?= $(ROUTE_REPAIR_MARGINS)
+FILLERS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+            $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
+
+eco: $(BUILD)/eco.odb
+
+$(BUILD)/eco.odb: $(STAMPS)/eco.sha
+	cp $(BUILD)/routed.odb $(ORFS_RESULTS)/5_route.odb
+	$(call timed,eco,ECO_INPUT=$(BUILD)/routed.odb ECO_OUTPUT=$(BUILD)/eco.odb \
+	  ECO_SLOW_LIBS="$(call corner_libs,SS)" ECO_FAST_LIBS="$(call corner_libs,FF)" \
+	  ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  ECO_CONSTRAINTS=$(BUILD)/synth.sdc ECO_MARGINS="$(ECO_MARGINS)" ECO_REPORTS=$(REPORTS) \
+	  FILL_CELLS="$(FILLERS)" \
+	  $(PIN) $(call pnr_script,$(TOOLS_DIR)/eco.tcl,$(LOGS)/eco.log,$(NUM_CORES)))
+	@grep -h "^eco:\|cts_balance: after\|cts_balance: before" $(LOGS)/eco.log
+	cp $(BUILD)/eco.odb $(ORFS_RESULTS)/5_route.odb
+	cp $(BUILD)/routed.sdc $(ORFS_RESULTS)/5_route.sdc
+	$(call stage_report,eco)
 
 final: $(BUILD)/final.odb
 

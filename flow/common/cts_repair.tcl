@@ -115,6 +115,18 @@ foreach iterm $::macro_clock_pins {
 }
 
 # ============================================================================
+# Scan chains by clock leaf
+# ============================================================================
+
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# A level with partitions or port register groups to balance names its own
+# script
+if {[info exists ::env(CTS_BALANCE_TCL)] && $::env(CTS_BALANCE_TCL) ne ""} {
+  source $::env(CTS_BALANCE_TCL)
+}
+
+# ============================================================================
 # Port budgets and repair
 # ============================================================================
 
@@ -124,8 +136,11 @@ set ::clock_tree_built 1
 source $::env(FLOW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 
+# Hold repair brings ends that miss the margin up to it, and pads no end
+# that already meets it: the repairs after global routing and after
+# detailed routing see the wires better
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper {*}$::env(HOLD_REPAIR_OPTIONS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

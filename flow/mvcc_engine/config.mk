@@ -81,11 +81,10 @@ SYNTH_EFFORT = medium
 # Floorplan
 # ============================================================================
 
-# Die of 7,600 sites by 2,400 rows, core 1.08 um inside it. The column of
-# four slices and three 12 um channels leaves about 5 um at each end, and the
-# strips take the 112 um beside the slices.
-export DIE_AREA  = 0 0 410.4 648.0
-export CORE_AREA = 1.08 1.08 409.32 646.92
+# Outline fixed at RTL freeze (specification, section 9.3): a core of 7,482
+# sites by 2,352 rows, 1.08 um inside the die
+export DIE_AREA  = 0 0 406.19 637.2
+export CORE_AREA = 1.08 1.08 405.108 636.12
 
 # Slices, table macros, placement regions and the pin bands. The pins are
 # placed inside their bands after the first global placement.
@@ -134,9 +133,26 @@ export POST_CTS_TCL           = $(ENGINE_ROOT)/flow/common/cts_repair.tcl
 
 export CLOCK_WIRE_LAYER = M5
 
-# Margins in ps, at both corners
+# The tree builder balances a slice's clock pin by its view's latest
+# register, not by its port registers, so delays are added after the tree
+# against the port registers' mean insertion inside the slice
+export CTS_BALANCE_TCL     = $(ENGINE_DIR)/cts_balance.tcl
+export CTS_SLICE_INSERTION = $(shell cat $(SLICE_VIEWS)/mvcc_slice_insertion.txt 2>/dev/null)
+
+# Margins in ps, at both corners. At the tree stage the hold margin covers
+# the placement estimate's scatter against the extracted wires (a tenth of
+# the D pins 13 ps worse once routed); after routing it covers the slices'
+# views against flat timing, which read hold 4 to 6 ps worse.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
+
+# After global routing only an end that misses hold is repaired, and no
+# end that meets it is padded (a margin just under 0 ends the padding). The
+# global route's wire estimates scatter about 13 ps either way against the
+# extracted wires, so the ends that the tree stage brought to the margin
+# are left to the repair after detailed routing. At 0, the top's repair
+# there added 3,500 buffers to ends that already met hold.
+GRT_HOLD_SLACK_MARGIN = -1
 
 # ============================================================================
 # Routing
@@ -144,16 +160,16 @@ export HOLD_SLACK_MARGIN  = 10
 
 export MIN_CLK_ROUTING_LAYER = M4
 
-# The slices' pins are brought onto the M4 tracks before global routing,
-# and the repaired netlist is routed once more in full after it
-export PRE_GLOBAL_ROUTE_TCL  = $(ENGINE_DIR)/slice_tracks.tcl
-export POST_GLOBAL_ROUTE_TCL = $(ENGINE_DIR)/grt_reroute.tcl
+# M6 and M7 keep a smaller reserve than the layers with pins, and the
+# repaired netlist is routed once more in full after global routing
+export FASTROUTE_TCL         = $(ENGINE_ROOT)/flow/common/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ENGINE_ROOT)/flow/common/grt_reroute.tcl
 
-# Global routing leaves 3 to 9 single-track overflows (8 in front of table
-# copy A's lower M4 pins in top-route-2, 9 in top-route-5), each with free
-# tracks beside it.
-# Detailed routing is started with them and judged by its own violation
-# count.
+# Global routing still ends with 1 to 4 single-track overflows in front of
+# table copy A's pins, each with free tracks beside it, and the detailed
+# router clears them. This misses the target of no overflow; the attempts
+# are in the top's route record. The route check still fails on any router
+# violation.
 ALLOW_OVERFLOW = 1
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -25,8 +25,17 @@ set core_x1 [micron [$core xMax]]
 set core_y1 [micron [$core yMax]]
 
 set west_strip 49.68
-set channel    12.0
 set row_height 0.27
+
+# Rows (0.27 um) and M4 tracks (0.048 um) meet every 2.16 um, sites
+# (0.054 um) and M5 tracks (0.048 um) every 0.432 um. A slice on this grid
+# keeps its pins on the top's tracks and its rows in line with the top's.
+set grid_y 2.16
+set grid_x 0.432
+
+proc on_grid {value grid} {
+  return [expr {round($value / $grid) * $grid}]
+}
 
 # ============================================================================
 # Slices: one column, slice 0 at the north end
@@ -49,14 +58,18 @@ set slice_master [[dict get $slices 0] getMaster]
 set slice_w [micron [$slice_master getWidth]]
 set slice_h [micron [$slice_master getHeight]]
 
-# The column is centred in the core and starts on a row boundary
+# The slices repeat at the largest multiple of the grid that leaves a
+# channel of at most 12 um, and the column is centred in the core
+set pitch [expr {floor(($slice_h + 12.0) / $grid_y + 1e-6) * $grid_y}]
+set channel [expr {$pitch - $slice_h}]
 set column_h [expr {4 * $slice_h + 3 * $channel}]
-set column_y0 [expr {$core_y0 + floor(($core_y1 - $core_y0 - $column_h) / 2 / $row_height) * $row_height}]
-set slice_x [expr {$core_x0 + $west_strip}]
+set column_y0 [on_grid [expr {$core_y0 + ($core_y1 - $core_y0 - $column_h) / 2}] $grid_y]
+set slice_x [on_grid [expr {$core_x0 + $west_strip}] $grid_x]
+puts [format "floorplan.tcl: slices every %.2f um, channels %.2f um" $pitch $channel]
 
 set slice_y [dict create]
 foreach index {0 1 2 3} {
-  set y [expr {$column_y0 + (3 - $index) * ($slice_h + $channel)}]
+  set y [expr {$column_y0 + (3 - $index) * $pitch}]
   dict set slice_y $index $y
   set inst [dict get $slices $index]
   $inst setOrient R0
@@ -96,9 +109,10 @@ foreach inst [$block getInsts] {
   } else {
     error "floorplan.tcl: unknown table macro [$inst getName]"
   }
-  # Flush with the core edge, so that no short row lies east of it
+  # Flush with the core edge, so that no short row lies east of it, and on
+  # the grid that its M4 pins share with the rows
   $inst setOrient R0
-  $inst setLocation [um [expr {$core_x1 - $ram_w}]] [um [expr {round($y / $row_height) * $row_height}]]
+  $inst setLocation [um [expr {$core_x1 - $ram_w}]] [um [on_grid $y $grid_y]]
   $inst setPlacementStatus FIRM
 }
 
@@ -127,6 +141,37 @@ if {$members == 0} {
   error "floorplan.tcl: no divider cells found"
 }
 puts "floorplan.tcl: $members cells in region divider"
+
+# ============================================================================
+# Response port registers beside their pins
+# ============================================================================
+
+# Each lane's port registers share one clock gate. Left to the placer they
+# spread over 240 um towards the slices that feed them, and the far end of
+# that branch was clocked 50 ps after the other port registers once routed.
+# A region between the table macros, beside the lane's pins, keeps the
+# group and its branch short.
+set port_region_w 24.0
+foreach lane {0 1} {
+  set y0 [expr {$lane == 0 ? $middle : $middle - $port_gap}]
+  set region [odb::dbRegion_create $block rsp_port_$lane]
+  odb::dbBox_create $region [um [expr {$core_x1 - $port_region_w}]] [um $y0] [um $core_x1] [um [expr {$y0 + $port_gap}]]
+  set group [odb::dbGroup_create $region rsp_port_$lane]
+  set port_pattern  [format {u_rsp_gather.g_port\[%d\].*} $lane]
+  set valid_pattern [format {u_rsp_gather.rsp_valid\[%d\]*} $lane]
+  set members 0
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match $port_pattern $name] || [string match $valid_pattern $name]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members < 100} {
+    error "floorplan.tcl: only $members response port cells of lane $lane"
+  }
+  puts "floorplan.tcl: $members cells in region rsp_port_$lane"
+}
 
 # ============================================================================
 # Registers beside each slice

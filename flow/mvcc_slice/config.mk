@@ -61,9 +61,10 @@ SYNTH_EFFORT = medium
 # Floorplan
 # ============================================================================
 
-# Core of 5463 sites by 548 rows, 1.08 um inside the die
-export DIE_AREA  = 0 0 297.162 150.12
-export CORE_AREA = 1.08 1.08 296.082 149.04
+# Outline fixed at RTL freeze (specification, section 9.3): a core of 5,385
+# sites by 538 rows, 1.08 um inside the die
+export DIE_AREA  = 0 0 292.95 147.42
+export CORE_AREA = 1.08 1.08 291.87 146.34
 
 export MACRO_PLACEMENT_TCL = $(CONFIG_DIR)/floorplan.tcl
 export PDN_TCL             = $(CONFIG_DIR)/pdn.tcl
@@ -111,10 +112,21 @@ export POST_CTS_TCL           = $(PROJECT_ROOT)/flow/common/cts_repair.tcl
 # The platform estimates clock wires at 51 ohm/um, M5 has 19
 export CLOCK_WIRE_LAYER = M5
 
-# Margins in ps, at both corners. The hold margin leaves room for the top,
-# which times the slice through its views.
+# Margins in ps, at both corners. At the tree stage the hold margin covers
+# the placement estimate's scatter against the extracted wires (a tenth of
+# the D pins 13 ps worse once routed). After routing it keeps room for the
+# top, which times the slice through its views, and for flat timing, which
+# read hold inside a block 4 to 6 ps worse than the block alone.
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
+
+# After global routing only an end that misses hold is repaired, and no
+# end that meets it is padded (a margin just under 0 ends the padding). The
+# global route's wire estimates scatter about 13 ps either way against the
+# extracted wires, so the ends that the tree stage brought to the margin
+# are left to the repair after detailed routing. At 0, the top's repair
+# there added 3,500 buffers to ends that already met hold.
+GRT_HOLD_SLACK_MARGIN = -1
 
 # ============================================================================
 # Routing
@@ -122,9 +134,16 @@ export HOLD_SLACK_MARGIN  = 10
 
 export MIN_CLK_ROUTING_LAYER = M4
 
-# Global routing leaves 31 single-track overflows on M6 at macro edges, all
-# with free tracks nearby, and the detailed router clears them with no
-# violation; the route check still fails on any router violation
+# M6 keeps a smaller reserve than the layers with pins, and the repaired
+# netlist is routed once more in full after global routing
+export FASTROUTE_TCL         = $(PROJECT_ROOT)/flow/common/fastroute.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/grt_reroute.tcl
+
+# Global routing still ends with 0 to 5 single-track overflows (1 in most
+# runs) at a column's pin edge, in the gap between a column's macros or in
+# channel 3, each with free tracks beside it, and the detailed router clears
+# them. This misses the target of no overflow; the attempts are in the
+# slice's route record. The route check still fails on any router violation.
 ALLOW_OVERFLOW = 1
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -9,7 +9,6 @@
 
 set west_zone     34.0
 set east_zone     28.0
-set column_bottom 10.80
 set column_gap    1.20
 set halo_x        1.5
 set halo_y        1.08
@@ -90,8 +89,28 @@ set narrow_height [expr {[$narrow_master getHeight] / $unit}]
 set channel [expr {($core_x1 - $core_x0 - $west_zone - $east_zone - 8 * $column_width) / 4.0}]
 puts [format "floorplan: channels %.2f um wide" $channel]
 
+# The columns stand in the middle of the core height, on a row boundary
+set wide_height [expr {[$wide_master getHeight] / $unit}]
+set column_height [expr {$narrow_height + $column_gap + $wide_height}]
+set core_y1 [expr {[$core yMax] / $unit}]
+set column_bottom [expr {round(($core_y1 - $core_y0 - $column_height) / 2 / 0.27) * 0.27}]
 set narrow_y [expr {$core_y0 + $column_bottom}]
 set wide_y   [expr {$narrow_y + $narrow_height + $column_gap}]
+
+# The placer puts a macro on its pin grid, which can round a column that
+# abuts its neighbour back into it. Such a column is moved east a pin
+# grid step at a time. Returns the column's east edge.
+proc place_column {narrow wide x narrow_y wide_y orientation} {
+  upvar 1 unit unit
+  for {set step 0} {$step < 8} {incr step} {
+    set location [expr {$x + $step * 0.012}]
+    if {![catch {place_macro -macro_name [$narrow getName] -location [list $location $narrow_y] -orientation $orientation}] &&
+        ![catch {place_macro -macro_name [$wide getName] -location [list $location $wide_y] -orientation $orientation}]} {
+      return [expr {max([[$narrow getBBox] xMax], [[$wide getBBox] xMax]) / $unit}]
+    }
+  }
+  error "floorplan: no place for the column of [$wide getName] at $x"
+}
 
 set x [expr {$core_x0 + $west_zone}]
 set index 0
@@ -99,12 +118,11 @@ foreach column $columns {
   lassign $column wide narrow
   # Even columns face east, odd ones west
   set orientation [expr {$index % 2 ? "R0" : "MY"}]
-  place_macro -macro_name [$narrow getName] -location [list $x $narrow_y] -orientation $orientation
-  place_macro -macro_name [$wide getName]   -location [list $x $wide_y]   -orientation $orientation
+  set x [place_column $narrow $wide $x $narrow_y $wide_y $orientation]
   foreach macro [list $narrow $wide] {
     $macro setPlacementStatus FIRM
   }
-  set x [expr {$x + $column_width + ($index % 2 ? 0 : $channel)}]
+  set x [expr {$x + ($index % 2 ? 0 : $channel)}]
   incr index
 }
 

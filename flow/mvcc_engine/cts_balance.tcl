@@ -1,0 +1,504 @@
+# ----------------------------------------------------------------------------
+# cts_balance.tcl  Port registers and slice clock pins balanced after the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder times each slice clock pin by the latest register of the
+# slice's view rather than by its port registers, and the gated branches of
+# the response ports and status table lookups end late. Delay buffers ahead
+# of tree cells and slice pins are added one at a time, and a step is kept
+# only where the worst offset over the corners of the session does not grow.
+
+# Mean insertion of the slice's port registers inside the slice, per corner
+# of the session, in ps: CTS_SLICE_INSERTION = scene value ...
+namespace eval cts_balance {
+  variable scenes {}
+  variable inside [dict create]
+  foreach {scene value} $::env(CTS_SLICE_INSERTION) {
+    lappend scenes $scene
+    dict set inside $scene $value
+  }
+
+  variable delay_cell BUFx2_ASAP7_75t_R
+  variable pin_cell   BUFx4f_ASAP7_75t_R
+  variable max_steps  200
+  variable max_tries  500
+  variable max_chain  8
+
+  # Limits as shares of the period: port registers within 5%, the two
+  # levels within 50 ps. The aim leaves room for routing, which moved the
+  # gated branches by up to 30 ps in top-route-6.
+  variable port_limit  [expr {0.05 * [get_property [get_clocks clk] period]}]
+  variable level_limit 50.0
+  variable aim         0.6
+}
+
+# After the tree the wires are estimated from the placement. On a routed
+# layout (CTS_BALANCE_EXTRACTED = 1) the extracted wires stay, and a new
+# delay buffer's short nets count as ideal until the ECO extracts again.
+proc cts_balance::parasitics {} {
+  if {![info exists ::env(CTS_BALANCE_EXTRACTED)] || !$::env(CTS_BALANCE_EXTRACTED)} {
+    estimate_parasitics -placement
+  }
+}
+
+set ::clock_tree_built 1
+source $::env(FLOW_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+cts_balance::parasitics
+
+# ============================================================================
+# Arrivals
+# ============================================================================
+
+# Mean of the early and late rising arrival of a clock at a pin, per corner
+proc cts_balance::arrival {pin clock scene} {
+  with_output_to_variable report [list report_arrival -scene $scene -digits 3 $pin]
+  foreach line [split $report \n] {
+    if {[regexp "^\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $line -> early late]} {
+      return [expr {($early + $late) / 2.0}]
+    }
+  }
+  error "cts_balance: no rising $clock arrival at [get_full_name $pin] in $scene"
+}
+
+proc cts_balance::owner {name} {
+  string range $name 0 [expr {[string last / $name] - 1}]
+}
+
+# ============================================================================
+# Registers, port registers and slices
+# ============================================================================
+
+# Clock pin and clock of every edge-triggered register; macros and clock
+# gates are no registers here
+set cts_balance::pin_of [dict create]
+set cts_balance::clock_of [dict create]
+foreach clock [all_clocks] {
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    dict set cts_balance::pin_of [cts_balance::owner [get_full_name $pin]] $pin
+    dict set cts_balance::clock_of [cts_balance::owner [get_full_name $pin]] [get_name $clock]
+  }
+}
+foreach cell [all_registers -edge_triggered -cells] {
+  set name [get_full_name $cell]
+  if {![dict exists $cts_balance::pin_of $name]} {
+    continue
+  }
+  set gate [get_property $cell is_macro]
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[sta::is_clock $output]} {
+      set gate 1
+    }
+  }
+  if {$gate} {
+    dict unset cts_balance::pin_of $name
+    dict unset cts_balance::clock_of $name
+  }
+}
+
+proc cts_balance::capturing {from} {
+  variable pin_of
+  set found [dict create]
+  foreach pin [get_fanout -from $from -endpoints_only] {
+    set name [get_full_name $pin]
+    set cell [owner $name]
+    if {[dict exists $pin_of $cell] && [lindex [split $name /] end] ni {RESETN SETN}} {
+      dict set found $cell 1
+    }
+  }
+  dict keys $found
+}
+
+proc cts_balance::launching {to} {
+  variable pin_of
+  set found [dict create]
+  foreach pin [get_fanin -to $to -startpoints_only] {
+    set cell [owner [get_full_name $pin]]
+    if {[dict exists $pin_of $cell]} {
+      dict set found $cell 1
+    }
+  }
+  dict keys $found
+}
+
+# Port registers by clock. The scan ports carry nothing in functional use.
+set inputs {}
+set outputs {}
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name ni $clock_ports && ![string match scan_* $name]} {
+    lappend inputs $port
+  }
+}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  if {$name ni $clock_ports && ![string match scan_* $name]} {
+    lappend outputs $port
+  }
+}
+set cts_balance::groups [dict create]
+foreach cell [lsort -unique [concat [cts_balance::capturing $inputs] [cts_balance::launching $outputs]]] {
+  dict lappend cts_balance::groups "ports [dict get $cts_balance::clock_of $cell]" $cell
+}
+
+# Top registers that launch into a slice or capture from it
+set cts_balance::slices {}
+foreach cell [get_cells -filter "ref_name == mvcc_slice" *] {
+  set slice [get_full_name $cell]
+  lappend cts_balance::slices $slice
+  set slice_inputs {}
+  set slice_outputs {}
+  foreach pin [get_pins $slice/*] {
+    set name [lindex [split [get_full_name $pin] /] end]
+    if {$name eq "clk" || [string match scan_* $name]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend slice_inputs $pin
+    } else {
+      lappend slice_outputs $pin
+    }
+  }
+  dict set cts_balance::groups "level $slice" [lsort -unique \
+    [concat [cts_balance::launching $slice_inputs] [cts_balance::capturing $slice_outputs]]]
+}
+
+# ============================================================================
+# Offsets against the limits
+# ============================================================================
+
+# Arrivals are cached by register and refreshed only where a step changed
+# the tree
+set cts_balance::time [dict create]
+
+proc cts_balance::refresh {cells} {
+  variable time
+  variable scenes
+  variable pin_of
+  variable clock_of
+  foreach cell $cells {
+    foreach scene $scenes {
+      dict set time $cell $scene [arrival [dict get $pin_of $cell] [dict get $clock_of $cell] $scene]
+    }
+  }
+}
+
+proc cts_balance::refresh_slice {slice} {
+  variable time
+  variable scenes
+  variable inside
+  foreach scene $scenes {
+    dict set time $slice $scene [expr {[arrival [get_pins $slice/clk] clk $scene] + [dict get $inside $scene]}]
+  }
+}
+
+# Reference of a group at one corner: the mean of the port registers, or
+# the slice's port registers
+proc cts_balance::reference {group scene} {
+  variable groups
+  variable time
+  lassign $group kind name
+  if {$kind eq "level"} {
+    return [dict get $time $name $scene]
+  }
+  set sum 0.0
+  set cells [dict get $groups $group]
+  foreach cell $cells {
+    set sum [expr {$sum + [dict get $time $cell $scene]}]
+  }
+  expr {$sum / [llength $cells]}
+}
+
+# Worst offset of each group and corner, as a share of its limit, with the
+# register that sets it
+proc cts_balance::survey {} {
+  variable groups
+  variable time
+  variable scenes
+  variable port_limit
+  variable level_limit
+  set result {}
+  dict for {group cells} $groups {
+    set limit [expr {[lindex $group 0] eq "level" ? $level_limit : $port_limit}]
+    foreach scene $scenes {
+      set reference [reference $group $scene]
+      set low ""
+      set high ""
+      foreach cell $cells {
+        set offset [expr {[dict get $time $cell $scene] - $reference}]
+        if {$low eq "" || $offset < [lindex $low 0]} {
+          set low [list $offset $cell]
+        }
+        if {$high eq "" || $offset > [lindex $high 0]} {
+          set high [list $offset $cell]
+        }
+      }
+      lappend result [list $group $scene $limit $low $high]
+    }
+  }
+  return $result
+}
+
+proc cts_balance::worst {survey} {
+  set worst 0.0
+  foreach entry $survey {
+    lassign $entry group scene limit low high
+    set worst [expr {max($worst, -[lindex $low 0] / $limit, [lindex $high 0] / $limit)}]
+  }
+  return $worst
+}
+
+# Sum of the shares above the aim, which every kept step must lower
+proc cts_balance::excess {survey} {
+  variable aim
+  set sum 0.0
+  foreach entry $survey {
+    lassign $entry group scene limit low high
+    set sum [expr {$sum + max(0.0, -[lindex $low 0] / $limit - $aim) + max(0.0, [lindex $high 0] / $limit - $aim)}]
+  }
+  return $sum
+}
+
+proc cts_balance::report {title survey} {
+  puts "cts_balance: $title"
+  foreach entry $survey {
+    lassign $entry group scene limit low high
+    puts [format "  %-36s %-5s %+7.1f to %+7.1f ps of %.1f, early %s, late %s" $group $scene \
+      [lindex $low 0] [lindex $high 0] $limit [lindex $low 1] [lindex $high 1]]
+  }
+}
+
+# ============================================================================
+# Delay steps
+# ============================================================================
+
+# The cell that drives a register's clock pin: a buffer or inverter of the
+# tree, or a clock gate. A delay goes ahead of its clock input.
+proc cts_balance::leaf_of {cell} {
+  variable pin_of
+  set net [get_nets -quiet -of_objects [dict get $pin_of $cell]]
+  if {$net eq ""} {
+    return ""
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return ""
+  }
+  return [get_cells -of_objects $driver]
+}
+
+proc cts_balance::clock_input {inst} {
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[sta::is_clock $pin]} {
+      return $pin
+    }
+  }
+  error "cts_balance: no clock input on [get_full_name $inst]"
+}
+
+# Registers behind a cell of the tree, through buffers, inverters and gates
+proc cts_balance::registers_behind {inst} {
+  variable pin_of
+  set cells {}
+  set front [list [sta::sta_to_db_inst $inst]]
+  while {[llength $front]} {
+    set next {}
+    foreach db_inst $front {
+      foreach iterm [$db_inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        foreach load [[$iterm getNet] getITerms] {
+          if {![$load isInputSignal]} {
+            continue
+          }
+          set load_inst [$load getInst]
+          set name [get_full_name [sta::db_inst_to_sta $load_inst]]
+          if {[dict exists $pin_of $name]} {
+            lappend cells $name
+          } elseif {![[$load_inst getMaster] isBlock] && [sta::is_clock [sta::db_to_sta_pin $load]]} {
+            lappend next $load_inst
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  lsort -unique $cells
+}
+
+# A buffer ahead of the given input pin, placed where its cell stands
+proc cts_balance::insert_ahead {pin cell location} {
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [list $pin] -location $location \
+    -buffer_name balance_delay -net_name balance_clk]
+  set db_buffer [sta::sta_to_db_inst $buffer]
+  foreach iterm [$db_buffer getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm isOutputSignal]} {
+      [$iterm getNet] setSigType CLOCK
+    }
+  }
+  parasitics
+  return $buffer
+}
+
+proc cts_balance::location_of {inst} {
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_inst $inst] getLocation] x y
+  list [expr {$x / double($unit)}] [expr {$y / double($unit)}]
+}
+
+proc cts_balance::undo {buffer} {
+  set name [get_full_name $buffer]
+  if {$name eq "" || [llength [get_cells -quiet $name]] != 1} {
+    error "cts_balance: cannot take back '$name'"
+  }
+  remove_buffers [list $name]
+  parasitics
+}
+
+# Delay ahead of a leaf: every register behind it moves
+proc cts_balance::delay_leaf {leaf} {
+  variable delay_cell
+  set buffer [insert_ahead [clock_input $leaf] $delay_cell [location_of $leaf]]
+  refresh [registers_behind $leaf]
+  return $buffer
+}
+
+# Delay ahead of a slice clock pin, beside the buffer that drives it
+proc cts_balance::delay_slice {slice} {
+  variable pin_cell
+  set pin [get_pins $slice/clk]
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set buffer [insert_ahead $pin $pin_cell [location_of $driver]]
+  refresh_slice $slice
+  return $buffer
+}
+
+# ============================================================================
+# Balance
+# ============================================================================
+
+set cell_list {}
+dict for {group cells} $cts_balance::groups {
+  lappend cell_list {*}$cells
+}
+cts_balance::refresh [lsort -unique $cell_list]
+foreach slice $cts_balance::slices {
+  cts_balance::refresh_slice $slice
+}
+set survey [cts_balance::survey]
+cts_balance::report "before, worst [format %.2f [cts_balance::worst $survey]] of the limit" $survey
+
+# Each step delays whatever the worst offset asks for: a slice clock pin
+# where top registers are late against the slice, else the leaf of the
+# earliest register of that group. A step is kept only where the worst
+# share does not grow and the shares above the aim shrink. A step taken
+# back is not tried again until another one is kept.
+set added {}
+set refused [dict create]
+set chain [dict create]
+set tries 0
+while {[llength $added] < $cts_balance::max_steps && $tries < $cts_balance::max_tries} {
+  set worst [cts_balance::worst $survey]
+  set excess [cts_balance::excess $survey]
+  if {$worst <= $cts_balance::aim} {
+    break
+  }
+
+  # Candidates, worst first
+  set candidates {}
+  foreach entry $survey {
+    lassign $entry group scene limit low high
+    lassign $group kind name
+    if {$kind eq "level" && [lindex $high 0] > -[lindex $low 0]} {
+      lappend candidates [list [expr {[lindex $high 0] / $limit}] slice $name]
+      continue
+    }
+    set share [expr {max(-[lindex $low 0], [lindex $high 0]) / $limit}]
+    set leaf [cts_balance::leaf_of [lindex $low 1]]
+    if {$leaf ne ""} {
+      lappend candidates [list $share leaf [get_full_name $leaf]]
+    }
+    # Late registers in a port group: the earliest registers move the mean
+    if {$kind eq "ports" && [lindex $high 0] > -[lindex $low 0]} {
+      set cells [dict get $cts_balance::groups $group]
+      set early [lsort -real -index 1 [lmap cell $cells {list $cell [dict get $cts_balance::time $cell $scene]}]]
+      foreach item [lrange $early 0 40] {
+        set leaf [cts_balance::leaf_of [lindex $item 0]]
+        if {$leaf ne ""} {
+          lappend candidates [list [expr {$share - 0.001}] leaf [get_full_name $leaf]]
+        }
+      }
+    }
+  }
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+
+  set kept 0
+  foreach candidate $candidates {
+    lassign $candidate share kind name
+    if {[dict exists $refused $name]} {
+      continue
+    }
+    if {[dict exists $chain $name] && [dict get $chain $name] >= $cts_balance::max_chain} {
+      continue
+    }
+    incr tries
+    if {$kind eq "slice"} {
+      set buffer [cts_balance::delay_slice $name]
+    } else {
+      set buffer [cts_balance::delay_leaf [get_cells $name]]
+    }
+    set next [cts_balance::survey]
+    if {[cts_balance::worst $next] > $worst + 1e-6 || [cts_balance::excess $next] > $excess - 1e-6} {
+      cts_balance::undo $buffer
+      if {$kind eq "slice"} {
+        cts_balance::refresh_slice $name
+      } else {
+        cts_balance::refresh [cts_balance::registers_behind [get_cells $name]]
+      }
+      dict set refused $name 1
+      if {$tries >= $cts_balance::max_tries} {
+        break
+      }
+      continue
+    }
+    puts [format "cts_balance: delay ahead of %s %s, worst %.3f to %.3f of the limit" $kind $name \
+      $worst [cts_balance::worst $next]]
+    dict incr chain $name
+    lappend added [get_full_name $buffer]
+    set survey $next
+    set refused [dict create]
+    set kept 1
+    break
+  }
+  if {!$kept} {
+    break
+  }
+}
+
+# ============================================================================
+# Placement and result
+# ============================================================================
+
+foreach name $added {
+  [sta::sta_to_db_inst [get_cells $name]] setDoNotTouch 1
+}
+detailed_placement
+check_placement -verbose
+cts_balance::parasitics
+
+foreach cell [lsort -unique $cell_list] {
+  cts_balance::refresh [list $cell]
+}
+foreach slice $cts_balance::slices {
+  cts_balance::refresh_slice $slice
+}
+set survey [cts_balance::survey]
+cts_balance::report "after [llength $added] delay buffers on [dict size $chain] leaves and\
+  slice pins in $tries tries, worst [format %.2f [cts_balance::worst $survey]] of the limit" $survey
