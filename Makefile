@@ -210,6 +210,17 @@ bumps-check-selftest: route-mvcc_engine
 	! cmp -s $(BUMPS)/power.toml $(BUMPS)/moved.toml
 	@echo "bumps-check-selftest: the moved point was rejected"
 
+# The top's static drop with each slice's current drawn where its cells
+# draw it, added to the slice's own drop. The sign-off command hangs each
+# slice's whole current at the centres of its pin straps; this stands in
+# for its IR check at the top (signoff/pending). It reads the power tables
+# of the last whole sign-off run of each level.
+IR_SPREAD = $(MAKE) --no-print-directory -f checks/ir_spread.mk \
+  TOP_SIGNOFF=$(abspath $(OUT))/signoff/mvcc_engine SLICE_SIGNOFF=$(abspath $(OUT))/signoff/mvcc_slice
+.PHONY: ir-spread ir-spread-centre ir-spread-selftest
+ir-spread ir-spread-centre ir-spread-selftest:
+	$(IR_SPREAD) $@
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -253,7 +264,8 @@ signoff:
 
 # The project's own scripts that sign-off needs beside the command
 OWN_SIGNOFF = route-check-mvcc_slice route-check-mvcc_engine flat-timing port-clocks vt-share \
-              scan-shift-mvcc_slice scan-shift-mvcc_engine reset-x equiv-mvcc_slice equiv-mvcc_engine
+              scan-shift-mvcc_slice scan-shift-mvcc_engine reset-x equiv-mvcc_slice equiv-mvcc_engine \
+              ir-spread ir-spread-selftest
 
 clean:
 	rm -rf $(OUT)/mvcc_slice $(OUT)/mvcc_engine $(OUT)/signoff*
