@@ -37,8 +37,12 @@ pnr_script = $(PNR_EXE) -no_init -no_splash -threads $(3) -exit $(1) > $(2) 2>&1
 export HOLD_REPAIR_OPTIONS = -hold_missed_only
 
 # $(call route_overflow,LOG): true where the last global route in the log
-# left overflow
-route_overflow = awk '/^global_route/ {left = 0} /GRT-9010/ {left = 1} END {exit !left}' $(1)
+# left overflow. An incremental route that changes nothing prints no
+# overflow line, so the congestion report that the last route wrote counts
+# too.
+route_overflow = { awk '/^global_route/ {left = 0} /GRT-9010/ {left = 1} END {exit !left}' $(1) || \
+  { report=$$(grep -o -- '-congestion_report_file [^ ]*' $(1) | tail -n 1 | cut -d ' ' -f 2); \
+    test -n "$$report" && grep -q "violation type" "$$report"; }; }
 
 # $(call route_summary,LOG): overflow and the tightest area of global routing
 route_summary = { grep -h "GRT-9010" $(1) | tail -1; grep -h "GRT-9011" $(1) | tail -1; }
