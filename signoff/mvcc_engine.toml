@@ -86,6 +86,27 @@ name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # ============================================================================
+# Bench
+# ============================================================================
+
+# Power-up from a random start: every flop and memory row of the simulator
+# holds noise, and each reset is held for the minimum length alone and with
+# the other. The resets run follows from a random start too. The simulator's
+# own plusargs pick the random start and its seed.
+[[extra_bench]]
+top = "mvcc_tb"
+files = ["tb/mvcc_ref_model.sv", "tb/mvcc_tb.sv"]
+plusargs = [
+  "+test=powerup +shape=both +seed=1 +verilator+rand+reset+2 +verilator+seed+1",
+  "+test=powerup +shape=both +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=powerup +shape=core +seed=3 +verilator+rand+reset+2 +verilator+seed+3",
+  "+test=powerup +shape=core +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=powerup +shape=axi +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+  "+test=powerup +shape=axi +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+  "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+7",
+]
+
+# ============================================================================
 # Scan
 # ============================================================================
 

@@ -1805,6 +1805,105 @@ module mvcc_tb;
     endtask
 
     // ==========================================================================
+    // test=powerup
+    // ==========================================================================
+
+    // The outputs before the first edge show whether the simulator filled
+    // the flops with noise. All zero or unknown means no random start, and
+    // the run fails rather than pass on a start state it did not test.
+    function void check_random_start();
+      logic [2*RSP_W+31:0] sample;
+      sample = {rsp0_data, rsp1_data, axi_rdata};
+      note($sformatf("outputs before the first reset: %h", sample));
+      if ($isunknown(sample) || sample == '0)
+        fail("outputs before the first reset are zero or unknown, so the start state is not random");
+    endfunction
+
+    // Core outputs are judged from the first edge after the core reset
+    // asserts, AXI outputs from its own reset on
+    task arm_checks();
+      fork
+        begin
+          wait (rst_core_n === 1'b0);
+          @(posedge clk);
+          #(quarter_ns);
+          checks_on = 1;
+          axi_period_strict = 1;
+        end
+        begin
+          wait (rst_axi_n === 1'b0);
+          axi_checks_on = 1;
+        end
+      join
+    endtask
+
+    // One read of every bucket, each lane in its own half
+    function void queue_bucket_sweep();
+      bench_op b;
+      logic [7:0] bucket;
+      for (int s = 0; s < SLICES; s++)
+        for (int k = 0; k < BUCKETS; k++) begin
+          bucket = 8'(k);
+          b = send((lane_side[0] == bucket[7]) ? 0 : 1, OP_READ, key_at(s, k, rnd_tag()), new_ts(),
+                   '0, '0, OUT_READ_MISS);
+        end
+    endfunction
+
+    // Each reset for exactly RESET_MIN edges, alone or with the other, from
+    // the state the simulator gave. The resets assert before the first edge,
+    // because the status table's pair_exclusive assertion is judged at any
+    // edge at which its synchronized reset is high, noise included. For the
+    // same reason the core may not run on that state while the AXI reset
+    // goes first, so that shape holds the core reset eight edges longer.
+    task test_powerup();
+      string shape;
+      shape = "both";
+      void'($value$plusargs("shape=%s", shape));
+      if (shape != "both" && shape != "core" && shape != "axi")
+        fail($sformatf("unknown shape %s", shape));
+      random_load_setup(0);
+      gen_idle_pct = 0;
+      fork
+        arm_checks();
+      join_none
+
+      // First resets, asserted a quarter period before the first edge
+      #(quarter_ns);
+      check_random_start();
+      rst_core_cmd = 1'b0;
+      rst_core_n = 1'b0;
+      if (shape != "core") begin
+        rst_axi_cmd = 1'b0;
+        rst_axi_n = 1'b0;
+        axi_abandon = 1;
+      end
+      case (shape)
+        "core": reset_window(-1, RESET_MIN - 1, -1, -1);
+        "axi":  reset_window(-1, RESET_MIN + 7, -1, RESET_MIN - 1);
+        default: reset_window(-1, RESET_MIN - 1, -1, RESET_MIN - 1);
+      endcase
+
+      // Every bucket must read empty once link-up rises
+      queue_bucket_sweep();
+      start_load();
+      wait_link(600);
+      check_first_requests();
+
+      // AXI reset alone, after the core's
+      if (shape == "core") begin
+        wait_cycles(100);
+        reset_window(-1, -1, 0, RESET_MIN);
+      end
+
+      wait_lane_empty(0);
+      wait_lane_empty(1);
+      wait_cycles(300);
+      stop_load_and_drain(3000);
+      wait_credits_home(200);
+      check_core_registers();
+    endtask
+
+    // ==========================================================================
     // test=limits
     // ==========================================================================
 
@@ -2652,6 +2751,10 @@ module mvcc_tb;
   // ==========================================================================
 
   initial begin
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
     env = new();
     cycle = 0;
     errors = 0;
@@ -2715,18 +2818,17 @@ module mvcc_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = '0;
-    rst_core_n = 1'b0;
-    rst_axi_n = 1'b0;
-    rst_core_cmd = 1'b0;
-    rst_axi_cmd = 1'b0;
+
+    // The power-up run asserts its resets itself, from the random start
+    rst_core_cmd = (test_name == "powerup");
+    rst_axi_cmd = (test_name == "powerup");
+    rst_core_n = rst_core_cmd;
+    rst_axi_n = rst_axi_cmd;
+
     gen_on = 0;
     gen_next_wm = 0;
     w_sent = '0;
 
-    test_name = "workload";
-    seed = 1;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
     prng_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'h1000_0000_01B3);
     if (prng_state == 0) prng_state = 64'h1;
     void'(env.rnd());
@@ -2750,7 +2852,7 @@ module mvcc_tb;
       default:    watchdog_cycles = 30000;
     endcase
 
-    env.power_up();
+    if (test_name != "powerup") env.power_up();
 
     case (test_name)
       "workload": env.test_workload();
@@ -2759,6 +2861,7 @@ module mvcc_tb;
       "reclaim":  env.test_reclaim();
       "links":    env.test_links();
       "resets":   env.test_resets();
+      "powerup":  env.test_powerup();
       "limits":   env.test_limits();
       "axi":      env.test_axi();
       "starve":   env.test_starve();
