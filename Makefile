@@ -221,6 +221,13 @@ IR_SPREAD = $(MAKE) --no-print-directory -f checks/ir_spread.mk \
 ir-spread ir-spread-centre ir-spread-selftest:
 	$(IR_SPREAD) $@
 
+# Views for chip integration of each revision, built into build/handoff
+.PHONY: handoff handoff-base
+handoff: handoff-base
+
+handoff-base: route-mvcc_engine
+	$(MAKE) -f flow/handoff.mk handoff REVISION=base
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
@@ -230,8 +237,8 @@ CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine reset-x reset-x-selftest \
            route-check-mvcc_slice route-check-selftest \
            scan-shift-mvcc_slice scan-shift-mvcc_slice-selftest \
            equiv-mvcc_slice equiv-mvcc_slice-selftest \
-           place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine fpcheck-outline-selftest equiv-mvcc_engine \
-           route-check-mvcc_engine bumps-check bumps-check-selftest vt-share vt-share-selftest \
+           place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine fpcheck-outline-selftest \
+           route-check-mvcc_engine equiv-mvcc_engine bumps-check bumps-check-selftest vt-share vt-share-selftest \
            flat-timing flat-timing-selftest port-clocks port-clocks-selftest \
            scan-shift-mvcc_engine scan-shift-mvcc_engine-selftest
 

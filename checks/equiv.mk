@@ -60,12 +60,10 @@ CLOCKS      = $(shell sed -n 's/^ *create_clock .*get_ports  *\([A-Za-z_0-9]*\) 
 HELD_LOW    = $(SCAN_ENABLE)
 SCAN_PORTS  = $(sort $(foreach bit,$(SCAN_OUTPUTS),$(firstword $(subst [, ,$(bit)))))
 
-# The slice is proved as routed, the top as placed
-ifeq ($(LEVEL),mvcc_engine)
-LAYOUT ?= $(ROOT)/build/$(LEVEL)/placed.odb
-else
+# Each level is proved as routed: the tree stage rewires the scan chains
+# and the repairs after it rebuild logic, so a placed netlist proves too
+# little
 LAYOUT ?= $(ROOT)/build/$(LEVEL)/final.v
-endif
 
 # ============================================================================
 # Reference and netlist copies

@@ -335,5 +335,9 @@ $(ABSTRACT)/$(DESIGN_NAME).lef: $(STAMPS)/abstract.sha
 
 corner_tag = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 
+.PHONY: print-slow-libs
+print-slow-libs:
+	@echo $(call corner_libs,SS)
+
 clean:
 	rm -rf $(BUILD)

@@ -65,14 +65,27 @@ proc leaf_of {inst} {
 }
 
 # The nets at both ends of each chain, as the placement left them: the net
-# into the first flop's SI, and the pin that the last flop's QN drives
-# towards the scan output
+# into the first flop's SI, and the pin where the scan output's own branch
+# leaves the last flop's output. Repair may have made the last flop's
+# output net and the scan output share buffers with functional loads, so
+# the branch is cut where it parts from them, not at the flop, and the
+# functional loads keep their driver.
 proc chain_head {chain} {
   set net [[[lindex [dict get $chain flops] 0] findITerm SI] getNet]
   if {$net eq "NULL"} {
     error "scan_restitch: the chain from [dict get $chain input] has an open head"
   }
   return $net
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc chain_tail {block chain} {
@@ -82,7 +95,7 @@ proc chain_tail {block chain} {
   set last_net [[$last findITerm QN] getNet]
   set load $term
   for {set depth 0} {$depth < 16} {incr depth} {
-    if {$net eq $last_net} {
+    if {$net eq $last_net || [load_count $net] > 1} {
       return $load
     }
     set driver [$net getFirstOutput]

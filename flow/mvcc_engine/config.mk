@@ -60,6 +60,7 @@ MACRO_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(SLICE_VIEWS)/mvcc_slice
 MACRO_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SLICE_VIEWS)/mvcc_slice_slow.lib
 FAST_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SLICE_VIEWS)/mvcc_slice_fast.lib
 MACRO_LIBS_FF   = $(FAST_MACRO_LIBS)
+MACRO_LIBS_TT   = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib $(SLICE_VIEWS)/mvcc_slice_typical.lib
 
 export ADDITIONAL_LEFS += $(MACRO_LEFS)
 export ADDITIONAL_LIBS += $(MACRO_LIBS)

@@ -143,37 +143,6 @@ if {$members == 0} {
 puts "floorplan.tcl: $members cells in region divider"
 
 # ============================================================================
-# Response port registers beside their pins
-# ============================================================================
-
-# Each lane's port registers share one clock gate. Left to the placer they
-# spread over 240 um towards the slices that feed them, and the far end of
-# that branch was clocked 50 ps after the other port registers once routed.
-# A region between the table macros, beside the lane's pins, keeps the
-# group and its branch short.
-set port_region_w 24.0
-foreach lane {0 1} {
-  set y0 [expr {$lane == 0 ? $middle : $middle - $port_gap}]
-  set region [odb::dbRegion_create $block rsp_port_$lane]
-  odb::dbBox_create $region [um [expr {$core_x1 - $port_region_w}]] [um $y0] [um $core_x1] [um [expr {$y0 + $port_gap}]]
-  set group [odb::dbGroup_create $region rsp_port_$lane]
-  set port_pattern  [format {u_rsp_gather.g_port\[%d\].*} $lane]
-  set valid_pattern [format {u_rsp_gather.rsp_valid\[%d\]*} $lane]
-  set members 0
-  foreach inst [$block getInsts] {
-    set name [string map {\\ {}} [$inst getName]]
-    if {[string match $port_pattern $name] || [string match $valid_pattern $name]} {
-      $group addInst $inst
-      incr members
-    }
-  }
-  if {$members < 100} {
-    error "floorplan.tcl: only $members response port cells of lane $lane"
-  }
-  puts "floorplan.tcl: $members cells in region rsp_port_$lane"
-}
-
-# ============================================================================
 # Registers beside each slice
 # ============================================================================
 
