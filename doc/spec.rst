@@ -573,15 +573,34 @@ register. Only match vectors, the timestamps for the all-pairs compare, and
 control cross the macros, on M5 and M6. Hold buffers at the macros' data
 inputs (about 1,700 pins a slice) are budgeted in the channels.
 
-The trial outline is 295 x 148 um, from 16,854 um^2 of macros and an estimate
-of 8,000 um^2 of cells after the final drop at 57% utilization. The outline is
-fixed at RTL freeze from the measured cell area.
+Version select stands in the third channel, between the columns of ways 4 and
+5, where the placer puts it by its connections, and not in the east zone. It
+gathers the match vectors and timestamps of all sixteen ways, and the middle
+channel is their shortest meeting point. Held in the east zone by a placement
+region, it lost 185 ps of setup slack at global routing (-173.7 ps against
++11.5 ps at SS) and the routing overflow doubled (135 against 61 gcell
+edges), for 0.3% less wire length (runs slice-fp-a and slice-fp-b).
+
+The trial outline was 295 x 148 um, from 16,854 um^2 of macros and an
+estimate of 8,000 um^2 of cells after the final drop at 57% utilization. The
+outline fixed at RTL freeze is given in section 9.3.
+
+The room for the final drop's logic is kept by the placement density, not by
+a blockage. A global placement density of 0.50 spreads each zone's cells over
+its rows, so that the west zone and every channel keep at least half their
+rows free. The floorplan check holds each zone to that and the slice to 57%
+with 8% more cells. A partial blockage was not used, since the taps and end
+caps in those rows are fixed and the detailed placer refuses fixed cells under
+one.
 
 9.2 Top
 -------
 
-The four slices stand in one column from north to south, with 12 um channels
-between them. A west strip holds the lane ingress, hash units, crossbar and the
+The four slices stand in one column from north to south, on the grid of
+2.16 um in y and 0.432 um in x that the top's rows, sites and M4 and M5 tracks
+share with the slice's, so that the slices' pins lie on the top's tracks.
+They repeat every 157.68 um, the largest multiple of 2.16 um that leaves a
+channel of at most 12 um, which makes the channels 10.26 um wide. A west strip holds the lane ingress, hash units, crossbar and the
 feed registers beside each slice. An east strip holds the lookup registers
 beside each slice, the two table macros at mid-height with their pins facing
 west, the table controller and gather buffers beside the macros, and the
@@ -656,10 +675,10 @@ dense.
      - 0.544 um, 10.8 um, north-south
      - the slices' M6 straps and the top's M6
    * - M8
-     - 1.6 um, 8.0 um, east-west
+     - 2.0 um, 6.0 um, east-west
      - M7 below, M9 above
    * - M9
-     - 1.6 um, 8.0 um, north-south
+     - 2.0 um, 6.0 um, north-south
      - the bumps
 
 The VDD bumps stand at (25 + 50i, 25 + 50j) um and the VSS bumps half a
@@ -740,7 +759,10 @@ the frozen tree (section 12.9).
 A sweep slot carries a bucket, a key tag T and a limit L, and passes through
 stages I to U as a request does (section 4.3). L is W - 1. It comes from a
 limit register that follows the slice's W register one cycle later, and a slot
-takes the value of its issue cycle. No sweep slot issues while W is 0. In S
+takes the value of its issue cycle. While W is 0, W - 1 is all ones, and L
+keeps that value for one cycle after W first rises. No sweep slot issues while
+L is all ones, because such a slot would take every version of T, pending ones
+included, as a candidate. A gate on W alone lets a slot issue in that cycle. In S
 the slot takes the forwarded row as any operation does, and its candidates are
 the valid ways with tag T and wts <= L. These are the candidates of a read of
 T at timestamp L, so the existing compares and the all-pairs pick of V give
@@ -784,8 +806,8 @@ Sweep slots come from two sources. Pointer slots walk the buckets (section
 12.3), and hint slots serve a key that a request has just found with
 superseded versions (section 12.4). In each issue cycle with ready high, the
 slice takes the first choice in the table below whose condition holds. A
-pointer slot may issue when W is above 0, a round is in progress and the
-previous pointer slot has left U.
+pointer slot may issue when L is not all ones (section 12.1), a round is in
+progress and the previous pointer slot has left U.
 
 .. list-table::
    :header-rows: 1
@@ -845,8 +867,11 @@ slots with a key. That is 1,536 cycles for a slice without versions below W
 and at most 6 x 256 x 9 = 13,824 cycles.
 
 The slice sets a round flag whenever L takes a new value. A round begins only
-at bucket 0 and only while the flag is set, and beginning a round clears the
-flag, unless L changes in that cycle. After bucket 255 the pointer wraps to
+at bucket 0, only while the flag is set and only while L is not all ones, and
+beginning a round clears the flag, unless L changes in that cycle. Without the
+last condition, a limit register that resets to 0 sets the flag when it first
+loads all ones after a core reset, a round begins during the memory clear
+with L0 all ones, and its probe issues with that limit. After bucket 255 the pointer wraps to
 bucket 0. A new round then begins at once if W changed during the last round,
 and otherwise the sweep waits at bucket 0 until W changes, which keeps the
 macros quiet in an idle engine. The wait loses nothing, for the reason below.
@@ -985,8 +1010,9 @@ their way before the sweep slot's S stage makes the slot act on the new row.
 Watermark change. Each slot uses the L of its own issue cycle. A change of W
 between a slot's issue and its S stage leaves the slot with the older, lower
 limit, which frees no more than the newer one would. A lower watermark message
-does not change W (interface datasheet, section 4.5), so L never falls. A
-change sets the round flag (section 12.3) and is used by every sweep slot
+does not change W (interface datasheet, section 4.5), so L never falls once
+it has left all ones, which is the only fall and is covered by the gate of
+section 12.1. A change sets the round flag (section 12.3) and is used by every sweep slot
 issued from c + 5 on.
 
 Commit or abort. Commit and abort messages only reach the status table, and
@@ -1012,19 +1038,87 @@ issue cycle in which it is at the head.
 
 The message model (section 13) already frees live versions below W at any time
 through its collector's supersede reclaims, which covers the sweep's effect at
-the level of messages, so it is not changed. The pipeline model must be
-extended before the patch is written. In any slot that it leaves idle it may
-issue a sweep slot on either bucket with either tag, or a probe, with a
-limit L = W - 1. Serial execution applies the rule of section 12.1 at issue
-and the slot's raise of F after the operation of the following slot (section
-12.5). It must
-show that responses, rows and F equal serial execution, and that no version at
-or above W and no only version of a key is freed. It leaves out the way a
-slot's bucket and tag are chosen (pointer, anchors, hints, rounds, the turn
-count and the wait at bucket 0), because any choice must be safe, as well as W
-changes between slots, the core reset and more than two ways, so that a slot
-frees at most one version. The completeness of a round (section 12.3) and the
-slot arbitration are covered by the tests below.
+the level of messages, so it is not changed. The base pipeline model is kept
+as it is, and a sweep model extends it with sections 12.1 to 12.5. It steps
+the slice cycle by cycle with a queue head of one entry, issue_hold as a free
+input, the limit register, the round flag, the pointer with its anchor, the
+hint register, the turn count and the floor candidate register. Its host keeps
+obligations 1 to 3 and 6 of the interface datasheet (section 4.6). Each
+timestamp is one transaction, a transaction commits or aborts only once its
+responses are back, an aborted one retracts its versions before its slot
+starts the next, and W rises in any issue cycle up to the bound of
+obligations 2 and 3. A core reset can fire while a sweep slot is in flight or
+a round or hint is pending, and one request may follow it. Serial execution
+runs every operation at its U stage in issue order, with the W of its S
+stage, the L of its issue cycle and each sweep raise of F after the operation
+of the following slot.
+
+The checks of the sweep model are listed below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Property
+   * - serial
+     - every response, new row and F equal serial execution, and the macros
+       equal it once drained
+   * - freeing
+     - a freed version is committed, a newer committed version of its key
+       below W stays, and no request in flight can read the freed version
+   * - floor
+     - the raise is the largest freed rts and is below W
+   * - round
+     - a round that begins with L0 leaves no version eligible under L0, the
+       sweep waits at bucket 0 only with nothing eligible under L, and a
+       visit takes at most one probe and one slot per way
+   * - requests
+     - a request at the head with issue_hold low issues in that issue cycle,
+       and every retraction is freed
+
+The model runs in the five configurations below, each in a few minutes on
+two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Slot sources
+     - Size
+   * - pointer
+     - pointer and hints
+     - two buckets of two ways, three requests, one core reset
+   * - free
+     - any bucket and stored tag, at most two slots
+     - two buckets of two ways, three requests
+   * - ways
+     - pointer and hints
+     - one bucket of three ways, four requests
+   * - floor
+     - any bucket and stored tag, one slot
+     - one bucket of three ways, four requests
+   * - reclaim
+     - pointer and hints, host supersede and evict reclaims
+     - one bucket of two ways, three requests
+
+Every configuration has two tags, two writer slots and timestamps 1 to 3. The
+model leaves out the D_sweep bound and round lengths beyond two buckets,
+visits of more than four slots, the turn count at 3 (reached only with more
+hints than the requests allow), credits and a queue deeper than one entry,
+the status table, the D_wm delay (W changes reach the slice directly, and
+only before issue edges), pointers, a memory clear longer than one cycle per
+bucket and a second core reset. Host reclaims race the sweep only in one
+bucket.
+
+With the gate on W alone the model failed twice. A limit register that resets
+to 0 loads all ones after a core reset and sets the round flag, a round began
+during the memory clear with L0 all ones, and it ended with two versions of
+one key, the newer one pending, that its limit made eligible. In the
+configuration with free slots, versions at 2 and 3 of one key were installed
+and the one at 2 committed, W rose from 0 to 1 just before an issue edge, and
+a sweep slot in that edge took L all ones and freed the version at 2, keeping
+the pending version at 3 as K. The gate on L of sections 12.1 to 12.3 removes
+both.
 
 The testbench of the final drop checks every response against the rule of the
 interface datasheet, section 4.7, which lets each eligible version be present
@@ -1078,6 +1172,18 @@ drop adds are listed below with their pass criteria.
      - no version is freed before the watermark that makes it eligible has
        been accepted; every eligible version is freed by D_sweep after the
        last raise
+   * - +test=sweep_first_watermark
+     - After a core reset, in every slice: key A with committed versions at
+       1 and 2 and a pending version at 4, and key B with a committed
+       version at 1 and a pending version at 3. The first watermark after
+       link-up raises W from 0 to 3. It is sent at each of six consecutive
+       cycle offsets, so that the slice's W changes before each phase of the
+       issue cycles, and again with the limit register forced to 0 at the
+       end of the reset
+     - no sweep slot issues and no round begins while L is all ones; no
+       version is freed before W reaches 3 in the slice; after D_sweep only
+       A at 1 is missing (F rises to its rts), and B at 1 stays because B's
+       pending version is at W
    * - +test=sweep_commit
      - Commits and aborts of writers at and above W, retractions and slot
        reuse while rounds run; then W raised past the commits
@@ -1121,8 +1227,8 @@ drop adds are listed below with their pass criteria.
      - the goals below; every version eligible at the end is freed
 
 In RTL runs the testbench also binds assertions to each slice: no sweep slot
-issues in a cycle in which a request may issue, before ready or while W is 0,
-pointer slots are at least six cycles apart, no pointer slot issues while the
+issues in a cycle in which a request may issue, before ready or while L is
+all ones, no round begins while L is all ones, pointer slots are at least six cycles apart, no pointer slot issues while the
 sweep waits at bucket 0, and the pulses on req_credit equal the requests
 issued. The sign-off mutant check of the final slice covers the sweep's logic,
 and a surviving mutant gets a better test.
@@ -1254,6 +1360,10 @@ fail once their rule is removed are listed below with their test sequences.
    * - DR-5
      - a sender that keeps its credits over a core reset exceeds the limit
      - reset with credits held, and check that the sender counts at most eight
+   * - sweep gate
+     - a sweep slot in the cycle after W leaves 0 takes L all ones and frees
+       a version below a pending one
+     - +test=sweep_first_watermark (section 12.8)
 
 The models settled three rules that the plan left open, and the interface
 datasheet now states them. A retract is refused only below W, so a later
@@ -1270,5 +1380,5 @@ The models leave out, to finish in minutes: more than three timestamps per
 epoch, more than two operations per transaction, eight credits (two are
 modelled), a second bucket in the message model, the queue, credits, issue
 hold, clear and W changes in the pipeline model, and more than two ways.
-Neither model holds the reclaim sweep of the final drop yet. Section 12.8
-gives the extension of the pipeline model and what it leaves out.
+The sweep model of the final drop, its checks and what it leaves out are
+given in section 12.8.

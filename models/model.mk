@@ -16,7 +16,8 @@ MODELS := mvcc_messages mvcc_pipeline
 RUMUR_FLAGS_mvcc_messages := --deadlock-detection off
 RUMUR_FLAGS_mvcc_pipeline :=
 
-.PHONY: model model-mutants model-liveness model-deps model-clean
+.PHONY: model model-mutants model-liveness model-deps model-clean \
+        model-final model-final-mutants
 
 model: $(MODELS:%=$(MODEL_BUILD)/%.pass)
 
@@ -126,6 +127,103 @@ model-liveness: | $(MODEL_BUILD)
 	$(MODEL_BUILD)/liveness_messages.verifier > $(MODEL_BUILD)/liveness_messages.log 2>&1 || { tail -20 $(MODEL_BUILD)/liveness_messages.log; exit 1; }
 	@grep -q 'No error found' $(MODEL_BUILD)/liveness_messages.log
 	@grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' $(MODEL_BUILD)/liveness_messages.log | tail -1
+
+# ============================================================================
+# Final drop, the slice pipeline with the reclaim sweep
+# ============================================================================
+
+FINAL_MODEL   := mvcc_sweep
+FINAL_CONFIGS := final_pointer final_free final_ways final_floor final_reclaim
+
+# Pointer and hint slots, two buckets of two ways, one core reset
+FINAL_EDIT_final_pointer := -e ''
+
+# Sweep slots of any bucket and tag
+FINAL_EDIT_final_free := -e 's/^  FREE_SWEEP : false;/  FREE_SWEEP : true;/' \
+                         -e 's/^  RESETS  : 1;/  RESETS  : 0;/' \
+                         -e 's/^  HOLDS : true;/  HOLDS : false;/'
+
+# Pointer and hint slots, one bucket of three ways
+FINAL_EDIT_final_ways := -e 's/^  WAYS    : 2;/  WAYS    : 3;/' \
+                         -e 's/^  BUCKETS : 2;/  BUCKETS : 1;/' \
+                         -e 's/^  OPS     : 3;/  OPS     : 4;/' \
+                         -e 's/^  RESETS  : 1;/  RESETS  : 0;/' \
+                         -e 's/^  HOLDS : true;/  HOLDS : false;/'
+
+# One free sweep slot that can free two versions
+FINAL_EDIT_final_floor := $(FINAL_EDIT_final_ways) \
+                          -e 's/^  FREE_SWEEP : false;/  FREE_SWEEP : true;/' \
+                          -e 's/^  SWEEPS : 2;/  SWEEPS : 1;/'
+
+# Host supersede and evict reclaims racing the sweep
+FINAL_EDIT_final_reclaim := -e 's/^  BUCKETS : 2;/  BUCKETS : 1;/' \
+                            -e 's/^  HOST_RECLAIMS : false;/  HOST_RECLAIMS : true;/' \
+                            -e 's/^  RESETS  : 1;/  RESETS  : 0;/' \
+                            -e 's/^  HOLDS : true;/  HOLDS : false;/'
+
+model-final: $(FINAL_CONFIGS:%=$(MODEL_BUILD)/%.pass)
+
+$(FINAL_CONFIGS:%=$(MODEL_BUILD)/%.m): $(MODEL_BUILD)/%.m: $(MODEL_SRC)/$(FINAL_MODEL).m | $(MODEL_BUILD)
+	sed $(FINAL_EDIT_$*) $< > $@
+
+$(FINAL_CONFIGS:%=$(MODEL_BUILD)/%.c): $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found, run make model-deps"; exit 1; }
+	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+
+# Each mutant runs on a configuration and must fail with its own message
+FINAL_MUTANTS := limit_gate limit_gate_free decision_early frees_kept \
+                 floor_kept limit_at_w sweep_source anchor_ignored commit_in_flight
+
+FINAL_MUTANT_CONFIG_limit_gate := final_ways
+FINAL_MUTANT_EDIT_limit_gate   := s/^  LIMIT_GATE : true;/  LIMIT_GATE : false;/
+FINAL_MUTANT_MSG_limit_gate    := round left a version eligible under its limit
+
+FINAL_MUTANT_CONFIG_limit_gate_free := final_free
+FINAL_MUTANT_EDIT_limit_gate_free   := s/^  LIMIT_GATE : true;/  LIMIT_GATE : false;/
+FINAL_MUTANT_MSG_limit_gate_free    := sweep freed a version
+
+FINAL_MUTANT_CONFIG_decision_early := final_pointer
+FINAL_MUTANT_EDIT_decision_early   := s/^  DECISION_EARLY : false;/  DECISION_EARLY : true;/
+FINAL_MUTANT_MSG_decision_early    := request at the head delayed by a sweep slot
+
+FINAL_MUTANT_CONFIG_frees_kept := final_ways
+FINAL_MUTANT_EDIT_frees_kept   := s/ & w != k then/ then/
+FINAL_MUTANT_MSG_frees_kept    := sweep freed a version without a newer committed version below W
+
+FINAL_MUTANT_CONFIG_floor_kept := final_floor
+FINAL_MUTANT_EDIT_floor_kept   := s/raise := r\[newest\].rts;/raise := r[k].rts;/
+FINAL_MUTANT_MSG_floor_kept    := floor raise differs from the largest freed rts
+
+FINAL_MUTANT_CONFIG_limit_at_w := final_ways
+FINAL_MUTANT_EDIT_limit_at_w   := s/^  return w - 1;/  return w;/
+FINAL_MUTANT_MSG_limit_at_w    := sweep freed a version
+
+FINAL_MUTANT_CONFIG_sweep_source := final_pointer
+FINAL_MUTANT_EDIT_sweep_source   := s/sel_new := op_u.valid & op_u.bucket = op_r.bucket;/sel_new := op_u.valid \& op_u.op != OP_SWEEP \& op_u.bucket = op_r.bucket;/
+FINAL_MUTANT_MSG_sweep_source    := differs from serial execution
+
+FINAL_MUTANT_CONFIG_anchor_ignored := final_ways
+FINAL_MUTANT_EDIT_anchor_ignored   := s/elsif w > o.anchor & /elsif w >= 0 \& /
+FINAL_MUTANT_MSG_anchor_ignored    := visit longer than one probe and one slot a way
+
+FINAL_MUTANT_CONFIG_commit_in_flight := final_pointer
+FINAL_MUTANT_EDIT_commit_in_flight   := s/issue_cycle \& !InFlight(ts) \& tx\[ts\] = TX_ACTIVE/issue_cycle \& tx[ts] = TX_ACTIVE/
+FINAL_MUTANT_MSG_commit_in_flight    := eligible under
+
+model-final-mutants: $(FINAL_MUTANTS:%=$(MODEL_BUILD)/final_mutant_%.killed)
+
+$(MODEL_BUILD)/final_mutant_%.killed: $(MODEL_SRC)/$(FINAL_MODEL).m | $(MODEL_BUILD)
+	@rm -f $@
+	sed $(FINAL_EDIT_$(FINAL_MUTANT_CONFIG_$*)) $< > $(MODEL_BUILD)/final_mutant_$*.base.m
+	sed -e '$(FINAL_MUTANT_EDIT_$*)' $(MODEL_BUILD)/final_mutant_$*.base.m > $(MODEL_BUILD)/final_mutant_$*.m
+	@! cmp -s $(MODEL_BUILD)/final_mutant_$*.m $(MODEL_BUILD)/final_mutant_$*.base.m || { echo "mutant $*: edit did not apply"; exit 1; }
+	$(RUMUR) --quiet --threads $(MODEL_THREADS) --output $(MODEL_BUILD)/final_mutant_$*.c $(MODEL_BUILD)/final_mutant_$*.m
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/final_mutant_$*.verifier $(MODEL_BUILD)/final_mutant_$*.c -lpthread
+	@if $(MODEL_BUILD)/final_mutant_$*.verifier > $(MODEL_BUILD)/final_mutant_$*.log 2>&1; then \
+	  echo "mutant $*: SURVIVED"; exit 1; fi
+	@grep -q '$(FINAL_MUTANT_MSG_$*)' $(MODEL_BUILD)/final_mutant_$*.log || { echo "mutant $*: failed without the expected message"; exit 1; }
+	@echo "$(FINAL_MUTANT_MSG_$*)" | tee $@
+	@echo "mutant $*: killed"
 
 model-clean:
 	rm -rf $(MODEL_BUILD)
