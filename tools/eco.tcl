@@ -65,6 +65,23 @@ lassign $::env(ECO_MARGINS) setup_margin hold_margin
 repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -hold_args $::env(HOLD_REPAIR_OPTIONS) -extract_args [list -ext_model_file $::env(ECO_RCX)]
 
+# The flow's constraints time the functional clocks with the scan ports
+# free, and sign-off times each mode apart. In shift mode the AXI inputs
+# count from the core clock, which no earlier repair saw, so hold is
+# repaired once more in each mode that the level names (ECO_MODES), with
+# the functional setup left as it is.
+foreach mode $::env(ECO_MODES) {
+  set ::env(SIGNOFF_MODE) $mode
+  source $::env(ECO_CONSTRAINTS)
+  set_propagated_clock [all_clocks]
+  puts "eco: hold repair in mode $mode"
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -hold_args $::env(HOLD_REPAIR_OPTIONS) -extract_args [list -ext_model_file $::env(ECO_RCX)]
+}
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  unset ::env(SIGNOFF_MODE)
+}
+
 global_connect
 puts "eco: [expr {[llength [$block getInsts]] - $before}] cells added"
 write_db $::env(ECO_OUTPUT)
