@@ -76,7 +76,7 @@ CTS_VARIABLES       = $(COMMON_VARIABLES) $(call stage_variables,cts) CLOCK_WIRE
                       CTS_BALANCE_TCL CTS_SLICE_INSERTION
 GRT_VARIABLES       = $(COMMON_VARIABLES) $(call stage_variables,grt) GRT_HOLD_SLACK_MARGIN
 ROUTE_VARIABLES     = $(COMMON_VARIABLES) $(call stage_variables,route) ROUTE_REPAIR_MARGINS HOLD_REPAIR_OPTIONS
-ECO_VARIABLES       = $(COMMON_VARIABLES) ECO_MARGINS HOLD_REPAIR_OPTIONS CTS_BALANCE_TCL CTS_SLICE_INSERTION \
+ECO_VARIABLES       = $(COMMON_VARIABLES) ECO_MARGINS ECO_MODES HOLD_REPAIR_OPTIONS CTS_BALANCE_TCL CTS_SLICE_INSERTION \
                       MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 FINAL_VARIABLES     = $(COMMON_VARIABLES) $(call stage_variables,final)
 
@@ -280,6 +280,7 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sha
 # extracted wires, then repair rounds that route what they touch. The
 # result takes the routed database's place for the final stage.
 ECO_MARGINS ?= $(ROUTE_REPAIR_MARGINS)
+ECO_MODES   ?=
 FILLERS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
             $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
@@ -290,7 +291,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sha
 	$(call timed,eco,ECO_INPUT=$(BUILD)/routed.odb ECO_OUTPUT=$(BUILD)/eco.odb \
 	  ECO_SLOW_LIBS="$(call corner_libs,SS)" ECO_FAST_LIBS="$(call corner_libs,FF)" \
 	  ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
-	  ECO_CONSTRAINTS=$(BUILD)/synth.sdc ECO_MARGINS="$(ECO_MARGINS)" ECO_REPORTS=$(REPORTS) \
+	  ECO_CONSTRAINTS=$(BUILD)/synth.sdc ECO_MARGINS="$(ECO_MARGINS)" ECO_MODES="$(ECO_MODES)" ECO_REPORTS=$(REPORTS) \
 	  FILL_CELLS="$(FILLERS)" \
 	  $(PIN) $(call pnr_script,$(TOOLS_DIR)/eco.tcl,$(LOGS)/eco.log,$(NUM_CORES)))
 	@grep -h "^eco:\|cts_balance: after\|cts_balance: before" $(LOGS)/eco.log

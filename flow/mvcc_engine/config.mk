@@ -177,6 +177,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 export POST_DETAIL_ROUTE_TCL = $(ENGINE_ROOT)/tools/route_repair.tcl
+
+# Sign-off's shift mode times the AXI inputs against the core clock, which
+# the flow's constraints do not, and a first sign-off of the layout missed
+# hold there by 1.2 ps at FF: the eco stage repairs hold in each mode
+ECO_MODES = func shift
 export ROUTE_REPAIR_MARGINS  = $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)
 
 # ============================================================================
