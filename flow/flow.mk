@@ -7,6 +7,7 @@
 # build/DESIGN/stamps.
 
 DESIGN    ?= mvcc_slice
+export REVISION ?= base
 NUM_CORES ?= 6
 CPU_SET   ?=
 
@@ -18,7 +19,9 @@ PLATFORM_DIR  = $(FLOW_HOME)/platforms/$(PLATFORM)
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/flow/$(DESIGN)/config.mk
 
-BUILD   := $(ROOT)/build/$(DESIGN)
+# The final drop is laid out from the patched copy of the tree into a
+# folder of its own, with the base's scripts and settings
+BUILD   := $(ROOT)/build/$(if $(filter final,$(REVISION)),final_)$(DESIGN)
 STAMPS  := $(BUILD)/stamps
 LOGS    := $(BUILD)/logs
 REPORTS := $(BUILD)/reports

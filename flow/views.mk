@@ -9,12 +9,13 @@
 # them, for the top's tree.
 
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-SLICE := $(ROOT)/build/mvcc_slice
+REVISION ?= base
+SLICE := $(ROOT)/build/$(if $(filter final,$(REVISION)),final_)mvcc_slice
 VIEWS := $(SLICE)/abstract
 
 .PHONY: views
 views:
-	$(MAKE) --no-print-directory -f $(ROOT)/flow/flow.mk DESIGN=mvcc_slice abstract
+	$(MAKE) --no-print-directory -f $(ROOT)/flow/flow.mk DESIGN=mvcc_slice REVISION=$(REVISION) abstract
 	cp $(VIEWS)/mvcc_slice.lef $(SLICE)/mvcc_slice.lef.new
 	cp $(VIEWS)/mvcc_slice_ss.lib $(SLICE)/mvcc_slice_slow.lib.new
 	cp $(VIEWS)/mvcc_slice_tt.lib $(SLICE)/mvcc_slice_typical.lib.new

@@ -15,7 +15,7 @@ export PLATFORM        = asap7
 
 # The slice's RTL is read so that its instances keep their ports, and is
 # built as a black box
-RTL_DIR = $(ENGINE_ROOT)/rtl
+RTL_DIR = $(ENGINE_ROOT)/$(if $(filter final,$(REVISION)),build/final/rtl,rtl)
 export VERILOG_FILES = $(RTL_DIR)/mvcc_pkg.sv \
                        $(RTL_DIR)/mvcc_sync.sv \
                        $(RTL_DIR)/mvcc_clock_gate.sv \
@@ -24,6 +24,7 @@ export VERILOG_FILES = $(RTL_DIR)/mvcc_pkg.sv \
                        $(RTL_DIR)/mvcc_sram_256x256.sv \
                        $(RTL_DIR)/mvcc_slice_queue.sv \
                        $(RTL_DIR)/mvcc_slice_issue.sv \
+                       $(if $(filter final,$(REVISION)),$(RTL_DIR)/mvcc_slice_sweep.sv) \
                        $(RTL_DIR)/mvcc_way_bank.sv \
                        $(RTL_DIR)/mvcc_version_select.sv \
                        $(RTL_DIR)/mvcc_slice_update.sv \
@@ -53,7 +54,7 @@ export CORNER  = WC
 export CORNERS = slow fast
 
 # Views of the hardened slice, as its own flow writes them
-SLICE_VIEWS ?= $(ENGINE_ROOT)/build/mvcc_slice
+SLICE_VIEWS ?= $(ENGINE_ROOT)/build/$(if $(filter final,$(REVISION)),final_)mvcc_slice
 
 MACRO_NAMES = fakeram7_256x256 mvcc_slice
 MACRO_LEFS  = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(SLICE_VIEWS)/mvcc_slice.lef

@@ -13,13 +13,14 @@ export DESIGN_NAME     = mvcc_slice
 export DESIGN_NICKNAME = mvcc_slice
 export PLATFORM        = asap7
 
-RTL_DIR = $(PROJECT_ROOT)/rtl
+RTL_DIR = $(PROJECT_ROOT)/$(if $(filter final,$(REVISION)),build/final/rtl,rtl)
 export VERILOG_FILES = $(RTL_DIR)/mvcc_pkg.sv \
                        $(RTL_DIR)/mvcc_clock_gate.sv \
                        $(RTL_DIR)/mvcc_sram_256x128.sv \
                        $(RTL_DIR)/mvcc_sram_256x64.sv \
                        $(RTL_DIR)/mvcc_slice_queue.sv \
                        $(RTL_DIR)/mvcc_slice_issue.sv \
+                       $(if $(filter final,$(REVISION)),$(RTL_DIR)/mvcc_slice_sweep.sv) \
                        $(RTL_DIR)/mvcc_way_bank.sv \
                        $(RTL_DIR)/mvcc_version_select.sv \
                        $(RTL_DIR)/mvcc_slice_update.sv \
