@@ -1320,14 +1320,23 @@ add one multiplexer between the queue head and the macro address register. The
 pick of the newest freed way would be a fourth path, on the loop, so section
 12.5 moves it out of S and takes the raise of F that it feeds a cycle later.
 
-eco/ holds the final drop as one patch against the frozen tree (commit
-f7228db) for rtl/ and tb/. ``make final-drop`` copies both into
-build/final-drop/, applies the patch there and runs the slice and top flows on
-the copy, with the base's floorplan, pin, macro placement and power grid
-scripts unchanged. The base keeps building from rtl/ as before. The final drop
-has its own sign-off configuration with the same limits, a frozen table that
-holds the base's outline, pins, macro placement and grid, and the goals of
-section 12.8.
+Synthesis of the final slice gave 25,124 cells (234 flip-flops more), against
+23,733 for the base, so the drop adds 1,391 cells or 5.9%, and the routed
+slice grew from 5,855.1 to 6,079.2 um^2 of cells (runs slice-route-3 and
+final-slice-route-1).
+
+eco/ holds the final drop as two patches against the frozen tree, one for
+rtl/ and one for tb/. ``make final-tree`` copies rtl/, tb/, designs/ and
+constraints/ into build/final/ and applies both there, and
+``make route-final-mvcc_slice`` and ``route-final-mvcc_engine`` lay out that
+copy into build/final_mvcc_slice and build/final_mvcc_engine with the base's
+floorplan, pin, macro placement, power grid and stage scripts unchanged. The
+layout is therefore built again on the frozen floorplan rather than patched
+into the base's placed cells. The base keeps building from rtl/ as before.
+The final drop has its own sign-off configuration with the same limits, a
+frozen table that holds the base's outline, pins and pin order, and the goals
+of section 12.8, and the floorplan check compares its macro placement, pins
+and power grid with the base's.
 
 13 Protocol models
 ==================

@@ -1,0 +1,91 @@
+{
+  "top": "mvcc_slice",
+  "files": [
+    "build/final/rtl/mvcc_pkg.sv",
+    "build/final/rtl/mvcc_clock_gate.sv",
+    "build/final/rtl/mvcc_sram_256x128.sv",
+    "build/final/rtl/mvcc_sram_256x64.sv",
+    "build/final/rtl/mvcc_slice_queue.sv",
+    "build/final/rtl/mvcc_slice_issue.sv",
+    "build/final/rtl/mvcc_slice_sweep.sv",
+    "build/final/rtl/mvcc_way_bank.sv",
+    "build/final/rtl/mvcc_version_select.sv",
+    "build/final/rtl/mvcc_slice_update.sv",
+    "build/final/rtl/mvcc_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mvcc_tb",
+    "files": [
+      "build/final/rtl/mvcc_sync.sv",
+      "build/final/rtl/mvcc_sram_256x256.sv",
+      "build/final/rtl/mvcc_hash.sv",
+      "build/final/rtl/mvcc_lane_ingress.sv",
+      "build/final/rtl/mvcc_req_xbar.sv",
+      "build/final/rtl/mvcc_rsp_gather.sv",
+      "build/final/rtl/mvcc_status_table.sv",
+      "build/final/rtl/mvcc_commit_ingress.sv",
+      "build/final/rtl/mvcc_axi_regs.sv",
+      "build/final/rtl/mvcc_clock_reset.sv",
+      "build/final/rtl/mvcc_engine.sv",
+      "build/final/tb/mvcc_ref_model.sv",
+      "build/final/tb/mvcc_tb.sv"
+    ],
+    "inc": [
+      "build/final/tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.g_slice[0].u_slice",
+    "plusargs": [
+      "+test=workload",
+      "+test=hazard",
+      "+test=slots",
+      "+test=reclaim",
+      "+test=links",
+      "+test=resets +seed=1",
+      "+test=limits",
+      "+test=axi",
+      "+test=starve",
+      "+test=random +seed=1",
+      "+test=sweep_rule,sweep_floor,sweep_watermark,sweep_commit",
+      "+test=sweep_hazard,sweep_reset,sweep_hint,sweep_latency"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mvcc_slice/config.mk",
+    "sdc": [
+      "constraints/mvcc_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "doc/spec.rst",
+      "doc/interface.rst"
+    ]
+  }
+}

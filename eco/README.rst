@@ -1,0 +1,324 @@
+.. ----------------------------------------------------------------------------
+.. README.rst  Final drop: reclaim sweep patch of the frozen tree
+.. ----------------------------------------------------------------------------
+
+=====================================
+Backstay-MVCC engine: final drop ECO
+=====================================
+
+1 Design
+========
+
+The final drop adds the reclaim sweep of the design specification, section
+12, to every slice. It is kept as two unified patches against the frozen
+tree, so that the base still builds from rtl/ and tb/ unchanged. No pin is
+added, and the slice keeps its ports, macros and pipeline timing.
+
+The RTL patch changes the units listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Unit
+     - Change
+   * - mvcc_slice_sweep (new)
+     - limit register L = W - 1, round flag and round state, bucket
+       pointer, anchor tag and way, hint register, turn count, sweep word
+       and the choice between pointer and hint slots
+   * - mvcc_slice_issue
+     - sweep slot in an issue cycle with ready high and no request issued,
+       sweep bucket on the macro address register
+   * - mvcc_slice
+     - sweep and pointer flags from M to U, sweep word (op 3, bucket, tag,
+       L) into the M stage, anchor gather
+   * - mvcc_version_select
+     - next-anchor candidates, candidate vector and all-pairs compare
+       registered at the end of S; lowest next anchor and newest freed way
+       picked in U
+   * - mvcc_way_bank
+     - anchor tag gather, rts gather of the newest freed way in a sweep slot
+   * - mvcc_slice_update
+     - free vector of a sweep slot, raise of F by the newest freed way a
+       cycle after U, read miss raising F to the larger of F and ts, hint
+       test, no response for a sweep slot
+   * - mvcc_axi_regs
+     - STATUS bit 2 reads 1
+
+A sweep slot carries op 3 through the pipeline, so the request effects of
+the update unit stay off without more gating. Its candidates are the ways
+that a read of its tag at L would see, the newest of them is kept, and the
+rest are freed in U. The newest freed way is registered at the end of U.
+In the next cycle, in which no U stage of the slice is active, the rts
+gather of the way banks reads that way from the S row register, which still
+holds the sweep slot's row, and F takes the larger of F and that rts
+through the comparator that a freed reclaim uses. The slot that follows
+therefore compares with the old F in S, and a read miss in its U stage
+compares ts with F again, so that F keeps the larger value.
+
+The next anchor of a pointer slot is chosen from compares registered at the
+end of S, and the lowest of them is picked in U, where its tag is gathered.
+At most one pointer slot is in flight, so the anchor register is read
+directly in S and U instead of being carried along the pipeline.
+
+The assertions in the patched RTL check that a sweep slot never issues with
+a request or before ready, and that a pointer slot issues only in a round,
+while W is above 0 and with no other pointer slot in flight. They judge the
+current cycle only. The slice runs on its start state for a few edges until
+its reset arrives through the top's reset pipeline, so an assertion over
+past cycles (pointer slot spacing, one req_credit pulse per issued request)
+fails in the power-up runs from a random start and is not kept. The queue
+credit rule (DR-11) is checked at the ports by the burst of sweep_latency
+and by the bench's lost-request and credit checks instead.
+
+2 Bench changes
+===============
+
+The bench patch keeps every base run and adds the directed runs of section
+12.8, in mvcc_sweep_tests.svh, which the bench includes. The reference
+model keeps, for each bucket, every state that the responses so far leave
+possible. Before each operation, each state may lose any eligible versions
+of each key, oldest first, under the W that was accepted at least 14 cycles
+before the response (five cycles to reach L, nine from issue to the port).
+A response must match one of these states, and the states after the
+operation that match are kept. Per slice, the model also keeps the largest
+rts of a version the sweep may have freed. FLOOR must lie between the
+model's F and that bound, and a write below the bound without a visible
+version may abort late or not. After D_sweep without requests the model
+frees every eligible version and takes the bound into F, so that every
+later response and FLOOR is exact.
+
+A scenario's expected outcome is waived, with a note in the log, only when
+no state without the sweep's frees explains the response and the change is
+one that the interface datasheet, sections 4.7 and 8, allows (a reclaim
+freed or refused the other way, a write installed instead of full, a read
+below W that misses). The workload no longer sends supersede reclaims,
+prints ``FIGURE full_per_kwrite``, and ends with D_sweep and a read of
+every key. When a watermark message is sent, the bench fails if W passes
+the timestamp of a load-generator transaction with a response outstanding
+(DR-14). Directed operations outside a transaction are not held to it.
+
+The directed runs and what each checks in the bench are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - +test=sweep_rule
+     - keys A to G and a full bucket of four keys in every slice; after
+       D_sweep each key shows exactly the counts of section 12.8; freed
+       versions refused, the evict of A at 80 freed and of B at 90 refused,
+       four installs in the formerly full bucket
+   * - +test=sweep_floor
+     - rts raised by reads, F below and above W, one slot that frees three
+       versions; FLOOR after D_sweep is 35, 500, 7 and 35 in slices 0 to 3
+   * - +test=sweep_hazard
+     - rounds running while same-bucket writes, reads, supersede reclaims
+       and retracts follow at gaps of 0 to 5 cycles; writes racing the
+       sweep into a full bucket that holds eligible versions
+   * - +test=sweep_commit
+     - six rounds of commits, aborts, retractions and slot reuse at and
+       above W while W rises; every retraction freed, D_sweep at the end
+   * - +test=sweep_reset
+     - a core reset at 12 consecutive offsets after a raise of W with
+       eligible versions in buckets 0 to 9 and a request in flight; the
+       first request after link-up answered within 17 cycles, FLOOR 0;
+       then W and a request at link-up, and D_sweep; then a reset in the
+       middle of a visit of a full bucket 0, after which the first visit
+       of bucket 0 must be a probe that frees a key in ways 0 and 1
+   * - +test=sweep_watermark
+     - sixteen raises of W over a round, the first while the sweep waits at
+       bucket 0, each key read before the raise that makes it eligible must
+       show both versions; eight raises by one with lower watermarks
+       between; every key with one version after D_sweep
+   * - +test=sweep_hint
+     - the pointer waiting at bucket 0, then a key of bucket 255 read twice
+       must show one version well before the pointer could reach it; a key
+       of bucket 254 with a version between W and ts keeps three; a key of
+       bucket 2 is freed at once, because the round starts at bucket 0; a
+       hint while the sweep waits (versions written below W after the
+       round) frees its key; with a hint pending in every free slot of
+       slice 0, bucket 20 is reached and bucket 18 is not reached within
+       380 cycles, as one sweep slot in four goes to the pointer; on idle
+       slices a round through 251 buckets that each free a version keeps
+       one pointer slot every six cycles, so no sweep slot leaves a hint
+   * - +test=sweep_latency
+     - eligible versions in 24 buckets of every slice and W raised every 64
+       cycles; every lane, slice and operation at 12 cycle offsets, each
+       latency at most 17 and equal for both offsets of one phase; then 16
+       requests from each lane to one slice
+
+3 Use
+=====
+
+``make -f eco/eco.mk final-tree`` copies rtl/, tb/, designs/ and
+constraints/ into build/final/ and applies both patches there, failing on
+any reject. ``make -f eco/eco.mk bench-final-mvcc_slice`` and
+``bench-final-mvcc_engine`` build that tree and run lock, design, bench,
+mutants and coverage of signoff/mvcc_slice_final.toml and
+signoff/mvcc_engine_final.toml into build/signoff_bench_final_LEVEL. The
+design files designs/mvcc_slice_final.json and mvcc_engine_final.json name
+the patched copy. The design's own bench list holds ten base runs and the
+eight sweep runs, four to a run in the order of the table above
+(``+test=sweep_rule,sweep_floor,sweep_watermark,sweep_commit`` and
+``+test=sweep_hazard,sweep_reset,sweep_hint,sweep_latency``, each part
+started from a core reset), at the limit of twelve runs. Each configuration's extra bench holds the
+random runs with seeds 2 and 3 and the base's seven runs from a random start
+(powerup in its three shapes on two seeds each, and resets with bench seed
+2), with the simulator's random start as in the base configurations. Every
+sweep run can also be run alone by its own name.
+
+The patches are made against the working files of rtl/ and tb/, and the
+tb/mvcc_tb.sv patch holds only small hunks, so that changes to the base
+bench elsewhere in that file still let it apply.
+
+4 Results
+=========
+
+Both levels were run with ``make -f eco/eco.mk bench-final-mvcc_slice`` and
+``bench-final-mvcc_engine`` on 2026-12-23, into
+build/signoff_bench_final_mvcc_slice (report written at 08:32 UTC) and
+build/signoff_bench_final_mvcc_engine (08:40 UTC). The lock, design, bench,
+mutant and coverage checks passed at both levels. The figures of the two
+runs are given in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Goal
+     - Slice
+     - Top
+   * - bench, design's own list
+     - every run passes
+     - 12 of 12
+     - 12 of 12
+   * - extra bench, run by the mutant check
+     - every run passes
+     - 9 of 9
+     - 9 of 9
+   * - bench_ops_per_kcycle
+     - at least 1,500
+     - 1,545
+     - 1,545
+   * - bench_latency_max_cycles
+     - at most 17
+     - 16
+     - 16
+   * - bench_full_per_kwrite
+     - none
+     - 52
+     - 52
+   * - mutants, all modules
+     - 26 of 30
+     - 28 of 30
+     - 28 of 30, one more proved equivalent
+   * - mutants, control logic
+     - 14 of 20
+     - 20 of 20
+     - 19 of 20
+   * - line coverage
+     - at least 90%
+     - 100% (305 of 305)
+     - 100% (761 of 761)
+   * - branch coverage
+     - at least 90%
+     - 100% (120 of 120)
+     - 100% (278 of 278)
+
+The throughput and latency come from the workload run, which is the same at
+both levels. The sweep_latency run also prints a largest latency of 16.
+The base measured 1,553 operations per 1,000 cycles with a workload that
+still sent supersede reclaims, so the two figures are not of the same load.
+The figures are from RTL simulation, and the gate-level runs were not made.
+
+The sign-off bench check judges only the design's own list. The nine runs
+of the extra bench ran in the mutant check, from zeros and from all ones
+with no mutant, and all 18 passed (mutants/bench1 of each folder). The
+seven runs from a random start therefore pass with the sweep at both
+levels, as do the random runs with seeds 2 and 3. Each level's own list
+alone gives the same mutant and coverage figures.
+
+4.1 Surviving mutants
+---------------------
+
+No stimulus that keeps the rules of the interface datasheet tells the five
+survivors below from the design at the top's ports. Four of them survive in
+the base too (top testbench, section 7, where they are top 2 and 91 and
+slice 2 and 10), and the reasons given there still hold with the sweep, as
+added below. The third is new.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Mutant
+     - Reason
+   * - mvcc_slice_issue in slice 2, ready held at 1 (top, 2)
+     - As in the base. The memory clear ends in the same cycle in all four
+       slices, and issue stays low during it. A sweep slot needs W above 0,
+       and W is 0 from the core reset until the host sends a watermark
+       after link-up, so no sweep slot issues during the clear either.
+   * - mvcc_status_table, hold_count without its reset (top, 92)
+     - As in the base (the status table is not changed by the drop). The
+       count reaches zero within eight cycles, before the shortest legal
+       reset ends. A sweep slot does not depend on issue_hold.
+   * - mvcc_slice_sweep in slice 1, hint bucket and tag loaded in every
+       cycle without a pending hint (top, 30)
+     - The hint's bucket and tag are read only by a hint slot, which needs
+       hint_valid high. When no hint is pending, every sweep slot is a
+       pointer slot. hint_valid rises only in a cycle with hint_load high
+       and no hint pending, and in that cycle the design and the mutant
+       load the same U stage bucket and tag. While a hint is pending,
+       neither loads. The extra loads are therefore never read, and the
+       mutant is equivalent at every output. The sign-off's proof of this
+       did not finish within its time.
+   * - mvcc_slice_queue entry 6, clock gate on the inverted clock (slice,
+       2)
+     - As in the base. A sweep slot takes op, bucket, tag and limit from
+       the sweep word and the other request fields from the queue head,
+       which this mutant changes half a cycle early. Op 3 keeps every
+       request effect off in U and a sweep slot sends no response, so those
+       fields reach only the slice's rsp_data while rsp_valid is low.
+   * - mvcc_way_bank of way 4, row register gate enabled in every cycle
+       (slice, 11)
+     - As in the base. A sweep slot, too, issues only in an issue cycle, so
+       the extra load still reaches only the compares of an empty S stage.
+       The sweep's registers of that stage (candidates, all-pairs compare,
+       next anchor) then load that value too, but the newest freed way and
+       the anchor are taken only in the U stage of a sweep slot, which
+       reads the registers of its own S stage. The S row register itself
+       keeps its gate, so the raise of F a cycle after U reads the sweep
+       slot's row.
+
+5 Open points
+=============
+
+* The read miss and the write in the slot right after a sweep slot that
+  raises F (DR-9) are not placed by sweep_floor, because the bench cannot
+  see when a sweep slot issues. The RTL takes the maximum in U for both.
+* Rounds are not checked for completeness on their own; the D_sweep reads
+  of sweep_rule, sweep_floor, sweep_commit, sweep_reset and workload check
+  that every eligible version is gone after D_sweep on an idle engine.
+* The bound on F that the sweep may reach is per slice and only grows, so a
+  write below W without a visible version is not checked while it stays
+  below that bound.
+* The first-watermark run of the design specification, section 12.8
+  (sweep_first_watermark), is not in the bench. It covers the cycle after W
+  first rises from 0, in which L is still all ones. The RTL gates sweep
+  slots on W alone, and no slot can issue in that cycle, because a round
+  begins only in the cycle after the change of L sets the flag, and a hint
+  needs a visible version below W. This holds by the RTL's structure and is
+  not checked by a run. The run's second part, the limit register forced to
+  0 at the end of the reset, needs access inside the design, which the bench
+  does not have.
+* The sign-off bench check judges only the design's own list of twelve
+  runs. The extra bench (the random start and the random runs with seeds 2
+  and 3) is judged only through the mutant check, which fails when one of
+  its runs fails without a mutant.
+* The layout of the final drop, its [frozen] table and the layout files of
+  the two configurations are not made (build/final_mvcc_slice and
+  build/final_mvcc_engine do not exist).
