@@ -93,6 +93,13 @@ export CORE_AREA = 1.08 1.08 405.108 636.12
 export IO_CONSTRAINTS = $(ENGINE_DIR)/floorplan.tcl
 export PDN_TCL        = $(ENGINE_DIR)/pdn.tcl
 
+# The final drop keeps the base's pins: its floorplan places each pin where
+# the base's pin placer put it, ahead of the pin placer, which then
+# finds every pin fixed
+ifeq ($(REVISION),final)
+export PRE_IO_PLACEMENT_TCL = $(ENGINE_ROOT)/build/mvcc_engine/orfs/results/asap7/mvcc_engine/base/3_2_place_iop.tcl
+endif
+
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 

@@ -80,6 +80,13 @@ export MAX_ROUTING_LAYER = M6
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 
+# The final drop keeps the base's pins: its floorplan places each pin where
+# the base's pin placer put it, ahead of the pin placer, which then
+# finds every pin fixed
+ifeq ($(REVISION),final)
+export PRE_IO_PLACEMENT_TCL = $(PROJECT_ROOT)/build/mvcc_slice/orfs/results/asap7/mvcc_slice/base/3_2_place_iop.tcl
+endif
+
 # ============================================================================
 # Placement
 # ============================================================================
