@@ -221,12 +221,110 @@ IR_SPREAD = $(MAKE) --no-print-directory -f checks/ir_spread.mk \
 ir-spread ir-spread-centre ir-spread-selftest:
 	$(IR_SPREAD) $@
 
+# The same checks on the final drop's layouts (build/final_LEVEL) and its
+# patched RTL (build/final/rtl), each in work folders of its own, so that
+# they can run beside the base's. They read the layouts as they stand and
+# start no flow. No miss of the final drop is excused: every entry of
+# signoff/pending names a run of the base, so these checks read no list.
+FPCHECK_FINAL     = $(addprefix fpcheck-final-,$(LEVELS))
+ROUTE_CHECK_FINAL = $(addprefix route-check-final-,$(LEVELS))
+SCAN_SHIFT_FINAL  = $(addprefix scan-shift-final-,$(LEVELS))
+EQUIV_FINAL       = $(addprefix equiv-final-,$(LEVELS))
+VT_SHARE_FINAL    = $(addprefix vt-share-final-,$(LEVELS))
+.PHONY: $(FPCHECK_FINAL) fpcheck-final-selftest $(ROUTE_CHECK_FINAL) flat-timing-final port-clocks-final \
+        vt-share-final $(VT_SHARE_FINAL) $(SCAN_SHIFT_FINAL) reset-x-final $(EQUIV_FINAL)
+
+# The drop keeps the base's outline, macro placement, pins and power grid,
+# so the floorplan check also compares each placed level with the base's.
+# $(call fpcheck_final,LEVEL,DEF)
+fpcheck_final = LEVEL=$(1) REVISION=final DEF=$(2) CONFIG=flow/$(1)/config.mk BASE_DEF=$(OUT)/$(1)/placed.def \
+  LEFS="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEFS) $(if $(filter mvcc_engine,$(1)),$(OUT)/final_mvcc_slice/mvcc_slice.lef)" \
+  BASE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(RAM_LEFS) $(if $(filter mvcc_engine,$(1)),$(OUT)/mvcc_slice/mvcc_slice.lef)" \
+  openroad -exit -no_init -no_splash checks/floorplan_check.tcl
+
+$(FPCHECK_FINAL): fpcheck-final-%: $(OUT)/final_%/placed.def $(OUT)/%/placed.def
+	$(call fpcheck_final,$*,$(OUT)/final_$*/placed.def)
+
+# The check must find a macro moved in a copy of the final slice, as more
+# differences than the true layout has. A copy of the base slice with its
+# outline, a macro, a pin and an M6 strap moved must fail on each, the last
+# three as exactly one item moved, whatever the final layout holds.
+FPCHECK_BAD = $(OUT)/own_checks_final/fpcheck
+base_differ = sed -n "s/^CHECK base_$(2) [A-Z]* .*, \([0-9]*\) differ.*/\1/p" $(1)
+
+fpcheck-final-selftest: $(OUT)/final_mvcc_slice/placed.def $(OUT)/mvcc_slice/placed.def
+	@mkdir -p $(FPCHECK_BAD)
+	tests/cases/floorplan_off_base.sh $(OUT)/final_mvcc_slice/placed.def $(FPCHECK_BAD)/final_moved.def
+	tests/cases/floorplan_off_base.sh $(OUT)/mvcc_slice/placed.def $(FPCHECK_BAD)/base_moved.def
+	-$(call fpcheck_final,mvcc_slice,$(OUT)/final_mvcc_slice/placed.def) > $(FPCHECK_BAD)/true.log 2>&1
+	! $(call fpcheck_final,mvcc_slice,$(FPCHECK_BAD)/final_moved.def) > $(FPCHECK_BAD)/final_moved.log 2>&1
+	! $(call fpcheck_final,mvcc_slice,$(FPCHECK_BAD)/base_moved.def) > $(FPCHECK_BAD)/base_moved.log 2>&1
+	grep -h "^CHECK base_" $(FPCHECK_BAD)/true.log $(FPCHECK_BAD)/final_moved.log $(FPCHECK_BAD)/base_moved.log | cut -c1-240
+	grep -q "^CHECK base_macros FAIL" $(FPCHECK_BAD)/final_moved.log
+	true_count=$$($(call base_differ,$(FPCHECK_BAD)/true.log,macros)); moved_count=$$($(call base_differ,$(FPCHECK_BAD)/final_moved.log,macros)); \
+	echo "base_macros: $$true_count differ in the final slice, $$moved_count with a macro moved"; \
+	test -n "$$true_count" && test -n "$$moved_count" && test $$moved_count -gt $$true_count
+	for item in macros pins grid; do \
+	  grep -q "^CHECK base_$$item FAIL .*, 2 differ, " $(FPCHECK_BAD)/base_moved.log || exit 1; \
+	done
+	grep -q "^CHECK base_outline FAIL" $(FPCHECK_BAD)/base_moved.log
+	@echo "fpcheck-final-selftest: the moved outline, macro, pin and strap were rejected"
+
+ROUTE_GATE_FINAL = $(OUT)/own_checks2_final/route_gate
+$(ROUTE_CHECK_FINAL): route-check-final-%:
+	-$(MAKE) --no-print-directory -f checks/routed_checks.mk route-gate LEVEL=$* REVISION=final \
+	  BUILD_DIR=$(abspath $(OUT))/final_$* GATE_DIR=$(abspath $(ROUTE_GATE_FINAL))/$* SLICE_VIEWS=$(abspath $(OUT))/final_mvcc_slice
+	checks/route_check.sh $* $(OUT)/final_$* $(ROUTE_GATE_FINAL)/$* /dev/null
+
+flat-timing-final port-clocks-final: %-final:
+	$(MAKE) --no-print-directory -f checks/routed_checks.mk REVISION=final $*
+
+$(VT_SHARE_FINAL): vt-share-final-%:
+	checks/vt_share.py final_$* $(OUT)/final_$*/final.v $(VT_SHARE_LIMIT) --not-cells $(call macro_names,$*)
+
+vt-share-final: $(VT_SHARE_FINAL)
+
+$(SCAN_SHIFT_FINAL): scan-shift-final-%:
+	$(MAKE) -f checks/scan_shift.mk LEVEL=$* REVISION=final check
+
+reset-x-final:
+	$(MAKE) -f checks/reset_x.mk REVISION=final check
+
+# Each final netlist is proved against the patched RTL
+$(EQUIV_FINAL): equiv-final-%:
+	$(MAKE) -f checks/equiv.mk REVISION=final equiv-$*
+
+# ============================================================================
+# Final drop
+# ============================================================================
+
+# The reclaim sweep is a patch of a copy of the tree (build/final), laid out
+# with the base's scripts and settings into build/final_LEVEL
+include eco/eco.mk
+
+ROUTE_FINAL = $(addprefix route-final-,$(LEVELS))
+.PHONY: $(ROUTE_FINAL) views-final
+$(ROUTE_FINAL): route-final-%: final-tree
+	$(MAKE) -f flow/flow.mk DESIGN=$* REVISION=final final
+
+route-final-mvcc_engine: views-final
+
+# The final's floorplan takes the base's pin placement
+route-final-mvcc_slice: route-mvcc_slice
+route-final-mvcc_engine: route-mvcc_engine
+
+views-final: route-final-mvcc_slice
+	$(MAKE) -f flow/views.mk views REVISION=final
+
 # Views for chip integration of each revision, built into build/handoff
-.PHONY: handoff handoff-base
-handoff: handoff-base
+.PHONY: handoff handoff-base handoff-final
+handoff: handoff-base handoff-final
 
 handoff-base: route-mvcc_engine
 	$(MAKE) -f flow/handoff.mk handoff REVISION=base
+
+handoff-final: route-final-mvcc_engine
+	$(MAKE) -f flow/handoff.mk handoff REVISION=final
 
 # ============================================================================
 # Continuous integration
@@ -261,18 +359,35 @@ ci:
 # Sign-off
 # ============================================================================
 
+# Each level of each revision is routed from a clean build and signed off
+# in turn; every run goes on after a failure, the verdicts are listed, and
+# the own scripts follow. A failed own script or any verdict but SIGNOFF
+# PASS fails the target.
+SIGNOFF_RUNS = mvcc_slice mvcc_engine mvcc_slice_final mvcc_engine_final
+
 signoff:
-	rm -rf $(OUT)/mvcc_slice $(OUT)/mvcc_engine
-	$(MAKE) route-mvcc_slice
-	signoff run signoff/mvcc_slice.toml --out $(OUT)/signoff/mvcc_slice
-	$(MAKE) route-mvcc_engine
-	signoff run signoff/mvcc_engine.toml --out $(OUT)/signoff/mvcc_engine
+	rm -rf $(OUT)/mvcc_slice $(OUT)/mvcc_engine $(OUT)/final_mvcc_slice $(OUT)/final_mvcc_engine $(OUT)/final
+	-$(MAKE) route-mvcc_slice
+	-signoff run signoff/mvcc_slice.toml --out $(OUT)/signoff/mvcc_slice > $(OUT)/signoff_mvcc_slice.log 2>&1
+	-$(MAKE) route-mvcc_engine
+	-signoff run signoff/mvcc_engine.toml --out $(OUT)/signoff/mvcc_engine > $(OUT)/signoff_mvcc_engine.log 2>&1
+	-$(MAKE) route-final-mvcc_slice
+	-signoff run signoff/mvcc_slice_final.toml --out $(OUT)/signoff/mvcc_slice_final > $(OUT)/signoff_mvcc_slice_final.log 2>&1
+	-$(MAKE) route-final-mvcc_engine
+	-signoff run signoff/mvcc_engine_final.toml --out $(OUT)/signoff/mvcc_engine_final > $(OUT)/signoff_mvcc_engine_final.log 2>&1
+	@for run in $(SIGNOFF_RUNS); do printf '%-20s %s\n' $$run "$$(tail -n 1 $(OUT)/signoff_$$run.log)"; done
 	$(MAKE) -k $(OWN_SIGNOFF)
+	@for run in $(SIGNOFF_RUNS); do tail -n 1 $(OUT)/signoff_$$run.log | grep -q '^SIGNOFF PASS' || exit 1; done
 
 # The project's own scripts that sign-off needs beside the command
 OWN_SIGNOFF = route-check-mvcc_slice route-check-mvcc_engine flat-timing port-clocks vt-share \
               scan-shift-mvcc_slice scan-shift-mvcc_engine reset-x equiv-mvcc_slice equiv-mvcc_engine \
               ir-spread ir-spread-selftest
+OWN_SIGNOFF_FINAL = fpcheck-final-mvcc_slice fpcheck-final-mvcc_engine fpcheck-final-selftest \
+                    route-check-final-mvcc_slice route-check-final-mvcc_engine flat-timing-final port-clocks-final \
+                    vt-share-final scan-shift-final-mvcc_slice scan-shift-final-mvcc_engine reset-x-final \
+                    equiv-final-mvcc_slice equiv-final-mvcc_engine
+OWN_SIGNOFF += $(OWN_SIGNOFF_FINAL)
 
 clean:
 	rm -rf $(OUT)/mvcc_slice $(OUT)/mvcc_engine $(OUT)/signoff*

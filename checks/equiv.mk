@@ -5,8 +5,10 @@
 # make -f checks/equiv.mk equiv-mvcc_slice
 # make -f checks/equiv.mk equiv-mvcc_slice-selftest
 # make -f checks/equiv.mk equiv-mvcc_engine
+# make -f checks/equiv.mk REVISION=final equiv-mvcc_slice
 
 LEVEL    ?= mvcc_slice
+REVISION ?= base
 THREADS  ?= 3
 CPU_SET  ?= 4-6
 BUDGET   ?= 1200
@@ -27,10 +29,21 @@ SHELL := /bin/bash
 
 LEVELS = mvcc_slice mvcc_engine
 
+# With REVISION=final the level's settings name the patched RTL of
+# build/final/rtl, and the final drop's layout is proved in a work folder of
+# its own
+ifeq ($(REVISION),final)
+LAYOUTS := $(ROOT)/build/final_
+RUNS    := equiv_final
+else
+LAYOUTS := $(ROOT)/build/
+RUNS    := equiv
+endif
+
 # The checker refuses a path through a symbolic link, so the work folder is
 # named by its real path
 ifndef WORK
-WORK := $(shell readlink -f $(ROOT)/build)/equiv/$(LEVEL)
+WORK := $(shell readlink -f $(ROOT)/build)/$(RUNS)/$(LEVEL)
 endif
 IN := $(WORK)/in
 
@@ -63,7 +76,7 @@ SCAN_PORTS  = $(sort $(foreach bit,$(SCAN_OUTPUTS),$(firstword $(subst [, ,$(bit
 # Each level is proved as routed: the tree stage rewires the scan chains
 # and the repairs after it rebuild logic, so a placed netlist proves too
 # little
-LAYOUT ?= $(ROOT)/build/$(LEVEL)/final.v
+LAYOUT ?= $(LAYOUTS)$(LEVEL)/final.v
 
 # ============================================================================
 # Reference and netlist copies

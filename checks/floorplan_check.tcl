@@ -7,6 +7,10 @@
 #   DEF     placed layout
 #   LEFS    technology LEF first, then cell, macro and partition LEFs
 #   CONFIG  the level's flow settings (config.mk)
+# and for the final drop:
+#   REVISION   final
+#   BASE_DEF   the base's placed layout of the same level
+#   BASE_LEFS  the LEFs that the base's layout reads
 
 # Targets by level
 set targets [dict create \
@@ -36,6 +40,14 @@ set targets [dict create \
 set level $::env(LEVEL)
 set target [dict get $targets $level]
 set failures 0
+
+# The final drop holds the reclaim sweep in its cells, so the slice is held
+# to 57% as placed, and the room that the base keeps for the drop is shown
+# without a verdict
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+if {$revision eq "final" && $level eq "mvcc_slice"} {
+  dict set target util_max 0.57
+}
 
 proc report {name ok detail} {
   global failures
@@ -97,9 +109,13 @@ if {[dict get $target util_max] eq ""} {
 # between and beside the macro columns must keep half its rows free.
 if {[dict exists $target drop_share]} {
   set with_drop [expr {($cell_area * (1.0 + [dict get $target drop_share]) + $macro_area) / $core_area}]
-  report utilization_with_drop [expr {$with_drop <= [dict get $target util_max]}] \
-    [format "%.1f%% with the drop at %.0f%% of the cells, at most %.0f%%" [expr {100 * $with_drop}] \
-      [expr {100 * [dict get $target drop_share]}] [expr {100 * [dict get $target util_max]}]]
+  set with_drop_text [format "%.1f%% with the drop at %.0f%% of the cells, at most %.0f%%" [expr {100 * $with_drop}] \
+    [expr {100 * [dict get $target drop_share]}] [expr {100 * [dict get $target util_max]}]]
+  if {$revision eq "final"} {
+    puts "CHECK utilization_with_drop INFO $with_drop_text, not judged, the drop is in the layout"
+  } else {
+    report utilization_with_drop [expr {$with_drop <= [dict get $target util_max]}] $with_drop_text
+  }
 
   set edges [list [expr {[$core xMin] / double($dbu)}]]
   foreach macro [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros] {
@@ -139,8 +155,12 @@ if {[dict exists $target drop_share]} {
     set fullest [expr {max($fullest, $share)}]
     lappend texts [format "%.0f-%.0f um %.0f%%" $x0 $x1 [expr {100 * $share}]]
   }
-  report zone_room [expr {[llength $zones] >= 6 && $fullest <= 0.5}] \
-    "[llength $zones] zones, cells in [join $texts {, }] of their rows, at most 50%"
+  set zone_text "[llength $zones] zones, cells in [join $texts {, }] of their rows, at most 50%"
+  if {$revision eq "final"} {
+    puts "CHECK zone_room INFO $zone_text, not judged, the drop is in the layout"
+  } else {
+    report zone_room [expr {[llength $zones] >= 6 && $fullest <= 0.5}] $zone_text
+  }
 }
 
 # Pin sides
@@ -399,6 +419,124 @@ set top_layer ""
 regexp {MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $config_text -> top_layer
 report routing_layers [expr {$top_layer eq [dict get $target top_layer]}] \
   "MAX_ROUTING_LAYER '$top_layer', target [dict get $target top_layer]"
+
+# ============================================================================
+# Outline, macros, pins and grid against the base
+# ============================================================================
+
+# The final drop keeps the base's outline, macro placement, pins and power
+# grid (specification, section 12). Both layouts are listed one item a line
+# and compared as sets.
+proc macro_items {block} {
+  set items {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      lassign [$inst getLocation] x y
+      lappend items [list [$inst getName] [$master getName] $x $y [$inst getOrient]]
+    }
+  }
+  return $items
+}
+
+proc pin_items {block} {
+  set items {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend items [list [$bterm getName] [[$box getTechLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $items
+}
+
+proc grid_items {block} {
+  set items {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} {
+          set via [$sbox getBlockVia]
+          set layer [expr {$via eq "NULL" ? [[$sbox getTechVia] getName] : [$via getName]}]
+        } else {
+          set layer [[$sbox getTechLayer] getName]
+        }
+        lappend items [list [$net getName] $layer [$sbox getWireShapeType] \
+          [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  return $items
+}
+
+# compare NAME FINAL BASE WHAT: items of either list that the other
+# lacks, counted with repeats
+proc compare {name final base what} {
+  set counts [dict create]
+  foreach item $final {
+    dict incr counts $item 1
+  }
+  foreach item $base {
+    dict incr counts $item -1
+  }
+  set added {}
+  set lost {}
+  dict for {item count} $counts {
+    if {$count > 0} {
+      lappend added $item
+    } elseif {$count < 0} {
+      lappend lost $item
+    }
+  }
+  set differ [expr {[llength $added] + [llength $lost]}]
+  set detail "[llength $final] $what in the final, [llength $base] in the base, $differ differ"
+  if {[llength $added] > 0} {
+    append detail ", final only: [join [lrange [lsort $added] 0 2] {; }]"
+  }
+  if {[llength $lost] > 0} {
+    append detail ", base only: [join [lrange [lsort $lost] 0 2] {; }]"
+  }
+  report $name [expr {$differ == 0 && [llength $final] > 0}] $detail
+}
+
+if {$revision eq "final"} {
+  set base_block "NULL"
+  if {![info exists ::env(BASE_DEF)] || ![file readable $::env(BASE_DEF)]} {
+    set base_error "no readable BASE_DEF"
+  } elseif {[catch {
+    set base_db [odb::dbDatabase_create]
+    foreach lef $::env(BASE_LEFS) {
+      odb::read_lef $base_db $lef
+    }
+    set base_block [[odb::read_def [$base_db getTech] $::env(BASE_DEF)] getBlock]
+  } base_error]} {
+    set base_block "NULL"
+  }
+  if {$base_block eq "NULL"} {
+    foreach name {base_outline base_macros base_pins base_grid} {
+      report $name 0 "base layout not read: $base_error"
+    }
+  } else {
+    set outlines {}
+    foreach layout [list $block $base_block] {
+      set outline {}
+      foreach box [list [$layout getDieArea] [$layout getCoreArea]] {
+        lappend outline [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+      lappend outlines $outline
+    }
+    report base_outline [expr {[lindex $outlines 0] eq [lindex $outlines 1]}] \
+      "die and core [lindex $outlines 0] in the final, [lindex $outlines 1] in the base"
+    compare base_macros [macro_items $block] [macro_items $base_block] "macros and partitions"
+    compare base_pins [pin_items $block] [pin_items $base_block] "pin shapes"
+    compare base_grid [grid_items $block] [grid_items $base_block] "wires and vias of the special nets"
+  }
+}
 
 puts "floorplan check $level: $failures failed"
 if {$failures > 0} {

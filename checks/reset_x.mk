@@ -4,9 +4,11 @@
 
 # make -f checks/reset_x.mk check
 # make -f checks/reset_x.mk selftest
+# make -f checks/reset_x.mk REVISION=final check
 
-SEED    ?= 1
-CPU_SET ?= 0-2
+SEED     ?= 1
+CPU_SET  ?= 0-2
+REVISION ?= base
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -17,11 +19,18 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-HERE := $(ROOT)/build/own_checks/reset_x
+# The final drop runs from its patched tree, in a work folder of its own
+ifeq ($(REVISION),final)
+SOURCE := $(ROOT)/build/final
+HERE   := $(ROOT)/build/own_checks_final/reset_x
+else
+SOURCE := $(ROOT)
+HERE   := $(ROOT)/build/own_checks/reset_x
+endif
 
 # The RTL and memory models in the order of the top testbench's list, and
 # the kit's clock-gate cell, read where it is installed
-DESIGN_FILES = $(shell grep -E '^(rtl|tb/models)/' $(ROOT)/tb/bench.f)
+DESIGN_FILES = $(shell grep -E '^(rtl|tb/models)/' $(SOURCE)/tb/bench.f)
 CELL_MODEL   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BAD_PATCH    = $(ROOT)/tests/cases/reset_x_credit.patch
 
@@ -39,25 +48,25 @@ define file_list
 	{ echo "$(SIM_NETLIST_OPTIONS)"; printf '%s\n' $(CELL_MODEL) $(addprefix $(1)/,$(DESIGN_FILES)) $(ROOT)/checks/reset_x_tb.sv; } > $@
 endef
 
-$(HERE)/reset_x.f: $(ROOT)/tb/bench.f
-	$(call file_list,$(ROOT))
+$(HERE)/reset_x.f: $(SOURCE)/tb/bench.f
+	$(call file_list,$(SOURCE))
 
 # The damaged RTL is a patched copy, and rtl/ stays as it is
-$(HERE)/bad/rtl: $(wildcard $(ROOT)/rtl/*.sv) $(BAD_PATCH)
+$(HERE)/bad/rtl: $(wildcard $(SOURCE)/rtl/*.sv) $(BAD_PATCH)
 	rm -rf $(HERE)/bad
 	mkdir -p $(HERE)/bad/tb
-	cp -r $(ROOT)/rtl $(HERE)/bad/rtl
-	cp -r $(ROOT)/tb/models $(HERE)/bad/tb/models
+	cp -r $(SOURCE)/rtl $(HERE)/bad/rtl
+	cp -r $(SOURCE)/tb/models $(HERE)/bad/tb/models
 	patch -p1 -d $(HERE)/bad < $(BAD_PATCH)
 
-$(HERE)/reset_x_bad.f: $(ROOT)/tb/bench.f $(HERE)/bad/rtl
+$(HERE)/reset_x_bad.f: $(SOURCE)/tb/bench.f $(HERE)/bad/rtl
 	$(call file_list,$(HERE)/bad)
 
 # ============================================================================
 # Simulation
 # ============================================================================
 
-$(HERE)/reset_x.log: $(HERE)/reset_x.f $(ROOT)/checks/reset_x_tb.sv $(addprefix $(ROOT)/,$(DESIGN_FILES))
+$(HERE)/reset_x.log: $(HERE)/reset_x.f $(ROOT)/checks/reset_x_tb.sv $(addprefix $(SOURCE)/,$(DESIGN_FILES))
 	@start=$$(date +%s); \
 	taskset -c $(CPU_SET) $(call simulate,$<,reset_x_tb,$(SEED),$@.run); status=$$?; \
 	echo "reset_x: simulated in $$(( $$(date +%s) - start )) s, exit $$status"; \

@@ -3,15 +3,17 @@
 # route_check.sh  Router violations, slack and gate of a routed level
 # ----------------------------------------------------------------------------
 #
-# checks/route_check.sh LEVEL BUILD_DIR GATE_DIR
+# checks/route_check.sh LEVEL BUILD_DIR GATE_DIR [PENDING]
 # Fails on a router violation, a missing figure, negative setup or hold
 # slack at SS or FF, or a failed item of the constraint and connection gate
-# whose logs GATE_DIR holds, unless signoff/pending lists route_check_LEVEL.
+# whose logs GATE_DIR holds, unless the list of excused misses (PENDING,
+# signoff/pending by default) holds route_check_LEVEL.
 set -uo pipefail
 
 level=$1
 build=$2
 gate=${3:-}
+pending=${4:-signoff/pending}
 failures=0
 
 fail() {
@@ -68,8 +70,8 @@ done
 
 echo "route check $level: $failures failed"
 if [ $failures -gt 0 ]; then
-  if grep -q "^route_check_$level " signoff/pending 2>/dev/null; then
-    echo "route check $level: listed in signoff/pending"
+  if grep -q "^route_check_$level " "$pending" 2>/dev/null; then
+    echo "route check $level: listed in $pending"
     exit 0
   fi
   exit 1

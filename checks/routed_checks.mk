@@ -5,8 +5,10 @@
 # make -f checks/routed_checks.mk flat-timing
 # make -f checks/routed_checks.mk port-clocks
 # make -f checks/routed_checks.mk route-gate LEVEL=mvcc_slice BUILD_DIR=build/mvcc_slice GATE_DIR=DIR
+# make -f checks/routed_checks.mk REVISION=final flat-timing
 
-THREADS ?= 4
+THREADS  ?= 4
+REVISION ?= base
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -20,11 +22,19 @@ SHELL := /bin/bash
 .SECONDARY:
 
 # The timing checks read copies of the routed levels, taken when the
-# levels are newer than the copies
-WORK := $(ROOT)/build/own_checks2
-IN   := $(WORK)/in
-
+# levels are newer than the copies. The final drop's layouts have no
+# excused misses, as every entry of the pending list names a run of the
+# base.
+ifeq ($(REVISION),final)
+WORK    := $(ROOT)/build/own_checks2_final
+LAYOUTS := $(ROOT)/build/final_
+PENDING := /dev/null
+else
+WORK    := $(ROOT)/build/own_checks2
+LAYOUTS := $(ROOT)/build/
 PENDING := $(ROOT)/signoff/pending
+endif
+IN := $(WORK)/in
 
 # ============================================================================
 # Libraries and views
@@ -63,7 +73,7 @@ LEVEL_FILES = final.v reports/final.spef reports/final_ff.spef reports/final.txt
 SLICE_IN = $(addprefix $(IN)/mvcc_slice/,$(LEVEL_FILES))
 TOP_IN   = $(addprefix $(IN)/mvcc_engine/,$(LEVEL_FILES))
 
-$(IN)/%: $(ROOT)/build/%
+$(IN)/%: $(LAYOUTS)%
 	@mkdir -p $(@D)
 	cp -p $< $@
 
@@ -212,9 +222,9 @@ port-clocks-selftest: $(SLICE_IN) $(TOP_IN) $(ROOT)/tests/cases/scale_spef.sh
 
 # The top reads the slice as its abstract and timing view
 LEVEL       ?= mvcc_slice
-BUILD_DIR   ?= $(ROOT)/build/$(LEVEL)
+BUILD_DIR   ?= $(LAYOUTS)$(LEVEL)
 GATE_DIR    ?= $(WORK)/route_gate/$(LEVEL)
-SLICE_VIEWS ?= $(ROOT)/build/mvcc_slice
+SLICE_VIEWS ?= $(LAYOUTS)mvcc_slice
 GATE_SDC    ?= $(ROOT)/constraints/$(LEVEL).sdc
 GATE_MODES   = func shift
 

@@ -4,12 +4,14 @@
 
 # make -f checks/scan_shift.mk LEVEL=mvcc_slice check
 # make -f checks/scan_shift.mk LEVEL=mvcc_engine selftest
+# make -f checks/scan_shift.mk LEVEL=mvcc_slice REVISION=final check
 
-LEVEL   ?= mvcc_slice
-STAGE   ?= final
-SEED    ?= 1
-THREADS ?= 3
-CPU_SET ?= 0-2
+LEVEL    ?= mvcc_slice
+REVISION ?= base
+STAGE    ?= final
+SEED     ?= 1
+THREADS  ?= 3
+CPU_SET  ?= 0-2
 
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
@@ -21,11 +23,21 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
-WORK := $(ROOT)/build/own_checks
+# The final drop's layouts and its patched tree, in a work folder of their
+# own
+ifeq ($(REVISION),final)
+WORK    := $(ROOT)/build/own_checks_final
+LAYOUTS := $(ROOT)/build/final_
+SOURCE  := $(ROOT)/build/final
+else
+WORK    := $(ROOT)/build/own_checks
+LAYOUTS := $(ROOT)/build/
+SOURCE  := $(ROOT)
+endif
 HERE := $(WORK)/$(LEVEL)
 
 CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v)
-RAM_MODELS  := $(wildcard $(ROOT)/tb/models/*.sv)
+RAM_MODELS  := $(wildcard $(SOURCE)/tb/models/*.sv)
 
 # $(call config,LEVEL,VARIABLE): a setting of the level's layout
 config = $(shell sed -n 's/^export $(2) *= *//p' $(ROOT)/flow/$(1)/config.mk)
@@ -38,7 +50,7 @@ selftest: $(HERE)/scan_shift_cut.log
 # Copies of the levels' last databases
 # ============================================================================
 
-$(WORK)/%/$(STAGE).odb: $(ROOT)/build/%/$(STAGE).odb
+$(WORK)/%/$(STAGE).odb: $(LAYOUTS)%/$(STAGE).odb
 	@mkdir -p $(@D)
 	cp $< $@
 
