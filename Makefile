@@ -338,7 +338,10 @@ CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine reset-x reset-x-selftest \
            place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine fpcheck-outline-selftest \
            route-check-mvcc_engine equiv-mvcc_engine bumps-check bumps-check-selftest vt-share vt-share-selftest \
            flat-timing flat-timing-selftest port-clocks port-clocks-selftest \
-           scan-shift-mvcc_engine scan-shift-mvcc_engine-selftest
+           scan-shift-mvcc_engine scan-shift-mvcc_engine-selftest \
+           bench-final-mvcc_slice bench-final-mvcc_engine reset-x-final route-final-mvcc_engine \
+           fpcheck-final-mvcc_slice fpcheck-final-mvcc_engine fpcheck-final-selftest \
+           route-check-final-mvcc_slice route-check-final-mvcc_engine equiv-final-mvcc_slice equiv-final-mvcc_engine
 
 ci:
 	@mkdir -p $(OUT)
