@@ -221,6 +221,15 @@ IR_SPREAD = $(MAKE) --no-print-directory -f checks/ir_spread.mk \
 ir-spread ir-spread-centre ir-spread-selftest:
 	$(IR_SPREAD) $@
 
+# The same on the final drop, whose grid, bumps and slice straps are the
+# base's (floorplan check), from the final's own sign-off runs
+.PHONY: ir-spread-final
+ir-spread-final:
+	$(MAKE) --no-print-directory -f checks/ir_spread.mk WORK=$(abspath $(OUT))/ir_diag_final \
+	  TOP_DEF=$(abspath $(OUT))/final_mvcc_engine/final.def SLICE_DEF=$(abspath $(OUT))/final_mvcc_slice/final.def \
+	  SLICE_LEF=$(abspath $(OUT))/final_mvcc_slice/mvcc_slice.lef \
+	  TOP_SIGNOFF=$(abspath $(OUT))/signoff/mvcc_engine_final SLICE_SIGNOFF=$(abspath $(OUT))/signoff/mvcc_slice_final ir-spread
+
 # The same checks on the final drop's layouts (build/final_LEVEL) and its
 # patched RTL (build/final/rtl), each in work folders of its own, so that
 # they can run beside the base's. They read the layouts as they stand and
@@ -385,11 +394,11 @@ signoff:
 # The project's own scripts that sign-off needs beside the command
 OWN_SIGNOFF = route-check-mvcc_slice route-check-mvcc_engine flat-timing port-clocks vt-share \
               scan-shift-mvcc_slice scan-shift-mvcc_engine reset-x equiv-mvcc_slice equiv-mvcc_engine \
-              ir-spread ir-spread-selftest
+              fpcheck-mvcc_slice fpcheck-mvcc_engine bumps-check ir-spread ir-spread-selftest
 OWN_SIGNOFF_FINAL = fpcheck-final-mvcc_slice fpcheck-final-mvcc_engine fpcheck-final-selftest \
                     route-check-final-mvcc_slice route-check-final-mvcc_engine flat-timing-final port-clocks-final \
                     vt-share-final scan-shift-final-mvcc_slice scan-shift-final-mvcc_engine reset-x-final \
-                    equiv-final-mvcc_slice equiv-final-mvcc_engine
+                    equiv-final-mvcc_slice equiv-final-mvcc_engine ir-spread-final
 OWN_SIGNOFF += $(OWN_SIGNOFF_FINAL)
 
 clean:

@@ -151,3 +151,56 @@ port paths, and moving the late port registers to earlier leaves).
 Top-route-6 is the layout that the committed flow builds, since its drop is
 the lower by a third. Top-route-5 (engine-signoff-3) failed only on the
 drop, at 4.29%.
+
+6 Runs engine-signoff-6 and engine-signoff-7
+============================================
+
+engine-signoff-6, on top-route-8, was stopped after its slack check failed
+on hold in shift mode at FF (-1.2 ps at axi_wdata[10] to
+u_axi_regs.w_data_q[10], three endpoints) and named the pending rows of the
+setup path and the port skew, under which nothing failed any more. The eco
+stage now repairs hold in both modes (runs/closure.rst, section 7), and
+engine-signoff-7 ran on top-route-9, built from commit 60404fe, with the
+pending list reduced to the IR row, in 27.0 minutes:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 18 s
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  placement    4 of 4 items passed, 34 s
+   PASS  design       14 of 14 items passed, 36 s
+   PASS  bench        15 of 15 items passed, 65 s
+   PASS  crossings    3 of 3 items passed, 73 s
+   PASS  coverage     3 of 3 items passed, 73 s
+   PASS  equiv        6 of 6 items passed, 75 s
+   PASS  electrical   13 of 13 items passed, 132 s
+   PASS  parasitics   3 of 3 items passed, 134 s
+   PASS  corners      11 of 11 items passed, 136 s
+   PASS  slack        42 of 42 items passed, 136 s
+   PASS  grid         7 of 7 items passed, 282 s
+   PASS  gatesim      24 of 24 items passed, 293 s
+   PASS  macros       11 of 11 items passed, 357 s
+   PASS  rtl          7 of 7 items passed, 404 s
+   PASS  power        3 of 3 items passed, 443 s
+   PASS  mutants      2 of 2 items passed, 492 s
+   PASS  exceptions   3 of 3 items passed, 511 s
+   PASS  clocks       13 of 13 items passed, 511 s
+   PASS  constrained  19 of 19 items passed, 512 s
+   PASS  sdc          20 of 20 items passed, 513 s
+   PASS  lvs          7 of 7 items passed, 749 s
+   PASS  routing      5 of 5 items passed, 904 s
+   OPEN  ir           1 of 2 items passed, 952 s
+           fail drop/VDD: 2.8833 % (at most 2), 20.2 mV at g_slice[3].u_slice (197.451, 80.817) [open: 2.82% (VDD
+   PASS  drc          3 of 3 items passed, 1612 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN mvcc_engine (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faul
+
+Only the IR check is open, under its tool row (runs/ir_drop.rst, section 7).
+

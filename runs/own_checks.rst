@@ -170,3 +170,95 @@ against a limit of 32%.
 
 The flat check does not judge the top's port paths, as above. The port
 clock check runs in func mode alone, and does not trace scan ports.
+
+6 On the frozen outlines
+========================
+
+The same scripts ran again on slice-route-3 and top-route-9, the layouts of
+record (runs/closure.rst), rebuilt from commit 60404fe, with the floorplan check's new
+grid and zone items and the equivalence check on each level's final netlist.
+All passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Result on slice-route-3 and top-route-9
+   * - ``make fpcheck-mvcc_slice``
+     - 52.9% placed, 53.9% with the drop at 8% of the cells, every zone at
+       most 32% of its rows
+   * - ``make fpcheck-mvcc_engine``
+     - channels 10.26 um, the four slices on the 0.432 x 2.16 um grid,
+       chains of 2,712 flops
+   * - ``make flat-timing``
+     - 4 of 4 sessions pass; between registers and macros setup +31.2 ps
+       (func, SS) and hold +10.1 ps (func and shift, FF); through the slice
+       pins setup +77.9 ps and hold +16.0 ps
+   * - ``make port-clocks``
+     - pass; slice port registers 32.9 ps (SS) and 19.3 ps (FF) of skew;
+       skew between the levels at most 31.5 ps (SS) and 23.0 ps (FF)
+       against 50 ps
+   * - ``make vt-share``
+     - 0% SLVT at both levels (slice 25.4% LVT of 35,862 cells, top 16.3%
+       LVT of 39,840)
+   * - ``make scan-shift-mvcc_slice``, ``scan-shift-mvcc_engine``
+     - pass, all 20 chains on the final netlists
+   * - ``make equiv-mvcc_slice``, ``equiv-mvcc_engine``
+     - equivalent, each level's final netlist against its RTL (18 s for
+       the top)
+   * - ``make route-check-mvcc_slice``, ``route-check-mvcc_engine``
+     - pass
+   * - ``make reset-x``, ``make bumps-check``
+     - pass
+   * - ``make ir-spread``, ``make ir-spread-selftest``
+     - pass, 0.53% VDD and 0.56% VSS at the top (runs/ir_drop.rst,
+       section 7); four bad inputs refused
+
+7 Final drop
+============
+
+Each script has a twin for the final drop (``-final`` in its name), which
+reads build/final_LEVEL and the patched RTL in build/final and works in
+folders of its own. The final's floorplan check also compares the placed
+design's outline, macros, pins and special wiring with the base's. Its
+self-test moves a macro in a copy of the final slice, and the outline, a
+macro, a pin and an M6 strap in a copy of the base slice, and each was
+reported as a failure. Its first run failed on its own input script, whose
+pattern took only pins with PLACED status, while the final's pins are FIXED;
+the pattern now takes both. All twins passed on final-slice-route-2 and
+final-top-route-2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - Result on final-slice-route-2 and final-top-route-2
+   * - ``make fpcheck-final-mvcc_slice``
+     - 53.4% placed against 57%; outline, 16 macros, 451 pin shapes and
+       83,716 wires and vias of the grid as in the base
+   * - ``make fpcheck-final-mvcc_engine``
+     - channels 10.26 um; outline, 6 macros and partitions, 925 pin shapes
+       and 253,419 wires and vias of the grid as in the base
+   * - ``make fpcheck-final-selftest``
+     - the moved outline, macro, pin and strap were each rejected
+   * - ``make route-check-final-mvcc_slice``, ``-mvcc_engine``
+     - pass, 0 violations, hold +10.1 ps (slice) and +10.3 ps (top) at FF
+   * - ``make flat-timing-final``
+     - 4 of 4 sessions pass; setup +7.5 ps (func, SS) and hold +10.1 ps
+       (FF) between registers and macros; through the slice pins +21.4 ps
+       and +16.8 ps
+   * - ``make port-clocks-final``
+     - pass; skew between the levels at most 31.0 ps (SS) and 30.5 ps (FF)
+       against 50 ps; the slice's 387 port registers spread over 52.3 ps
+       at SS (32.9 ps in the base), where sign-off reads a port skew of
+       36.8 ps (final-slice-signoff-1)
+   * - ``make vt-share-final``
+     - 0% SLVT (38,511 and 39,351 cells)
+   * - ``make scan-shift-final-mvcc_slice``, ``-mvcc_engine``
+     - pass, all 20 chains
+   * - ``make reset-x-final``
+     - pass, no control output unknown after reset
+   * - ``make equiv-final-mvcc_slice``, ``-mvcc_engine``
+     - equivalent, each final netlist against the patched RTL

@@ -217,3 +217,194 @@ Records of the runs stand beside this table.
      - 0 (sign-off DRC passed)
      - 7,888.2 (55,556 cells)
      - engine_signoff.rst
+   * - slice-fp-a
+     - mvcc_slice
+     - global route on the frozen outline, version select placed freely (channel 3), platform's 0.25 reserve on every layer
+     - +11.5
+     - 0
+     - +13.7 SS, +3.1 FF
+     - 61
+     - not computed
+     - 6,410.2 (42,613 cells)
+     - closure.rst
+   * - slice-fp-b
+     - mvcc_slice
+     - as slice-fp-a with version select's registers held in the east zone
+     - -173.7
+     - -3,723.8
+     - +16.0 SS, +1.2 FF
+     - 135
+     - not computed
+     - 6,265.7 (41,292 cells)
+     - closure.rst
+   * - slice-grt-h
+     - mvcc_slice
+     - as slice-fp-a with the M6 reserve cut to 0.10
+     - +16.5
+     - 0
+     - +17.1 SS, +10.1 FF
+     - 1 (after the repairs)
+     - not computed
+     - not computed (40,915 cells)
+     - closure.rst
+   * - slice-3
+     - mvcc_slice
+     - detailed route; scan chains reordered by clock leaf, hold repair without padding
+     - +52.5 (extracted)
+     - 0
+     - +29.0 SS, +10.4 FF
+     - 1
+     - 0
+     - not computed (4,826 hold buffers)
+     - hold_repair.rst
+   * - top-grt-c
+     - mvcc_engine
+     - global route on the frozen outline with the M6 and M7 reserve cut to 0.10
+     - -6.3
+     - -7.6
+     - +15.2 SS, +3.8 FF
+     - 1 (75 with 0.25)
+     - not computed
+     - not computed (54,275 cells)
+     - closure.rst
+   * - top-e
+     - mvcc_engine
+     - detailed route; chains by leaf, response port regions, balance after the tree
+     - +1.8 (extracted)
+     - 0
+     - +24.5 SS, +9.6 FF
+     - 4
+     - 0
+     - not computed (9,898 hold buffers)
+     - clock_trees.rst
+   * - slice-route-3
+     - mvcc_slice
+     - detailed route, ECO stage, fill and GDS of commit 4f23da8
+     - +56.8 (extracted)
+     - 0
+     - +29.1 SS, +10.4 FF
+     - 2, cleared by the router
+     - 0
+     - 5,855.1 (35,862 cells)
+     - closure.rst
+   * - top-route-7
+     - mvcc_engine
+     - detailed route, ECO stage (4 balance buffers, 22 repair cells), fill and GDS of commit 4f23da8;
+       not equivalent from the tree stage on (scan reorder)
+     - +3.9 (extracted)
+     - 0
+     - +14.9 SS, +10.2 FF
+     - 9, cleared by the router
+     - 0
+     - 6,959.9 (41,758 cells)
+     - closure.rst
+   * - slice-signoff-4
+     - mvcc_slice
+     - whole sign-off of slice-route-3, SIGNOFF PASS
+     - +61.9 (sign-off)
+     - 0
+     - +8.9 (sign-off, FF)
+     - as slice-route-3
+     - 0 (sign-off DRC passed)
+     - 5,855.1 (35,862 cells)
+     - closure.rst
+   * - engine-signoff-5
+     - mvcc_engine
+     - whole sign-off of top-route-7, stopped after its equiv and rtl checks failed (two response port registers) and its clocks check passed port skew
+     - not recorded (stopped)
+     - 0
+     - not recorded
+     - as top-route-7
+     - not run
+     - 6,959.9 (41,758 cells)
+     - closure.rst
+   * - top-route-8
+     - mvcc_engine
+     - detailed route, ECO stage (41 balance buffers, 124 cells in all), fill and GDS of commit f0cb121; equivalent
+     - +5.6 (extracted)
+     - 0
+     - +27.3 SS, +10.1 FF
+     - 2, cleared by the router
+     - 0
+     - not computed (39,815 cells, 5,386 hold buffers)
+     - closure.rst
+   * - slice-signoff-5
+     - mvcc_slice
+     - whole sign-off of slice-route-3 at commit f0cb121
+     - see slice_signoff.rst
+     - 0
+     - see slice_signoff.rst
+     - as slice-route-3
+     - 0 (sign-off DRC passed)
+     - 5,855.1 (35,862 cells)
+     - closure.rst
+   * - engine-signoff-6
+     - mvcc_engine
+     - whole sign-off of top-route-8, stopped after its slack check failed on shift-mode hold at FF (-1.2 ps, three AXI inputs) and named four pending rows that nothing failed under
+     - not recorded (stopped)
+     - 0
+     - -1.2 FF (shift)
+     - as top-route-8
+     - not run
+     - not computed (39,815 cells)
+     - closure.rst
+   * - top-route-9
+     - mvcc_engine
+     - detailed route, ECO stage with hold repair in func and shift mode (145 cells), fill and GDS of commit 60404fe
+     - +5.6 (extracted)
+     - 0
+     - +27.3 SS, +10.1 FF
+     - 2, cleared by the router
+     - 0
+     - 6,737.7 (39,840 cells, 5,395 hold buffers)
+     - closure.rst
+   * - slice-signoff-6
+     - mvcc_slice
+     - whole sign-off of slice-route-3, rebuilt unchanged from commit 91187a4, SIGNOFF PASS
+     - +61.9 (sign-off)
+     - 0
+     - +8.9 (sign-off, FF)
+     - as slice-route-3
+     - 0 (sign-off DRC passed)
+     - 5,855.1 (35,862 cells)
+     - closure.rst
+   * - engine-signoff-7
+     - mvcc_engine
+     - whole sign-off of top-route-9, SIGNOFF OPEN: only the IR drop fails, under its tool row
+     - +29.0 (sign-off)
+     - 0
+     - +6.8 (sign-off, FF)
+     - as top-route-9
+     - 0 (sign-off DRC passed)
+     - 6,737.7 (39,840 cells)
+     - closure.rst
+   * - final-slice-route-1
+     - mvcc_slice (final)
+     - detailed route of the final drop, pins placed again by the pin placer (393 of 399 moved), so not kept
+     - +14.4 (extracted)
+     - 0
+     - +10.2 FF
+     - 8, cleared by the router
+     - 0
+     - 6,079.2 (38,307 cells)
+     - final_drop.rst
+   * - final-slice-route-2
+     - mvcc_slice (final)
+     - detailed route of the final drop on the base's pins, commit 380b742
+     - +16.5 (extracted)
+     - 0
+     - +22.8 SS, +10.1 FF
+     - 3, cleared by the router
+     - 0
+     - 6,139.0 (38,511 cells, 4,149 hold buffers)
+     - final_drop.rst
+   * - final-top-route-2
+     - mvcc_engine (final)
+     - detailed route, ECO stage (48 cells), fill and GDS of the final top on final-slice-route-2's views, commit 380b742
+     - +7.5 (extracted)
+     - 0
+     - +25.7 SS, +10.3 FF
+     - 4, cleared by the router
+     - 0
+     - 6,708.7 (39,351 cells, 5,565 hold buffers)
+     - final_drop.rst

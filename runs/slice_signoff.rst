@@ -88,3 +88,47 @@ slice-signoff-2 and left runs/signoff.csv unchanged::
   rebuilt, levels, goals, faults, record
 
 It took 10 minutes 50 seconds beside a CI run in a clean clone.
+
+4 Run slice-signoff-6
+=====================
+
+slice-signoff-6 ran on slice-route-3, rebuilt unchanged from commit 91187a4
+on a new machine, in 9.4 minutes:
+
+::
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 16 s
+   PASS  placement    4 of 4 items passed, 18 s
+   PASS  structure    6 of 6 items passed, 20 s
+   PASS  grid         7 of 7 items passed, 34 s
+   PASS  crossings    2 of 2 items passed, 48 s
+   PASS  design       14 of 14 items passed, 48 s
+   PASS  equiv        6 of 6 items passed, 66 s
+   PASS  coverage     3 of 3 items passed, 70 s
+   PASS  rtl          6 of 6 items passed, 71 s
+   PASS  macros       11 of 11 items passed, 71 s
+   PASS  bench        15 of 15 items passed, 78 s
+   PASS  parasitics   3 of 3 items passed, 93 s
+   PASS  electrical   13 of 13 items passed, 93 s
+   PASS  corners      11 of 11 items passed, 96 s
+   PASS  slack        36 of 36 items passed, 97 s
+   PASS  lvs          7 of 7 items passed, 137 s
+   PASS  mutants      2 of 2 items passed, 287 s
+   PASS  exceptions   3 of 3 items passed, 391 s
+   PASS  clocks       10 of 10 items passed, 392 s
+   PASS  constrained  19 of 19 items passed, 392 s
+   PASS  sdc          20 of 20 items passed, 392 s
+   PASS  routing      5 of 5 items passed, 456 s
+   PASS  gatesim      24 of 24 items passed, 466 s
+   PASS  power        3 of 3 items passed, 488 s
+   PASS  drc          3 of 3 items passed, 499 s
+   PASS  ir           2 of 2 items passed, 562 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS mvcc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -37,7 +37,7 @@ awk '
   }
 
   /^    - req_valid \+ NET req_valid / { in_pin = 1 }
-  in_pin && /\+ PLACED \(/ {
+  in_pin && /\+ (PLACED|FIXED) \(/ {
     $0 = north($0, -4320)
     in_pin = 0
     pin = 1
