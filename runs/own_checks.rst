@@ -250,7 +250,7 @@ final-top-route-2.
        (FF) between registers and macros; through the slice pins +21.4 ps
        and +16.8 ps
    * - ``make port-clocks-final``
-     - pass; skew between the levels at most 31.0 ps (SS) and 30.5 ps (FF)
+     - pass; skew between the levels at most 35.4 ps (SS) and 24.0 ps (FF)
        against 50 ps; the slice's 387 port registers spread over 52.3 ps
        at SS (32.9 ps in the base), where sign-off reads a port skew of
        36.8 ps (final-slice-signoff-1)

@@ -408,3 +408,23 @@ Records of the runs stand beside this table.
      - 0
      - 6,708.7 (39,351 cells, 5,565 hold buffers)
      - final_drop.rst
+   * - final-slice-signoff-1
+     - mvcc_slice (final)
+     - final-slice-signoff-1: whole sign-off of final-slice-route-2, SIGNOFF PASS with the frozen check
+     - +20.1 (sign-off)
+     - 0
+     - +2.4 (sign-off, FF)
+     - as final-slice-route-2
+     - 0 (sign-off DRC passed)
+     - 6,139.0 (38,511 cells)
+     - final_drop.rst
+   * - final-engine-signoff-1
+     - mvcc_engine (final)
+     - final-engine-signoff-1: whole sign-off of final-top-route-2, SIGNOFF OPEN, only the IR drop under its tool row
+     - +30.1 (sign-off)
+     - 0
+     - +3.7 (sign-off, FF)
+     - as final-top-route-2
+     - 0 (sign-off DRC passed)
+     - 6,708.7 (39,351 cells)
+     - final_drop.rst

@@ -16,6 +16,24 @@ mvcc_engine,setup_slack_ns,0.028963
 mvcc_engine,synth_cells,23525
 mvcc_engine,timed_endpoints,47010
 mvcc_engine,wire_length_um,687972
+mvcc_engine_final,bench_commits_per_kcycle,166
+mvcc_engine_final,bench_cycles,41296
+mvcc_engine_final,bench_full_per_kwrite,52
+mvcc_engine_final,bench_latency_max_cycles,16
+mvcc_engine_final,bench_ops_per_kcycle,1545
+mvcc_engine_final,cell_area_um2,6708.74
+mvcc_engine_final,core_area_um2,256574
+mvcc_engine_final,die_area_um2,258824
+mvcc_engine_final,excepted_endpoints,24
+mvcc_engine_final,exceptions,6
+mvcc_engine_final,hold_slack_ns,0.003676
+mvcc_engine_final,max_delays_ns,0.909
+mvcc_engine_final,period_ns,0.909
+mvcc_engine_final,power_mw,471.285
+mvcc_engine_final,setup_slack_ns,0.030066
+mvcc_engine_final,synth_cells,23751
+mvcc_engine_final,timed_endpoints,47010
+mvcc_engine_final,wire_length_um,688309
 mvcc_slice,bench_commits_per_kcycle,135
 mvcc_slice,bench_cycles,11317
 mvcc_slice,bench_latency_max_cycles,16

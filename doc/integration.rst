@@ -1,0 +1,885 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Chip integration datasheet of mvcc_engine
+.. ----------------------------------------------------------------------------
+
+===========================================
+Backstay-MVCC engine: integration datasheet
+===========================================
+
+1 Block
+=======
+
+mvcc_engine is delivered as one hard block of 406.19 x 637.20 um
+(258,824 um^2) in ASAP7. It holds four hardened copies of mvcc_slice
+(292.95 x 147.42 um each), which stand in one column 157.68 um apart, and two
+status-table macros at mid-height on the east side. Signals are routed on M1
+to M7 at the top and on M1 to M6 inside the slices, and M8 and M9 carry only
+the power grid. The abstract obstructs every layer from M1 to M9 over the
+whole outline, so no chip-level route may cross the block. The base
+revision is built from the layouts top-route-9 and slice-route-3 (run record
+Closure of the base), and the final revision from final-top-route-2 and
+final-slice-route-2 (run record Final drop, both levels). Both revisions
+have the same outline, pins, macro placement and power grid, and their
+abstracts are the same. The figures in sections 1 to 9 are those of the
+base, and each names the run or layout that gave it. Section 10 gives what
+the final revision changes, with its own figures.
+
+The block has 790 signal pins and the two supply nets. Every signal pin is a
+single shape on the die edge, on M4 on the west and east edges and on M5 on
+the north edge. The pin bands are listed below, with their position along the
+edge measured from the south-west corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 30
+
+   * - Edge
+     - Layer
+     - Ports
+     - Position (um)
+   * - west
+     - M4
+     - req0_valid, req0_data, req0_credit
+     - y 331.60 to 348.59
+   * - west
+     - M4
+     - clk, rst_core_n, rst_axi_n, req_link_up, cmt_valid, cmt_data,
+       cmt_credit, cmt_link_up
+     - y 315.56 to 321.13
+   * - west
+     - M4
+     - req1_valid, req1_data, req1_credit
+     - y 282.73 to 299.72
+   * - west
+     - M4
+     - scan_in[4s+3:4s], beside slice s
+     - y 615.18, 457.45, 299.82 and 142.09 for s = 0 to 3
+   * - west
+     - M4
+     - scan_in[19:16], scan_en, scan_mode
+     - y 581.77 to 582.25
+   * - east
+     - M4
+     - rsp0_valid, rsp0_data
+     - y 319.88 to 330.64
+   * - east
+     - M4
+     - rsp1_valid, rsp1_data
+     - y 298.76 to 309.52
+   * - east
+     - M4
+     - scan_out[4s+3:4s], beside slice s
+     - y 615.18, 457.45, 180.01 and 22.28 for s = 0 to 3
+   * - east
+     - M4
+     - scan_out[19:16]
+     - y 34.28 to 34.57
+   * - north
+     - M5
+     - axi_*, clk_axi
+     - x 356.46 to 366.64
+
+Within a band the pins follow the dictionary order of their names, from south
+to north on the west and east edges and from west to east on the north edge.
+The positions were read from the hand-off abstract, which is the same file
+in both revisions. The ports' function is given in the interface datasheet
+(section 2).
+
+2 Ports and budgets
+===================
+
+Every data port is registered inside the block. The port budgets of the
+design specification (section 11.2) are listed below by interface. Each
+delay is the time outside the block, and it counts from the mean clock
+arrival at the block's own port registers of the named clock, not from the
+clk pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 20 20 20
+
+   * - Ports
+     - Clock
+     - Input delay, min / max (ps)
+     - Output delay, min / max (ps)
+     - Mode
+   * - req0_*, req1_*, req_link_up
+     - clk
+     - 0 / 410
+     - 0 / 455
+     - func
+   * - cmt_*
+     - clk
+     - 0 / 360
+     - 0 / 455
+     - func
+   * - rsp0_*, rsp1_*
+     - clk
+     - none
+     - 0 / 455
+     - func
+   * - axi_*
+     - axi_clk
+     - 0 / 910
+     - 0 / 910
+     - func
+   * - scan_in, scan_out
+     - clk
+     - 0 / 100
+     - 0 / 100
+     - func
+   * - scan_en, scan_mode
+     - none
+     - held at 0
+     -
+     - func
+   * - every port but clk and the resets
+     - clk
+     - 0 / 3,000
+     - 0 / 3,000
+     - shift
+   * - rst_core_n, rst_axi_n
+     - none
+     - at most 909 from the pin to the synchronizers
+     -
+     - both
+
+A max input delay is the latest time after the mean arrival at which the
+neighbour's data may settle at the pin, and a max output delay is the share
+of the cycle left to the neighbour from the pin to its register. With min
+delays of 0, the block closes hold for data that changes at the pin at the
+mean arrival, and its outputs change no earlier than that. A neighbour's
+registers of an interface are therefore clocked at that mean arrival. Their
+clock-to-output and the wire to the pin must fit in the input budget, and
+the wire from the pin and their setup in the output budget. Sign-off drives
+every input from a BUFx2_ASAP7_75t_R and loads every output with 10 fF.
+
+The mean arrival at the port registers is listed below for each corner in
+mode func, as sign-off measured it on the routed and extracted top of
+top-route-9 (engine-signoff-7), from the clk pin with a source latency of 0.
+The mean is taken over the port registers alone, and it is the reference of
+every budget above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Registers
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - clk
+     - 642 port registers
+     - 580.9
+     - 420.7
+     - 328.5
+   * - axi_clk
+     - 120 port registers
+     - 580.7
+     - 430.3
+     - 343.4
+
+In shift the AXI registers count with clk, and the mean over the 762 port
+registers is within 0.2 ps of the clk row.
+
+The chains carry nothing in functional use, so their ports get 100 ps of the
+cycle outside the block, and scan_en and scan_mode are held at 0 by case
+analysis. Both resets are asynchronous at the pins and have no budget. The
+path from each reset pin to its synchronizers is held to 909 ps without clock
+latency, so an assertion takes effect within one core cycle, and it has no
+hold check.
+
+3 Clocks
+========
+
+3.1 Clocks and modes
+--------------------
+
+The block takes one clock, clk, and generates the AXI4-Lite clock from it.
+The clocks are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 16 40
+
+   * - Clock
+     - Source
+     - Period
+     - Waveform
+   * - clk
+     - port clk
+     - 909 ps (func), 10 ns (shift)
+     - as supplied
+   * - axi_clk
+     - output of the divider's clock gate
+       (u_clock_reset.u_axi_clock_gate.u_cell/GCLK)
+     - 1,818 ps (func)
+     - edges 1, 2 and 5 of clk, so high for one high phase of clk in two and
+       rising with a rising edge of clk
+   * - axi_clk_fwd
+     - port clk_axi, forwarded from the gate's output
+     - as axi_clk
+     - as axi_clk, delayed by the forwarding buffers
+
+The divider's gate takes scan_mode on its test enable. In shift it is held
+open, so clk_axi forwards clk itself and the AXI registers shift on clk. The
+gate stops low while both resets are asserted and restarts with a full low
+phase when either is released (interface datasheet, section 7.4). Paths
+between clk and axi_clk are timed as synchronous, since the edges of axi_clk
+coincide with edges of clk.
+
+3.2 Insertion and skew
+----------------------
+
+The delay from clk to clk_axi, read from the base's hand-off Liberty views
+(top-route-9) at an input transition of 0 ps and a load of 10 fF
+(interpolated), is listed below for the rising edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Early (ps)
+     - Late (ps)
+   * - SS
+     - 570.8
+     - 599.5
+   * - TT
+     - 415.7
+     - 436.5
+   * - FF
+     - 327.4
+     - 343.6
+
+The insertion and skew at the port registers are listed below. Every
+register on a port path is held to 5% of its clock's period from the mean
+of that clock (45.45 ps on clk, 90.9 ps on axi_clk), and the top registers
+that face a slice to 50 ps from the mean of the slice's port registers
+(design specification, section 11.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - clk, 642 port registers, farthest from their mean, sign-off
+       (limit 45.45 ps)
+     - 41.0 ps
+     - 31.2 ps
+     - 30.1 ps
+   * - axi_clk, 120 port registers, farthest from their mean, sign-off
+       (limit 90.9 ps)
+     - 16.3 ps
+     - 16.5 ps
+     - 15.9 ps
+   * - clk, 2,189 port and facing registers, own check
+     - 555.8 to 619.0 ps, mean 577.9 ps
+     - not measured
+     - 304.3 to 353.8 ps, mean 322.3 ps
+   * - axi_clk, 120 port registers, own check
+     - 558.9 to 578.4 ps, mean 573.4 ps
+     - not measured
+     - 321.4 to 341.7 ps, mean 335.9 ps
+   * - skew between the levels, worst slice, own check (limit 50 ps)
+     - 31.5 ps (slice 1)
+     - not measured
+     - 23.0 ps (slice 1)
+   * - slice clk pin to its 391 port registers, sign-off (limit 45.45 ps)
+     - mean 358.5 ps, at most 19.9 ps from it
+     - mean 257.9 ps, at most 13.2 ps from it
+     - mean 200.5 ps, at most 10.4 ps from it
+
+The sign-off rows of the top are of engine-signoff-7 and the last row is of
+slice-signoff-6. The own-check rows are of top-route-9 (run record Closure
+of the base, section 9). The own check takes the facing registers together
+with the port registers on clk and uses the flow's own timer. Its means are
+therefore not the reference of section 2. At SS they lie 3.0 ps (clk) and
+7.3 ps (axi_clk) below sign-off's.
+
+3.3 What the chip supplies
+--------------------------
+
+Every view carries the block's own tree and a source latency of 0. The chip
+adds its own latency from the clock source to the clk pin, and balances the
+neighbours' registers of each interface to the mean arrival of section 2
+rather than to the pin. The neighbour of the AXI4-Lite port is clocked from
+clk_axi, whose rising edge at the pin lies within 25 ps of the mean
+axi_clk arrival at SS (570.8 to 599.5 ps against 580.7 ps in the base,
+561.9 to 591.2 ps against 586.9 ps in the final), so the neighbour's own
+tree delay from clk_axi is taken from its 910 ps budgets.
+
+The block is closed with 27 ps setup and 10 ps hold uncertainty on every
+clock (design specification, section 11.1), with 5% derates on cells and
+nets. The jitter of the chip's clk must fit in that uncertainty, or the
+chip's timing of the block must use larger values. Sign-off drove clk from a
+BUFx2_ASAP7_75t_R, and the Liberty views give the clk pin's minimum pulse
+width (about 175 ps high and 187 ps low at SS in the base, 175 ps and
+185 ps in the final).
+
+4 Resets
+========
+
+Both resets are low active, asserted asynchronously and released through
+two-stage synchronizers whose flip-flops are the only asynchronous ones in
+the block. Every other flip-flop has a synchronous reset, so clk must run
+while a reset is asserted. The resets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 14 36
+
+   * - Reset
+     - Synchronizers
+     - Minimum length
+     - Release
+   * - rst_core_n
+     - u_clock_reset.u_sync_core on clk
+     - 16 clk cycles
+     - top units at once, the slices through a three-stage pipeline whose
+       last stage stands beside each slice
+   * - rst_axi_n
+     - u_clock_reset.u_sync_axi on axi_clk (AXI4-Lite slave) and
+       u_clock_reset.u_sync_axi_clk on clk (divider)
+     - 16 clk cycles
+     - AXI4-Lite slave after two clk_axi cycles
+
+The minimum lengths come from the interface datasheet (section 7.1). At
+power-up both resets are asserted together for at least 16 cycles with clk
+running. Either may be released first, at any time relative to clk, since
+the synchronizers take the release in.
+
+What the neighbours may do from the first cycle after a release is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Interface
+     - First cycles after the release
+   * - request lanes, commit port
+     - valids are ignored while req_link_up and cmt_link_up are low, so any
+       value is safe. The link-up outputs rise after the memories are
+       cleared, at least 272 cycles after the core reset asserts, and the
+       credit pulses follow in the eight next cycles. A sender may send
+       in the cycle after it receives its first credit (interface
+       datasheet, section 5).
+   * - AXI4-Lite
+     - an access may be presented in the first clk_axi cycle after
+       rst_axi_n is released. The slave holds its ready and valid outputs low
+       for two clk_axi cycles while its synchronizer releases, and then
+       completes the access.
+   * - AXI4-Lite during a core reset alone
+     - works throughout, and clk_axi neither stops nor moves (interface
+       datasheet, section 7.2)
+
+The bench's power-up runs check these cases at RTL from a random start, with
+each reset held for exactly 16 cycles alone and with the other, a request in
+the first cycle that link-up and the credits allow and an AXI access in the
+first clk_axi cycle after the release. Sign-off's gate-level simulation
+repeats the reset run (test=resets) with each level's final netlist, from
+three random starts and from all ones. It passed at both levels, in
+slice-signoff-6 and engine-signoff-7.
+
+5 Scan
+======
+
+The block has 20 scan chains, each with its own scan_in and scan_out bit.
+Chains 4s to 4s+3 run through slice s alone, and chains 16 to 19 through the
+top's own flip-flops. The synchronizers' six flip-flops stay off the chains.
+The chains are listed below. Their lengths are those of the floorplan check
+on the placed levels, and the scan-shift check measured the same lengths and
+the polarity by simulation of the final netlists of slice-route-3 and
+top-route-9 (run record Closure of the base, section 9). The final
+revision's slice chains differ (section 10).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Flip-flops each
+     - scan_out after a shift
+   * - 0, 4, 8, 12
+     - slices 0 to 3 in turn
+     - 2,192
+     - equal to what was shifted in
+   * - 1 to 3, 5 to 7, 9 to 11, 13 to 15
+     - slices 0 to 3 in turn
+     - 2,193
+     - inverted
+   * - 16 to 19
+     - top
+     - 2,712
+     - equal to what was shifted in
+
+Each scan flip-flop of the kit drives the next scan input from its inverted
+output, so the chains of odd length invert, and the test program must
+complement the expected data of those twelve chains. The chains hold 45,932
+flip-flops in all (8,771 a slice and 10,848 at the top).
+
+scan_en selects the scan input of every scan flip-flop and opens the test
+enable of every clock gate but the divider's. scan_mode holds the divider's
+gate open, so that the AXI registers shift on clk. Both are 0 in functional
+use.
+Shift is timed with both at 1 and clk at 10 ns (100 MHz), with 3.0 ns of
+the period outside the block on every port. A full load takes 2,712 shift
+cycles. Capture is not a timed mode, no test patterns were generated, and
+no fault coverage was computed.
+
+6 Power
+=======
+
+The block has one supply, VDD, and its ground, VSS, at 0.7 V nominal (0.63 V
+in the SS views, 0.77 V in the FF views). Their pins are the M9 straps of
+the grid, 2.0 um wide every 6.0 um for each net, north to south over the
+whole height (67 for VDD and 68 for VSS in the abstract). The grid of the
+design specification (section 10) joins them through M8 and M7 to the
+slices' M6 straps.
+
+The block is fed from a micro-bump array. Each rail's bumps stand on a 50 um
+grid, VDD at (25 + 50i, 25 + 50j) um and VSS half a pitch off, at
+(50 + 50i, 50 + 50j) um, and each 16 um pad covers two M9 straps of its net.
+On the frozen outline that gives 104 VDD and 84 VSS bumps. The specification
+counted 96 VSS bumps on the trial die of 410 x 648 um, and the column at
+x = 400 um and the row at y = 650 um do not fit on 406.19 x 637.20 um.
+
+The static IR drop is shared as 1.0% of the rail in the slice and 2.0% at the
+top, from the bumps to the slice pins. The figures are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 10 24
+
+   * - Analysis
+     - VDD
+     - VSS
+     - Limit
+     - Run
+   * - slice, sign-off, fed at its 27 M6 pin straps of each rail
+     - 0.665% (4.65 mV)
+     - 0.488% (3.42 mV)
+     - 1.0%
+     - slice-signoff-6
+   * - top, sign-off, each slice's current on the centres of its pin straps
+     - 2.883% (20.2 mV)
+     - 1.178% (8.24 mV)
+     - 2.0%
+     - engine-signoff-7
+   * - top, own stand-in, each slice's current spread where its cells draw it
+     - 0.525% (3.68 mV)
+     - 0.559% (3.91 mV)
+     - 2.0%
+     - ir-spread
+   * - top and slice, own stand-in plus the slice's sign-off drop
+     - 1.190%
+     - 1.047%
+     - 3.0%
+     - ir-spread
+
+Every row is of top-route-9 and slice-route-3. The stand-in read the power
+of engine-signoff-7 and slice-signoff-6. Sign-off's VDD figure exceeds the
+top's share, and it stands in the list of pending sign-off items as a tool
+row (section 9). VSS passes.
+
+Sign-off hangs each slice's whole current on the centre point of each of
+its M6 pin straps, and its worst VDD node is such a centre in slice 3, at
+(197.5, 80.8) um. In the layout the slice draws that current along each
+strap's whole length through its own M6 to M2 grid. The stand-in draws each
+slice's current where its cells draw it. Its worst VDD node lies on M6 in
+slice 2, at (204.3, 200.7) um, and along the path of the largest current
+1.18 mV fall in M6, 0.38 mV in M7, 0.59 mV in M8 and 1.31 mV in M9, with
+0.22 mV in the vias. The run record Run ir-drop (sections 3 and 4) splits
+the centre-fed drop by layer on an earlier layout with the same grid and
+bump pitch, where most of it fell in the strap stub at the feed point and in
+M8. That split and the centre-fed cross-check of the stand-in were not
+repeated on top-route-9. The stand-in does not replace sign-off's verdict.
+
+Sign-off's power on the sustained workload (test=workload) at TT is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Total (mW)
+     - Of which
+     - Run
+   * - mvcc_slice, each
+     - 114.7
+     - 102.7 in the 16 way macros
+     - slice-signoff-6
+   * - mvcc_engine, slices included
+     - 492.4
+     - 458.6 in the four slices (114.7 each, as in slice-signoff-6), 33.8
+       in the top's own cells and the two table macros
+     - engine-signoff-7
+
+At 0.7 V the 492.4 mW draw about 703 mA on each rail.
+
+7 Views
+=======
+
+``make handoff`` builds both levels of both revisions through routing if
+needed and writes the views of each into build/handoff/<revision>/<level>/
+(revision base or final, level mvcc_engine or mvcc_slice). The base's views
+come from top-route-9 and slice-route-3, the final's from final-top-route-2
+and final-slice-route-2. The views of mvcc_engine are those that the chip
+uses, and the slice's are given for a flat netlist or flat timing. They are
+listed below with the step of the layout flow that made each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - View
+     - File
+     - Made by
+   * - layout
+     - <level>.gds
+     - the final stage (fill and stream-out) of the routed database after the
+       ECO stage. The top's GDS holds the slice layout. The macro cells are
+       empty and must be replaced by the macros' own layout.
+   * - netlist
+     - <level>.v
+     - the same final stage. The top's netlist instantiates mvcc_slice, whose
+       netlist is the slice's own file, and the macros as cells.
+   * - abstract
+     - <level>.lef
+     - the abstract step on the final database, in the SS session: pins,
+       supply straps (M9 at the top, M6 in the slice) and an obstruction of
+       every layer over the outline
+   * - timing model
+     - <level>_ss.lib, <level>_tt.lib, <level>_ff.lib
+     - the abstract step, one corner a session with only that corner's
+       libraries loaded, from the layout flow's constraints without driving
+       cells, with propagated clocks and a source latency of 0
+   * - parasitics
+     - <level>_ss.spef, <level>_tt.spef, <level>_ff.spef
+     - one extraction of the final database, made in the SS session and
+       copied to the three names, since the platform has one set of
+       extraction rules
+   * - constraints
+     - <level>_func.sdc, <level>_shift.sdc
+     - the project's constraints sourced in each mode on the final database,
+       with the tree built, and written out flat
+
+A timing model holds each arc twice, the early times in the group that
+carries an sdf_cond and the late times in the other. It was written from the
+layout flow's mode, in which scan_en and scan_mode are free and the clocks
+have their functional periods, so it serves both modes. The flat constraints
+give the mean arrival of section 2 as a -reference_pin on one register of
+each clock and name instances of the final netlist, so they serve with the
+netlist of their own revision only. The reference registers are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Mode
+     - clk
+     - axi_clk
+   * - base
+     - func
+     - u_status_table.pending_row[106]
+     - u_axi_regs.aw_addr_q[0]
+   * - base
+     - shift
+     - floor_q[111]
+     - as clk
+   * - final
+     - func
+     - u_status_table.g_queue[4].entry[34]
+     - u_axi_regs.scratch[0]
+   * - final
+     - shift
+     - u_axi_regs.abort_event[1]
+     - as clk
+
+The abstract marks clk and clk_axi as signal pins, and the chip's flow must
+take them as clocks.
+
+8 Estimates
+===========
+
+The figures below rest on models that are not sign-off quality, and each is
+an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Why it is an estimate
+   * - timing of every path that touches a macro
+     - the fakeram macros of the platform have typical Liberty views only.
+       The SS and FF sessions use the typical tables with a 10% derate
+       (0.90 early, 1.10 late), so a read takes about 240 ps instead of 218
+       ps (design specification, section 7).
+   * - DRC and LVS of the macros
+     - the fakeram macros have no layout. DRC and LVS took them as their LEF
+       pins, and the platform has no LVS deck, so the GDS's metal and vias
+       were traced to the cells' pins and no device was extracted. The DRC
+       deck ran on a sample of windows (90 of the slice's 450 in
+       slice-signoff-6, 525 of the top's 2,624 in engine-signoff-7, and
+       as many in the final's runs).
+   * - power
+     - macro power is the specification's figure (4.0, 2.5 and 6.0 mW for
+       the three macros), and the activity comes from a simulation without
+       cell delays, which leaves out glitch power
+   * - IR drop
+     - static, with ideal sources at the bumps and no bump or package
+       resistance. The slice current is a point load at each pin strap's
+       centre in sign-off and a spread load in the stand-in, and the macros'
+       current is spread evenly over their footprints.
+
+9 Open items
+============
+
+The slice is signed off in both revisions (SIGNOFF PASS in slice-signoff-6
+and final-slice-signoff-1). The top is not. engine-signoff-7 on top-route-9
+and final-engine-signoff-1 on final-top-route-2 end SIGNOFF OPEN. Every
+check that applies passed but the IR check, which fails on VDD alone (2.88%
+and 2.80% against the top's 2.0%, section 6). The rows of the list of
+pending sign-off items are listed below as the list holds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Item
+     - Reason, as listed
+   * - mvcc_engine:ir
+     - tool: 2.88% (VDD) against the top's 2.0%, 20.2 mV at slice 3's M6
+       pin strap centre (197.5, 80.8); the command feeds each slice's whole
+       current into the centre point of each of its M6 pin straps, where the
+       layout draws it along the straps' whole length through the slice's
+       own M6 to M2 grid; the own check ir-spread, with each slice's current
+       where its cells draw it, gives 0.53% VDD and 0.56% VSS at the top,
+       1.19% and 1.05% with the slice's own drop, against 3%
+       (engine-signoff-7)
+   * - mvcc_engine_final:ir
+     - tool: 2.80% (VDD) against the top's 2.0%, 19.6 mV at slice 3's M6
+       pin strap centre (197.5, 80.8), by the same model as mvcc_engine:ir
+       on the same grid, bumps and slice straps; the own check
+       ir-spread-final gives 0.52% VDD and 0.55% VSS at the top, 0.91% and
+       0.92% with the slice's own drop, against 3% (final-engine-signoff-1)
+   * - grt_overflow_mvcc_slice
+     - 2 gcell edges one track over after global routing (M3 and M4 at a way
+       column's pin edge and in channel 3), cleared by the detailed router
+       with 0 violations; attempts: reserve 0.10 on M6 and M7 (61 to 1), a
+       3 um macro halo (1), M2 to M5 at 0.20 (1), columns with their pin
+       edge beside a gcell boundary (5); ALLOW_OVERFLOW stays (slice-route-3)
+   * - grt_overflow_mvcc_engine
+     - 2 gcell edges one track over after global routing, in front of table
+       copy A's M4 pins, cleared by the detailed router with 0 violations;
+       attempts: reserve 0.10 on M6 and M7 (74 to 1), a soft blockage in
+       front of the table's pins (4), the table placed with its pin edge
+       beside a gcell boundary (3), M7 straps moved off the table's pins
+       (5); ALLOW_OVERFLOW stays (top-route-8)
+   * - grt_overflow_mvcc_slice_final
+     - 3 gcell edges one track over after global routing, cleared by the
+       detailed router with 0 violations; same settings and cause as
+       grt_overflow_mvcc_slice (final-slice-route-2)
+   * - grt_overflow_mvcc_engine_final
+     - 4 gcell edges one track over after global routing, cleared by the
+       detailed router with 0 violations; same settings and cause as
+       grt_overflow_mvcc_engine (final-top-route-2)
+
+A row leaves the list only when a whole sign-off run finds nothing failing
+under it. The IR rows are tool rows. The drop that fails comes from
+sign-off's point feed of the slice current (section 6), and the own
+stand-in passes in both revisions. Global-route overflow is not judged by
+sign-off, and the overflow rows are the project's own. They record a missed
+target of no overflow after global routing, and the detailed router leaves
+0 violations at every level. The row of the base top names top-route-8,
+and top-route-9 has the same 2 edges (table of flow runs).
+
+Beyond sign-off, capture is not a timed mode, no test patterns or fault
+coverage exist (section 5), and the macros have no layout (section 8).
+
+10 Base and final revisions
+===========================
+
+The final revision adds the reclaim sweep of the design specification
+(section 12) to every slice. Its RTL and bench are patches to a copy of the
+frozen tree, and its layouts final-slice-route-2 and final-top-route-2 were
+built from that copy with the base's floorplan, pin, macro placement, power
+grid and stage scripts (run record Final drop, both levels). The floorplan
+check finds the outline, macros, pins and power grid of both final levels
+equal to the base's, and sign-off's frozen check finds no change to the
+outline, pins or pin order in final-slice-signoff-1 and
+final-engine-signoff-1. The abstracts are the same files in both
+revisions. The pins of section 1, the budgets of section 2 and the supply
+pins and bumps of section 6 hold for both. STATUS bit 2 reads 1 in
+the final revision, and what the host sees is given in the interface
+datasheet (section 4.7).
+
+The netlists, GDS, timing models, parasitics and flat constraints differ.
+The measured figures of both revisions are listed below. Each comes from
+the whole sign-off run of its level, slice-signoff-6, final-slice-signoff-1,
+engine-signoff-7 and final-engine-signoff-1 in the order of the columns,
+except the stand-in rows, which come from ir-spread and ir-spread-final.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Figure
+     - Base slice
+     - Final slice
+     - Base top
+     - Final top
+   * - cells after synthesis, buffers and ties aside (top without the
+       slices)
+     - 23,713
+     - 25,104
+     - 23,517
+     - 23,743
+   * - flip-flops
+     - 8,771
+     - 9,005
+     - 10,854
+     - 10,854
+   * - routed cells
+     - 35,862
+     - 38,511
+     - 39,840
+     - 39,351
+   * - cell area (um^2)
+     - 5,855.1
+     - 6,139.0
+     - 6,737.7
+     - 6,708.7
+   * - utilization, cells and macros over the core
+     - 54.2%
+     - 54.9%
+     - 72.3%
+     - 72.3%
+   * - setup slack, func, SS / TT / FF (ps)
+     - +61.9 / +292.9 / +368.6
+     - +20.1 / +269.0 / +346.7
+     - +29.0 / +176.4 / +232.9
+     - +30.1 / +190.6 / +250.2
+   * - hold slack, FF, worst mode (ps)
+     - +8.9
+     - +2.4
+     - +6.8 (shift)
+     - +3.7 (shift)
+   * - mean clk arrival at the port registers, SS / TT / FF (ps)
+     - 358.5 / 257.9 / 200.5
+     - 353.5 / 253.2 / 196.0
+     - 580.9 / 420.7 / 328.5
+     - 610.0 / 440.2 / 342.2
+   * - mean axi_clk arrival at the port registers, SS / TT / FF (ps)
+     - none
+     - none
+     - 580.7 / 430.3 / 343.4
+     - 586.9 / 436.9 / 349.2
+   * - clk port skew, SS / TT / FF (limit 45.45 ps)
+     - 19.9 / 13.2 / 10.4
+     - 36.8 / 22.6 / 14.6
+     - 41.0 / 31.2 / 30.1
+     - 29.8 / 26.2 / 26.8
+   * - power, workload at TT (mW)
+     - 114.7
+     - 111.2
+     - 492.4
+     - 471.3
+   * - static IR drop, sign-off, VDD / VSS
+     - 0.665% / 0.488%
+     - 0.390% / 0.371%
+     - 2.883% / 1.178%
+     - 2.795% / 1.142%
+   * - static IR drop at the top, own stand-in, VDD / VSS
+     - none
+     - none
+     - 0.525% / 0.559%
+     - 0.522% / 0.548%
+   * - stand-in plus the slice's sign-off drop, VDD / VSS (limit 3%)
+     - none
+     - none
+     - 1.190% / 1.047%
+     - 0.912% / 0.919%
+   * - sign-off verdict
+     - PASS
+     - PASS
+     - OPEN, ir only
+     - OPEN, ir only
+   * - operations per 1,000 cycles, workload in RTL simulation
+     - 1,553
+     - 1,545
+     - 1,553
+     - 1,545
+   * - largest latency, workload in RTL simulation (cycles)
+     - 16
+     - 16
+     - 16
+     - 16
+
+The final slice's worst setup path runs from s_req[72] to the sweep's floor
+compare (u_update.floor_above_q), and the final top's from
+u_status_table.lookup_need[0] to the address of table copy A, which touches
+a macro and is therefore an estimate (section 8). Hold at FF is met by
+2.4 ps in the final slice (m_req[18] to the scan input of a queue entry)
+and by 3.7 ps in the final top in shift (axi_wdata[2] to
+u_axi_regs.w_data_q[2]). The final's port registers of clk are 641 at the
+top against 642 in the base, and their mean arrival at SS is 29.1 ps later.
+The chip must balance the neighbours of the final to the final's own means,
+which its flat constraints give as the reference registers of section 7.
+The delay from clk to clk_axi in the final's Liberty views, read as in
+section 3.2, is 561.9 to 591.2 ps at SS, 410.7 to 432.4 ps at TT and 323.8
+to 340.9 ps at FF.
+
+The final's workload sends no supersede reclaims and runs for 37.5 us
+against the base's 10.3 us. Its throughput and power are therefore not of
+the same load as the base's (Backstay-MVCC engine: final drop ECO, section 4).
+At 0.7 V the final top's 471.3 mW draw about 673 mA on each rail. Its power
+splits into 444.6 mW in the four slices (111.2 mW each) and 26.7 mW in the
+top's own cells and the two table macros.
+
+The final's scan chains are listed below. Their lengths are those of the
+floorplan check, and the scan-shift check measured the lengths and the
+polarity by simulation of the final netlists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+     - Flip-flops each
+     - scan_out after a shift
+   * - 0, 1, 4, 5, 8, 9, 12, 13
+     - slices 0 to 3 in turn
+     - 2,251
+     - inverted
+   * - 2, 6, 10, 14
+     - slices 0 to 3 in turn
+     - 2,251
+     - equal to what was shifted in
+   * - 3, 7, 11, 15
+     - slices 0 to 3 in turn
+     - 2,252
+     - inverted
+   * - 16 to 19
+     - top
+     - 2,712
+     - equal to what was shifted in
+
+In the final slice the polarity does not follow the chain length, and the
+test program must take it from this table. The chains hold 46,868
+flip-flops in all (9,005 a slice and 10,848 at the top), and a full load
+still takes 2,712 shift cycles.
+
+The project's own checks passed on final-slice-route-2 and
+final-top-route-2: the floorplan comparison with the base, the route checks
+(0 violations, hold +10.1 ps in the slice and +10.3 ps at the top at FF),
+flat timing in 4 of 4 sessions (setup +7.5 ps in func at SS, hold +10.1 ps
+at FF), the port clocks (skew between the levels at most 35.4 ps at SS and
+24.0 ps at FF, both at slice 0, against 50 ps), SLVT share 0%, scan shift
+through all 20 chains, the reset check and the equivalence of both final
+netlists with the patched RTL.
