@@ -8,6 +8,12 @@ equivalence_reference = $(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(2)) \
                         $(addprefix --remove-port ,$(3)) --findings $(basename $(5)).findings \
                         -o $(5) $(4) > $(6) 2>&1
 
+# $(call equivalence_candidate,TOP,LIBS,THREADS,SOURCES,OUT,LOG): a plain
+# netlist of a small unit to stand for its RTL, each register with its true
+# value
+equivalence_candidate = $(SYNTH_EXE) --top $(1) $(addprefix --lib ,$(2)) --threads $(3) --same-polarity \
+                        -o $(5) $(4) > $(6) 2>&1
+
 # $(call equivalence_job,JOB,TOP,LIBS,CLOCKS,HELD_LOW,NETLIST,THREADS,SECONDS):
 # a job that proves NETLIST against in/ref.v, both named from the job's
 # folder. Free registers under mode replace, and the reference's x values
