@@ -303,6 +303,16 @@ reset-x-final:
 $(EQUIV_FINAL): equiv-final-%:
 	$(MAKE) -f checks/equiv.mk REVISION=final equiv-$*
 
+# The sweep's hint-load survivor of the final drop's mutant check (final
+# drop ECO, section 4.1), proved equivalent on the patched unit, and a
+# mutant that loads while a hint is pending rejected
+.PHONY: hint-mutant-proof hint-mutant-proof-selftest
+hint-mutant-proof: final-tree
+	$(MAKE) --no-print-directory -f checks/hint_mutant.mk check
+
+hint-mutant-proof-selftest: final-tree
+	$(MAKE) --no-print-directory -f checks/hint_mutant.mk selftest
+
 # ============================================================================
 # Final drop
 # ============================================================================
@@ -348,7 +358,8 @@ CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine reset-x reset-x-selftest \
            route-check-mvcc_engine equiv-mvcc_engine bumps-check bumps-check-selftest vt-share vt-share-selftest \
            flat-timing flat-timing-selftest port-clocks port-clocks-selftest \
            scan-shift-mvcc_engine scan-shift-mvcc_engine-selftest \
-           bench-final-mvcc_slice bench-final-mvcc_engine reset-x-final route-final-mvcc_engine \
+           bench-final-mvcc_slice bench-final-mvcc_engine reset-x-final hint-mutant-proof hint-mutant-proof-selftest \
+           route-final-mvcc_engine \
            fpcheck-final-mvcc_slice fpcheck-final-mvcc_engine fpcheck-final-selftest \
            route-check-final-mvcc_slice route-check-final-mvcc_engine equiv-final-mvcc_slice equiv-final-mvcc_engine
 

@@ -275,7 +275,8 @@ added below. The third is new.
        load the same U stage bucket and tag. While a hint is pending,
        neither loads. The extra loads are therefore never read, and the
        mutant is equivalent at every output. The sign-off's proof of this
-       did not finish within its time.
+       did not finish within its time, and ``make hint-mutant-proof``
+       proves it at the unit's ports (below).
    * - mvcc_slice_queue entry 6, clock gate on the inverted clock (slice,
        2)
      - As in the base. A sweep slot takes op, bucket, tag and limit from
@@ -293,6 +294,40 @@ added below. The third is new.
        reads the registers of its own S stage. The S row register itself
        keeps its gate, so the raise of F a cycle after U reads the sweep
        slot's row.
+
+The hint survivor is proved equivalent by ``make hint-mutant-proof``. It
+builds the mutant from the patched unit by one exact text change, and fails
+unless the changed text occurs exactly once. Two proofs then run, and the
+target passes only if both prove. In the first, a miter holds the unit and
+the mutant side by side on the same inputs. Both start from one arbitrary
+state, and every input, the reset included, is free in every cycle. The
+model checker proves by k-induction at depth 4 the properties listed below.
+
+* Every register of the unit but the hint's bucket and tag is equal in every
+  cycle, and those two are equal in every cycle with hint_valid high.
+* sweep_valid, sweep_pointer, sweep_limit, anchor_valid and anchor_way are
+  equal in every cycle.
+* sweep_bucket and sweep_tag are equal in every cycle with sweep_valid high.
+
+In the second, the mutant is synthesized and the equivalence checker proves
+its netlist equal to the unit's RTL, with registers free and each power-up
+of the netlist acting as one of the RTL, as in the checks of the laid-out
+levels. Both sides are seen through a view that reads sweep_bucket and
+sweep_tag as 0 while sweep_valid is low. The target passed
+on 2026-12-23 (build/own_checks_final/hint_mutant), with 13 of 13
+assertions proved and each proof done in about a second.
+
+Both proofs stop at the unit's ports, where the mutant does differ. In a
+cycle with sweep_valid low, sweep_bucket and sweep_tag show the hint
+register, which the mutant has loaded. That the slice takes them only in a
+cycle with sweep_issue (the sweep word of the M stage and the macro address
+of the issue unit), and that sweep_issue needs sweep_valid, is read from the
+RTL of mvcc_slice and mvcc_slice_issue and is not proved.
+``make hint-mutant-proof-selftest`` runs both proofs on a mutant that loads
+the bucket and tag while a hint is pending, and the model check on the
+survivor with sweep_bucket and sweep_tag compared in every cycle. It passes
+only if each ends in a counterexample (at step 1 of the model check, and at
+sweep_tag for the equivalence checker) and the survivor itself passes.
 
 5 Open points
 =============
