@@ -1173,16 +1173,19 @@ drop adds are listed below with their pass criteria.
        been accepted; every eligible version is freed by D_sweep after the
        last raise
    * - +test=sweep_first_watermark
-     - After a core reset, in every slice: key A with committed versions at
-       1 and 2 and a pending version at 4, and key B with a committed
-       version at 1 and a pending version at 3. The first watermark after
-       link-up raises W from 0 to 3. It is sent at each of six consecutive
-       cycle offsets, so that the slice's W changes before each phase of the
-       issue cycles, and again with the limit register forced to 0 at the
-       end of the reset
-     - no sweep slot issues and no round begins while L is all ones; no
-       version is freed before W reaches 3 in the slice; after D_sweep only
-       A at 1 is missing (F rises to its rts), and B at 1 stays because B's
+     - After a core reset, in bucket 0 and again in bucket 255 of every
+       slice: key A with committed versions at 1 and 2 and a pending
+       version at 4, and key B with a committed version at 1 and a pending
+       version at 3. A round's time at W = 0, then the first watermark
+       after link-up raises W from 0 to 3. It is sent at each of six
+       consecutive cycle offsets from the release of the reset, so that the
+       slice's W changes before each phase of the issue cycles. The same
+       with the limit register forced to 0 at the end of the reset is not
+       run (below)
+     - no sweep slot with a key issues while L is all ones (it would free A
+       at 2 and B at 1); no version is freed at W = 0; a round after W
+       reaches 3 in the slice, and after D_sweep at the last offset, only A
+       at 1 is missing, F equals its rts (1), and B at 1 stays because B's
        pending version is at W
    * - +test=sweep_commit
      - Commits and aborts of writers at and above W, retractions and slot
@@ -1226,12 +1229,22 @@ drop adds are listed below with their pass criteria.
        requests
      - the goals below; every version eligible at the end is freed
 
-In RTL runs the testbench also binds assertions to each slice: no sweep slot
-issues in a cycle in which a request may issue, before ready or while L is
-all ones, no round begins while L is all ones, pointer slots are at least six cycles apart, no pointer slot issues while the
-sweep waits at bucket 0, and the pulses on req_credit equal the requests
-issued. The sign-off mutant check of the final slice covers the sweep's logic,
-and a surviving mutant gets a better test.
+The first-watermark run sees a sweep slot only through what it frees. A
+probe issued while L is all ones frees nothing, and a round that begins
+while L is all ones starts with such a probe when its slots wait for W, so
+the run sees neither. Forcing the limit register needs access inside the
+design, which the sign-off's rules for a testbench do not give, so that
+part is not run.
+
+In RTL runs two assertions of the sweep's own RTL are judged in each slice:
+a sweep slot issues only in a cycle in which no request issues and the
+slice is ready (sweep_exclusive), and a pointer slot issues only in an
+active round, with the sweep enabled and no pointer slot in flight
+(no_wait_issue). Both judge the current cycle only. The testbench binds no
+assertions over past cycles to the slices, so the spacing of pointer slots,
+the wait at bucket 0, the gate on L and the credit pulses are checked only
+through what reaches the ports. The sign-off mutant check of the final slice
+covers the sweep's logic, and a surviving mutant gets a better test.
 
 The sustained-workload goals of the final drop are listed below. They are the
 figures of the testbench's workload run on the final netlist.

@@ -149,6 +149,22 @@ The directed runs and what each checks in the bench are listed below.
        cycles; every lane, slice and operation at 12 cycle offsets, each
        latency at most 17 and equal for both offsets of one phase; then 16
        requests from each lane to one slice
+   * - +test=sweep_first_watermark
+     - six core resets, each followed by the first watermark after link-up
+       (W from 0 to 3) at its own one of six consecutive cycle offsets from
+       the release; in every slice, key A (committed at 1 and 2, pending at
+       4) and key B (committed at 1, pending at 3) in bucket 0 and again in
+       bucket 255; every version still present after a round's time at
+       W = 0; 1,700 cycles after the watermark, A at 1 gone in both buckets,
+       B at 1 kept and FLOOR exactly 1 (rts of A at 1) in every slice; the
+       same after D_sweep at the last offset
+
+The raises of W in sweep_latency run in a forked process. The sign-off
+simulator hands that process its own copy of the task's variables, so the
+flag that ends the raises is a member of the bench class. With a local flag
+the raises went on after sweep_latency, which no run saw while it was the
+last of its list, and sweep_first_watermark, which now follows it, needs W
+at 0 until its own watermark.
 
 3 Use
 =====
@@ -161,14 +177,15 @@ mutants and coverage of signoff/mvcc_slice_final.toml and
 signoff/mvcc_engine_final.toml into build/signoff_bench_final_LEVEL. The
 design files designs/mvcc_slice_final.json and mvcc_engine_final.json name
 the patched copy. The design's own bench list holds ten base runs and the
-eight sweep runs, four to a run in the order of the table above
+nine sweep runs, four and five to a run
 (``+test=sweep_rule,sweep_floor,sweep_watermark,sweep_commit`` and
-``+test=sweep_hazard,sweep_reset,sweep_hint,sweep_latency``, each part
-started from a core reset), at the limit of twelve runs. Each configuration's extra bench holds the
-random runs with seeds 2 and 3 and the base's seven runs from a random start
-(powerup in its three shapes on two seeds each, and resets with bench seed
-2), with the simulator's random start as in the base configurations. Every
-sweep run can also be run alone by its own name.
+``+test=sweep_hazard,sweep_reset,sweep_hint,sweep_latency,sweep_first_watermark``,
+each part started from a core reset), at the limit of twelve runs. Each
+configuration's extra bench holds the random runs with seeds 2 and 3 and
+the base's seven runs from a random start (powerup in its three shapes on
+two seeds each, and resets with bench seed 2), with the simulator's random
+start as in the base configurations. Every sweep run can also be run alone
+by its own name.
 
 The patches are made against the working files of rtl/ and tb/, and the
 tb/mvcc_tb.sv patch holds only small hunks, so that changes to the base
@@ -241,6 +258,10 @@ with no mutant, and all 18 passed (mutants/bench1 of each folder). The
 seven runs from a random start therefore pass with the sweep at both
 levels, as do the random runs with seeds 2 and 3. Each level's own list
 alone gives the same mutant and coverage figures.
+
+These runs were made before the first-watermark run and the change to
+sweep_latency of section 2. Their mutant, coverage and extra-bench figures
+were not made again, and section 4.2 gives what was run since.
 
 4.1 Surviving mutants
 ---------------------
@@ -329,6 +350,80 @@ survivor with sweep_bucket and sweep_tag compared in every cycle. It passes
 only if each ends in a counterexample (at step 1 of the model check, and at
 sweep_tag for the equivalence checker) and the survivor itself passes.
 
+4.2 First-watermark run
+-----------------------
+
+With the run in the list, both levels were run with lock, design and bench
+only, on 2026-12-23 (reports written at 15:58 and 15:59 UTC):
+
+.. code-block:: sh
+
+   signoff run signoff/mvcc_engine_final.toml --only lock,design,bench -j 4 \
+     --out build/signoff_fw_bench_engine
+   signoff run signoff/mvcc_slice_final.toml --only lock,design,bench -j 4 \
+     --out build/signoff_fw_bench_slice
+
+At both levels lock had nothing to compare (no lock file), design passed 14
+of 14 items and bench 15 of 15, so every run of the list passed. The second
+sweep run takes 131,130 cycles instead of 78,908, and the whole list 6.7 s
+of simulation at each level (rtl_simulation_s). The workload figures are
+unchanged (1,545, 16 and 52). In the team's simulator, with each level's
+file list, the bench's memory models and the kit's sequential cells, 11 of
+12 runs pass at both levels. The workload run fails there, as it does with
+the patches from before this change (section 5). The first-watermark run
+alone takes 52,226 cycles in both simulators, 1.7 s in the sign-off
+simulator's build and 2.0 s in the team's.
+
+The run was checked on the bad inputs below, each in a scratch copy of the
+patched tree. The first three change mvcc_slice_sweep, the last two the
+run's own expectation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 36 30
+
+   * - Change
+     - sweep_first_watermark
+     - Rest of the list
+   * - limit register reset to 0 and the gate on W tied high, so that a
+       round begins at the end of the reset and its slots issue at W = 0
+       with L all ones
+     - fails in both simulators at its first read after a round at W = 0
+       (``ERROR cycle 2119: wrong response``, a read of A at 3 in slice 0,
+       bucket 255 misses with occupancy 2 and 1 version, where 5 and 3 are
+       expected)
+     - both sweep runs fail too (team's simulator)
+   * - gate on W tied high alone
+     - passes
+     - passes (team's simulator, workload aside)
+   * - limit register reset to 0 and the round flag set without the gate
+       on W, so that a round begins in the memory clear with L all ones
+     - passes
+     - sweep_hint fails in both simulators (``ERROR cycle 47947: expected
+       occupancy 2 versions 1``), where a key of bucket 2 must be freed at
+       once after a raise of W that finds the sweep waiting at bucket 0
+   * - A expected with 3 versions, not 2, after the watermark
+     - fails in both simulators (``ERROR cycle 3900: expected occupancy 4
+       versions 3``)
+     - not run
+   * - FLOOR expected at 2, not 1
+     - fails in the team's simulator (``ERROR cycle 3906: AXI read 020
+       gave 00000001 resp 0, expected 00000002 resp 0``)
+     - not run
+
+Every failing run prints ``BENCH FAIL (12 errors)``. The second change is
+seen only through the second part of the run, which is not in the bench
+(section 5). With the four limit registers forced to 0 from the core reset
+until one edge after the slices' reset ends, a trial copy of the run passed
+on the design and failed on the gate on W tied high in both simulators. It
+still passed on the third change (team's simulator), whose round waits for
+W. The sign-off simulator gives a released register its driven value at
+once, and the team's keeps the forced value until the next edge, so the
+force has to last that extra edge. A probe of the slices' sweep signals in
+a scratch copy (not kept, for the same reason) showed the first sweep slot
+of every slice 2 cycles (12 cases) or 3 cycles (12 cases) after W reached
+it, always with L = 2, and no slot with L all ones.
+
 5 Open points
 =============
 
@@ -341,15 +436,36 @@ sweep_tag for the equivalence checker) and the survivor itself passes.
 * The bound on F that the sweep may reach is per slice and only grows, so a
   write below W without a visible version is not checked while it stays
   below that bound.
-* The first-watermark run of the design specification, section 12.8
-  (sweep_first_watermark), is not in the bench. It covers the cycle after W
-  first rises from 0, in which L is still all ones. The RTL gates sweep
-  slots on W alone, and no slot can issue in that cycle, because a round
-  begins only in the cycle after the change of L sets the flag, and a hint
-  needs a visible version below W. This holds by the RTL's structure and is
-  not checked by a run. The run's second part, the limit register forced to
-  0 at the end of the reset, needs access inside the design, which the bench
-  does not have.
+* sweep_first_watermark sees a sweep slot only through what it frees. A
+  slot with a key and L all ones frees A at 1 and 2 (A at 4 becomes its
+  newest candidate) and B at 1, and the run fails on it. A probe frees
+  nothing and only picks the next key, so a probe issued while L is all
+  ones is not seen, nor is a round that begins while L is all ones if its
+  slots wait for W, since its first slot is such a probe. The one such
+  change tried is caught by sweep_hint instead (section 4.2). The RTL gates
+  slots and the round flag on W rather than on L. No slot can issue in the
+  cycle after W first rises, because a round begins only in the cycle after
+  the change of L sets the flag and a hint needs a visible version below W,
+  which holds by the RTL's structure.
+* The run's second part, the limit register forced to 0 at the end of the
+  reset, is not in the bench, because it needs a force inside dut and the
+  sign-off's rules for a bench forbid reaching inside dut. Without it the
+  gate on W can be tied high unseen (section 4.2). Tied high, it changes
+  nothing at the ports while the limit register follows W through the
+  reset, as it does in this RTL.
+* That nothing is freed before W reaches the slice is checked through the
+  scoreboard's rule (a free needs a W accepted at least 14 cycles before
+  the response) and the reads after a round's time at W = 0, not at the
+  cycle W reaches the slice. The state after the watermark is read after
+  1,700 cycles, one round of an idle slice, at all six offsets, and after
+  D_sweep only at the last, which keeps the run at 52,226 cycles.
+* In the team's simulator the workload run of the final bench fails with 4
+  errors from cycle 9,583. An isolated write to slice 2, bucket 4 aborts as
+  full (occupancy 8) where the scenario expects an install, and the read
+  and retract of that key then differ from it too. It fails the same way
+  with the patches from before this change, and it passes in the sign-off
+  simulator, whose cycle counts differ slightly in several base runs. The
+  cause has not been looked into.
 * The sign-off bench check judges only the design's own list of twelve
   runs. The extra bench (the random start and the random runs with seeds 2
   and 3) is judged only through the mutant check, which fails when one of
