@@ -331,3 +331,18 @@ The figures before and after are listed below.
 
 The sign-off command was tried again at version 1.6d on this layout, and
 its model is unchanged: the row stays, with its reason starting with 'tool:'.
+
+8 Retry at version 1.6d
+=======================
+
+The check was run once more on top-route-9, on 2026-12-23, as
+``signoff run signoff/mvcc_engine.toml --only ir`` (run engine-ir-retry-1,
+18 minutes beside other runs). It gave the same figure and location as
+engine-signoff-7, so the model is unchanged and the row stays open as a tool
+row.
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed, 1062 s
+           fail drop/VDD: 2.8833 % (at most 2), 20.2 mV at g_slice[3].u_slice (197.451, 80.817)
+           note: static, with ideal supplies: VDD at the 2457 points of power.sources; VSS at the 2052 points of power.sources

@@ -428,3 +428,13 @@ Records of the runs stand beside this table.
      - 0 (sign-off DRC passed)
      - 6,708.7 (39,351 cells)
      - final_drop.rst
+   * - engine-ir-retry-1
+     - mvcc_engine
+     - the sign-off command's IR check alone on top-route-9 at version 1.6d, SIGNOFF PARTIAL, ir open at 2.88% VDD as in engine-signoff-7
+     - as top-route-9
+     - 0
+     - as top-route-9
+     - as top-route-9
+     - not run
+     - as top-route-9
+     - ir_drop.rst
