@@ -260,8 +260,12 @@ levels, as do the random runs with seeds 2 and 3. Each level's own list
 alone gives the same mutant and coverage figures.
 
 These runs were made before the first-watermark run and the change to
-sweep_latency of section 2. Their mutant, coverage and extra-bench figures
-were not made again, and section 4.2 gives what was run since.
+sweep_latency of section 2. With both in the bench, ``make
+bench-final-mvcc_slice`` and ``make bench-final-mvcc_engine`` (lock, design,
+bench, coverage and mutants) were run again on 2026-12-23 at commit 628cb29.
+Both passed with the same figures: line and branch coverage 100% at both
+levels, mutants 93.3% (all) and 100% (slice) or 95% (top) for control, and
+the same survivors (slice 2 and 11, top 2, 30 and 92).
 
 4.1 Surviving mutants
 ---------------------
