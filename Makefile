@@ -409,7 +409,8 @@ OWN_SIGNOFF = route-check-mvcc_slice route-check-mvcc_engine flat-timing port-cl
 OWN_SIGNOFF_FINAL = fpcheck-final-mvcc_slice fpcheck-final-mvcc_engine fpcheck-final-selftest \
                     route-check-final-mvcc_slice route-check-final-mvcc_engine flat-timing-final port-clocks-final \
                     vt-share-final scan-shift-final-mvcc_slice scan-shift-final-mvcc_engine reset-x-final \
-                    equiv-final-mvcc_slice equiv-final-mvcc_engine ir-spread-final
+                    equiv-final-mvcc_slice equiv-final-mvcc_engine ir-spread-final \
+                    hint-mutant-proof hint-mutant-proof-selftest
 OWN_SIGNOFF += $(OWN_SIGNOFF_FINAL)
 
 clean:

@@ -438,3 +438,43 @@ Records of the runs stand beside this table.
      - not run
      - as top-route-9
      - ir_drop.rst
+   * - release-1-slice
+     - mvcc_slice
+     - make signoff from a clean clone of 2b2a69f: route and whole sign-off, SIGNOFF PASS
+     - +61.9 (sign-off)
+     - 0
+     - +8.9 (sign-off, FF)
+     - 2, cleared by the router
+     - 0 (sign-off DRC passed)
+     - 5,855.1 (35,862 cells)
+     - release.rst
+   * - release-1-engine
+     - mvcc_engine
+     - the same run, top: route and whole sign-off, SIGNOFF OPEN, only the IR drop under its tool row
+     - +29.0 (sign-off)
+     - 0
+     - +6.8 (sign-off, FF)
+     - 2, cleared by the router
+     - 0 (sign-off DRC passed)
+     - 6,737.7 (39,840 cells)
+     - release.rst
+   * - release-1-final-slice
+     - mvcc_slice (final)
+     - the same run, final slice: route and whole sign-off, SIGNOFF PASS with the frozen check
+     - +20.1 (sign-off)
+     - 0
+     - +2.4 (sign-off, FF)
+     - 3, cleared by the router
+     - 0 (sign-off DRC passed)
+     - 6,139.0 (38,511 cells)
+     - release.rst
+   * - release-1-final-engine
+     - mvcc_engine (final)
+     - the same run, final top: route and whole sign-off, SIGNOFF OPEN, only the IR drop under its tool row
+     - +30.1 (sign-off)
+     - 0
+     - +3.7 (sign-off, FF)
+     - 4, cleared by the router
+     - 0 (sign-off DRC passed)
+     - 6,708.7 (39,351 cells)
+     - release.rst

@@ -1,0 +1,135 @@
+.. ----------------------------------------------------------------------------
+.. release.rst  Release 1.0, make signoff from a clean checkout
+.. ----------------------------------------------------------------------------
+
+==========================
+Release 1.0: make signoff
+==========================
+
+1 Run
+=====
+
+Release 1.0 is commit 2b2a69f. It was cloned into an empty folder, build/
+was made a link to an empty folder, and ``make signoff`` ran from
+15:16:32 to 17:05:01 UTC on 2026-12-23 (1 hour 48 minutes, beside a CI run
+for its first 47 minutes). The target routed each level of both revisions
+from nothing and ran the sign-off command once on each, one whole run at a
+time, then the project's own scripts. The runs are named release-1-slice,
+release-1-engine, release-1-final-slice and release-1-final-engine.
+
+2 Verdicts
+==========
+
+The target prints the four verdicts below.
+
+.. code-block:: text
+
+   mvcc_slice           SIGNOFF PASS mvcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   mvcc_engine          SIGNOFF OPEN mvcc_engine (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   mvcc_slice_final     SIGNOFF PASS mvcc_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   mvcc_engine_final    SIGNOFF OPEN mvcc_engine_final (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
+
+Every own script of the target passed (route checks, flat timing, clock
+arrival at the port registers, SLVT share, scan shift through all 20 chains,
+the four-state reset check, equivalence of each final netlist, floorplan
+checks with the comparison of the final with the base, bump sources and the
+IR spread check, each with its self-test where it has one). The target then
+exits 1, as it must while a verdict is not SIGNOFF PASS. ``signoff run
+--release`` was not run, since both tops stay open.
+
+The open item at both tops is the static IR drop under its tool row in
+signoff/pending:
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed, 1285 s
+           fail drop/VDD: 2.8833 % (at most 2), 20.2 mV at g_slice[3].u_slice (197.451, 80.817)
+   CHECK drop_top/VDD PASS 0.525 % (at most 2), 3.68 mV at M6 (204.336, 200.697) in g_slice[2].u_slice
+   CHECK drop_sum/VDD PASS 1.190 % (at most 3): top 0.525 + slice 0.665
+
+The first line is the sign-off command's (base top), and the others are the
+own check ir-spread on the same layout.
+
+3 Figures
+=========
+
+The table gives the main figures of the four whole runs. Each equals the
+figure of the run of record named in runs.rst (slice-signoff-6,
+engine-signoff-7, final-slice-signoff-1, final-engine-signoff-1), since the
+flow repeats exactly at its fixed thread count, and the record check of each
+run passed against signoff.csv.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slice
+     - Top
+     - Final slice
+     - Final top
+   * - Verdict
+     - PASS
+     - OPEN (ir)
+     - PASS
+     - OPEN (ir)
+   * - Setup slack, SS (ps)
+     - +61.9
+     - +29.0
+     - +20.1
+     - +30.1
+   * - Hold slack, FF (ps)
+     - +8.9
+     - +6.8
+     - +2.4
+     - +3.7
+   * - Port-register skew (ps)
+     - 19.9
+     - 41.0
+     - 36.8
+     - 37.9
+   * - Static IR drop, VDD (%)
+     - 0.66
+     - 2.88
+     - 0.39
+     - 2.80
+   * - Utilization, routed (%)
+     - 54.2
+     - 72.3
+     - 54.9
+     - 72.3
+   * - Power, sustained workload, TT (mW)
+     - 114.7
+     - 492.4
+     - 111.2
+     - 471.3
+   * - Operations per 1,000 cycles
+     - 1,553
+     - 1,553
+     - 1,545
+     - 1,545
+   * - Idle latency (cycles)
+     - 16
+     - 16
+     - 16
+     - 16
+   * - Standard cells, final netlist
+     - 35,862
+     - 39,840
+     - 38,511
+     - 39,351
+   * - Whole run (s)
+     - 548
+     - 2,076
+     - 556
+     - 1,998
+
+4 Since the release
+===================
+
+The commits after 2b2a69f change no input of a layout. They add the
+first-watermark run to the final bench, prove the final's hint-load mutant
+survivor equivalent (make hint-mutant-proof), and record the IR check's
+retry and this run. The final bench's lock, design, bench, coverage and
+mutant checks were run again at both levels at commit 628cb29 with the same
+figures (eco/README.rst, section 4.1). The whole sign-off was not run again
+after 2b2a69f.
