@@ -373,8 +373,10 @@ sweep run takes 131,130 cycles instead of 78,908, and the whole list 6.7 s
 of simulation at each level (rtl_simulation_s). The workload figures are
 unchanged (1,545, 16 and 52). In the team's simulator, with each level's
 file list, the bench's memory models and the kit's sequential cells, 11 of
-12 runs pass at both levels. The workload run fails there, as it does with
-the patches from before this change (section 5). The first-watermark run
+12 runs passed at both levels. The workload run failed there on a scenario
+expectation, because the two simulators drew the load's keys in different
+orders. The bench now draws them in one order in both (top testbench,
+section 8), and the workload run passes in the team's simulator too. The first-watermark run
 alone takes 52,226 cycles in both simulators, 1.7 s in the sign-off
 simulator's build and 2.0 s in the team's.
 
@@ -463,13 +465,14 @@ it, always with L = 2, and no slot with L all ones.
   cycle W reaches the slice. The state after the watermark is read after
   1,700 cycles, one round of an idle slice, at all six offsets, and after
   D_sweep only at the last, which keeps the run at 52,226 cycles.
-* In the team's simulator the workload run of the final bench fails with 4
-  errors from cycle 9,583. An isolated write to slice 2, bucket 4 aborts as
-  full (occupancy 8) where the scenario expects an install, and the read
-  and retract of that key then differ from it too. It fails the same way
-  with the patches from before this change, and it passes in the sign-off
-  simulator, whose cycle counts differ slightly in several base runs. The
-  cause has not been looked into.
+* The final workload run's isolated step expects an install in buckets 3
+  and 4, which the load's keys share. That holds only where the sweep has
+  already freed the load's older versions there, since D_sweep is 27,700
+  cycles. With bench seeds 4 and 7 (of 2 to 9 tried, in the sign-off
+  simulator) the write aborts as full and the run fails on that
+  expectation, while the model accepts every response. The list runs the
+  workload with its default seed only. The base passes this step because
+  its load still sends supersede reclaims.
 * The sign-off bench check judges only the design's own list of twelve
   runs. The extra bench (the random start and the random runs with seeds 2
   and 3) is judged only through the mutant check, which fails when one of

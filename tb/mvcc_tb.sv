@@ -50,6 +50,7 @@ package mvcc_tb_pkg;
     int                lag;
     logic [1:0]        resp;
     bit                done;
+    realtime           queued;
   endclass
 
   class cmt_item;
@@ -360,7 +361,9 @@ module mvcc_tb;
     endfunction
 
     function logic [63:0] rnd64();
-      return {rnd(), rnd()};
+      logic [31:0] high;
+      high = rnd();
+      return {high, rnd()};
     endfunction
 
     function void gen_defaults();
@@ -405,10 +408,21 @@ module mvcc_tb;
       return t;
     endfunction
 
+    // Simulators evaluate the arguments of a call in different orders, so
+    // every draw goes to a local first. The order is that of the recorded
+    // runs: the last argument is drawn first.
+    function logic [63:0] rnd_key(int lane);
+      logic [53:0] tag;
+      logic [6:0]  bucket;
+      tag = rnd_tag();
+      bucket = 7'(rnd());
+      return key_at(rnd_range(0, 3), {lane_side[lane], bucket}, tag);
+    endfunction
+
     function void build_uniform_pool(int lane, int count);
       pool[lane].delete();
       for (int i = 0; i < count; i++)
-        pool[lane].push_back(key_at(rnd_range(0, 3), {lane_side[lane], 7'(rnd())}, rnd_tag()));
+        pool[lane].push_back(rnd_key(lane));
     endfunction
 
     function void build_hot_pool(int lane, int buckets_per_slice, int keys_per_bucket,
@@ -421,7 +435,7 @@ module mvcc_tb;
           for (int n = 0; n < keys_per_bucket; n++) pool[lane].push_back(key_at(s, b, rnd_tag()));
         end
       for (int i = 0; i < cold; i++)
-        pool[lane].push_back(key_at(rnd_range(0, 3), {lane_side[lane], 7'(rnd())}, rnd_tag()));
+        pool[lane].push_back(rnd_key(lane));
     endfunction
 
     function logic [TS_W-1:0] new_ts();
@@ -471,6 +485,7 @@ module mvcc_tb;
       logic [TS_W-1:0] ts;
       logic [SLOT_W-1:0] slot;
       int pick;
+      logic [43:0] ptr_high;
       key = pool[lane][rnd() % pool[lane].size()];
       model.key_versions(key, versions);
       slot = SLOT_W'(rnd());
@@ -481,7 +496,8 @@ module mvcc_tb;
       end else begin
         ts = ts_counter - TS_W'(rnd() % 4096);
       end
-      b = make_op(lane, OP_RECLAIM, key, ts, slot, {44'(rnd()), 2'(rnd())});
+      ptr_high = 44'(rnd());
+      b = make_op(lane, OP_RECLAIM, key, ts, slot, {ptr_high, 2'(rnd())});
       return b;
     endfunction
 
@@ -490,13 +506,19 @@ module mvcc_tb;
       host_txn open_list[$];
       bench_op b;
       int x;
+      logic [63:0] key;
+      logic [TS_W-1:0] ts;
+      logic [SLOT_W-1:0] slot;
+      logic [PTR_W-1:0] ptr;
       if (!gen_on) return null;
       if (gen_idle_pct > 0 && int'(rnd() % 100) < gen_idle_pct) return null;
       if (pool[lane].size() == 0) return null;
       x = int'(rnd() % 100);
       if (x < gen_reserved_pct) begin
-        b = make_op(lane, OP_RESERVED, pool[lane][rnd() % pool[lane].size()],
-                    ts_counter - TS_W'(rnd() % 4096), SLOT_W'(rnd()), rnd_ptr());
+        ptr = rnd_ptr();
+        slot = SLOT_W'(rnd());
+        ts = ts_counter - TS_W'(rnd() % 4096);
+        b = make_op(lane, OP_RESERVED, pool[lane][rnd() % pool[lane].size()], ts, slot, ptr);
         return b;
       end
       if (x < gen_reserved_pct + gen_reclaim_pct) return gen_reclaim(lane);
@@ -519,8 +541,10 @@ module mvcc_tb;
       end
       if (open_list.size() == 0) return null;
       t = open_list[rnd() % open_list.size()];
-      b = make_op(lane, (int'(rnd() % 100) < gen_read_pct) ? OP_READ : OP_WRITE,
-                  pool[lane][rnd() % pool[lane].size()], t.ts, t.slot, rnd_ptr());
+      ptr = rnd_ptr();
+      key = pool[lane][rnd() % pool[lane].size()];
+      b = make_op(lane, (int'(rnd() % 100) < gen_read_pct) ? OP_READ : OP_WRITE, key, t.ts, t.slot,
+                  ptr);
       b.owner = t;
       t.ops_left--;
       t.outstanding++;
@@ -555,6 +579,8 @@ module mvcc_tb;
       host_txn t;
       bench_op b;
       logic [TS_W-1:0] low;
+      logic [TS_W-1:0] message_ts;
+      logic [PTR_W-1:0] ptr;
       gc_entry_t g;
       model_way_t versions[$];
       bit newest_present;
@@ -594,13 +620,16 @@ module mvcc_tb;
         gen_next_wm = cycle + gen_wm_interval;
         low = lowest_open_ts();
         if (gen_low_wm_pct > 0 && int'(rnd() % 100) < gen_low_wm_pct && w_sent > 0) begin
-          push_cmt(CMT_WATERMARK, SLOT_W'(rnd()), TS_W'(rnd() % w_sent), 0);
+          message_ts = TS_W'(rnd() % w_sent);
+          push_cmt(CMT_WATERMARK, SLOT_W'(rnd()), message_ts, 0);
         end else if (low > w_sent) begin
           w_sent = low;
           push_cmt(CMT_WATERMARK, SLOT_W'(rnd()), low, 0);
         end
-        if (gen_cmt_reserved_pct > 0 && int'(rnd() % 100) < gen_cmt_reserved_pct)
-          push_cmt(CMT_RESERVED, SLOT_W'(rnd()), TS_W'(rnd64()), 0);
+        if (gen_cmt_reserved_pct > 0 && int'(rnd() % 100) < gen_cmt_reserved_pct) begin
+          message_ts = TS_W'(rnd64());
+          push_cmt(CMT_RESERVED, SLOT_W'(rnd()), message_ts, 0);
+        end
       end
 
       while (gc_list.size() > 0 && gc_list[0].ts < model.watermark) begin
@@ -610,8 +639,8 @@ module mvcc_tb;
         foreach (versions[i]) if (versions[i].wts == g.ts) newest_present = 1;
         if (!newest_present) continue;
         foreach (versions[i]) if (versions[i].wts < g.ts) begin
-          b = make_op(g.lane, OP_RECLAIM, g.key, versions[i].wts, SLOT_W'(rnd()),
-                      {44'(rnd()), RECLAIM_SUPERSEDE});
+          ptr = {44'(rnd()), RECLAIM_SUPERSEDE};
+          b = make_op(g.lane, OP_RECLAIM, g.key, versions[i].wts, SLOT_W'(rnd()), ptr);
           priority_queue[g.lane].push_back(b);
         end
       end
@@ -864,6 +893,7 @@ module mvcc_tb;
       c.order_kind = order_kind;
       c.lag = lag;
       c.done = 0;
+      c.queued = $realtime;
       axi_write_queue.push_back(c);
       while (!c.done) @(posedge clk);
       resp = c.resp;
@@ -875,6 +905,7 @@ module mvcc_tb;
       c = new();
       c.addr = addr;
       c.done = 0;
+      c.queued = $realtime;
       axi_read_queue.push_back(c);
       while (!c.done) @(posedge clk);
       data = c.data;
@@ -1293,9 +1324,10 @@ module mvcc_tb;
             model.key_versions(key, versions);
             if (versions.size() > 0) begin
               model_way_t v;
+              logic [PTR_W-1:0] ptr;
               v = versions[rnd() % versions.size()];
-              b = send(0, OP_RECLAIM, key, v.wts, (rnd() % 2) ? v.writer : SLOT_W'(rnd()),
-                       {44'h0, 2'(rnd())});
+              ptr = {44'h0, 2'(rnd())};
+              b = send(0, OP_RECLAIM, key, v.wts, (rnd() % 2) ? v.writer : SLOT_W'(rnd()), ptr);
             end else begin
               b = send(0, OP_RECLAIM, key, ts, SLOT_W'(ts), {44'h0, 2'(rnd())});
             end
@@ -1676,7 +1708,7 @@ module mvcc_tb;
           join_none
         end
       end
-      while (axi_release_checks > 0) @(posedge clk);
+      wait (axi_release_checks == 0);
     endtask
 
     // AXI access in the first clk_axi cycle after the synchronizer releases
@@ -1841,10 +1873,12 @@ module mvcc_tb;
     function void queue_bucket_sweep();
       bench_op b;
       logic [7:0] bucket;
+      logic [TS_W-1:0] ts;
       for (int s = 0; s < SLICES; s++)
         for (int k = 0; k < BUCKETS; k++) begin
           bucket = 8'(k);
-          b = send((lane_side[0] == bucket[7]) ? 0 : 1, OP_READ, key_at(s, k, rnd_tag()), new_ts(),
+          ts = new_ts();
+          b = send((lane_side[0] == bucket[7]) ? 0 : 1, OP_READ, key_at(s, k, rnd_tag()), ts,
                    '0, '0, OUT_READ_MISS);
         end
     endfunction
@@ -2459,7 +2493,12 @@ module mvcc_tb;
     bench_op open_ops[int];
     cmt_item c;
     bit link;
+    logic [TS_W-1:0] down_ts;
+    logic [SLOT_W-1:0] down_slot;
 
+    // Run after every other process woken by this edge, so that a request a
+    // test thread queues at the edge leaves at it in any simulator
+    #0;
     cycle++;
     if (cycle > watchdog_cycles) begin
       $display("ERROR cycle %0d: watchdog, the run did not end", cycle);
@@ -2558,7 +2597,8 @@ module mvcc_tb;
           req_data[l] <= b.word;
         end
       end else if (link_surely_down && send_while_down[l] && env.rnd() % 3 == 0 && pool[l].size() > 0) begin
-        b = env.make_op(l, OP_READ, pool[l][env.rnd() % pool[l].size()], TS_W'(env.rnd()), '0, '0);
+        down_ts = TS_W'(env.rnd());
+        b = env.make_op(l, OP_READ, pool[l][env.rnd() % pool[l].size()], down_ts, '0, '0);
         b.kind = KIND_DOWN;
         env.send_request(l, b);
         req_valid[l] <= 1'b1;
@@ -2589,7 +2629,8 @@ module mvcc_tb;
       endcase
     end else if (link_surely_down && send_while_down[0] && env.rnd() % 3 == 0) begin
       cmt_valid <= 1'b1;
-      cmt_data <= {CMT_COMMIT, SLOT_W'(env.rnd()), TS_W'(env.rnd())};
+      down_slot = SLOT_W'(env.rnd());
+      cmt_data <= {CMT_COMMIT, down_slot, TS_W'(env.rnd())};
     end
   end
 
@@ -2721,12 +2762,14 @@ module mvcc_tb;
     end
   endtask
 
-  // One agent per direction, so that the tasks calling them stay small
+  // One agent per direction, so that the tasks calling them stay small. A
+  // command queued at a clk_axi edge starts at the next edge, whichever
+  // process the simulator wakes first.
   initial begin
     axi_cmd c;
     forever begin
       @(posedge clk_axi);
-      if (axi_write_queue.size() > 0) begin
+      if (axi_write_queue.size() > 0 && axi_write_queue[0].queued < $realtime) begin
         c = axi_write_queue.pop_front();
         axi_write_drive(c.addr, c.data, c.strb, c.order_kind, c.lag, c.resp);
         c.done = 1;
@@ -2738,7 +2781,7 @@ module mvcc_tb;
     axi_cmd c;
     forever begin
       @(posedge clk_axi);
-      if (axi_read_queue.size() > 0) begin
+      if (axi_read_queue.size() > 0 && axi_read_queue[0].queued < $realtime) begin
         c = axi_read_queue.pop_front();
         axi_read_drive(c.addr, c.data, c.resp);
         c.done = 1;
