@@ -126,10 +126,12 @@ run passed against signoff.csv.
 4 Since the release
 ===================
 
-The commits after 2b2a69f change no input of a layout. They add the
+The commits after 2b2a69f change no input of a layout. They make the bench
+draw its stimulus in one order in any simulator, add the
 first-watermark run to the final bench, prove the final's hint-load mutant
 survivor equivalent (make hint-mutant-proof), and record the IR check's
 retry and this run. The final bench's lock, design, bench, coverage and
 mutant checks were run again at both levels at commit 628cb29 with the same
-figures (eco/README.rst, section 4.1). The whole sign-off was not run again
+figures (eco/README.rst, section 4.1), and those of all four
+configurations at commit 18b3f25 with the same figures and survivors. The whole sign-off was not run again
 after 2b2a69f.
