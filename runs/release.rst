@@ -133,5 +133,7 @@ survivor equivalent (make hint-mutant-proof), and record the IR check's
 retry and this run. The final bench's lock, design, bench, coverage and
 mutant checks were run again at both levels at commit 628cb29 with the same
 figures (eco/README.rst, section 4.1), and those of all four
-configurations at commit 18b3f25 with the same figures and survivors. The whole sign-off was not run again
+configurations at commit 18b3f25 with the same figures and survivors. The
+gate-level bench runs (``--only gatesim``) passed on all four routed
+netlists with that bench. The whole sign-off was not run again
 after 2b2a69f.
