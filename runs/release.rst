@@ -135,5 +135,7 @@ mutant checks were run again at both levels at commit 628cb29 with the same
 figures (eco/README.rst, section 4.1), and those of all four
 configurations at commit 18b3f25 with the same figures and survivors. The
 gate-level bench runs (``--only gatesim``) passed on all four routed
-netlists with that bench. The whole sign-off was not run again
-after 2b2a69f.
+netlists with that bench. ``make signoff`` was run again in a clean clone of commit 8f09081 from
+18:26:54 to 20:15:06 UTC (1 hour 48 minutes, partly beside CI), as run release-2. It gave
+the same four verdicts and the same figures as the table above, and every
+own script passed, the hint-mutant proof and its self-test included.

@@ -478,3 +478,13 @@ Records of the runs stand beside this table.
      - 0 (sign-off DRC passed)
      - 6,708.7 (39,351 cells)
      - release.rst
+   * - release-2
+     - both levels, both revisions
+     - make signoff from a clean clone of 8f09081: the same four verdicts as release-1 (slices PASS, tops OPEN on the IR tool row), every own script passed
+     - as release-1
+     - 0
+     - as release-1
+     - as release-1
+     - 0 (sign-off DRC passed)
+     - as release-1
+     - release.rst
