@@ -101,7 +101,9 @@ model = ["build/final/tb/models/fakeram_256x64.sv"]
 # runs from a random start: every flop and memory row of the simulator
 # holds noise, and each reset is held for the minimum length alone and with
 # the other. The resets run follows from a random start too. The
-# simulator's own plusargs pick the random start and its seed.
+# simulator's own plusargs pick the random start and its seed. The workload
+# runs again with the two bench seeds that once ended its isolated step in a
+# full bucket.
 [[extra_bench]]
 top = "mvcc_tb"
 files = ["build/final/tb/mvcc_ref_model.sv", "build/final/tb/mvcc_tb.sv"]
@@ -116,6 +118,8 @@ plusargs = [
   "+test=powerup +shape=axi +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
   "+test=powerup +shape=axi +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
   "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+7",
+  "+test=workload +seed=4",
+  "+test=workload +seed=7",
 ]
 
 # ============================================================================
