@@ -313,6 +313,13 @@ hint-mutant-proof: final-tree
 hint-mutant-proof-selftest: final-tree
 	$(MAKE) --no-print-directory -f checks/hint_mutant.mk selftest
 
+# Each assertion of the slices must fail on its mutant of the base RTL or of
+# the patched final tree (tests/cases/assert_*.patch), and the design must
+# pass the same runs
+.PHONY: assert-mutants
+assert-mutants: final-tree
+	$(MAKE) --no-print-directory -f checks/assert_mutants.mk -j 3 check
+
 # ============================================================================
 # Final drop
 # ============================================================================

@@ -223,7 +223,7 @@ diff -Naur a/rtl/mvcc_slice.sv b/rtl/mvcc_slice.sv
      .rsp_valid           (rsp_valid),
      .rsp_data            (rsp_word),
      .floor               (floor)
-@@ -322,4 +415,16 @@
+@@ -322,6 +415,18 @@
  
    assign rsp_data = rsp_word;
  
@@ -239,7 +239,9 @@ diff -Naur a/rtl/mvcc_slice.sv b/rtl/mvcc_slice.sv
 +
 +  assign anchor_found = anchor_pick != '0;
 +
- endmodule
+   // ==========================================================================
+   // Assertions
+   // ==========================================================================
 diff -Naur a/rtl/mvcc_slice_issue.sv b/rtl/mvcc_slice_issue.sv
 --- a/rtl/mvcc_slice_issue.sv
 +++ b/rtl/mvcc_slice_issue.sv
@@ -286,14 +288,10 @@ diff -Naur a/rtl/mvcc_slice_issue.sv b/rtl/mvcc_slice_issue.sv
      end else if (issue_phase) begin
        macro_address <= head_bucket;
      end else begin
-@@ -90,4 +96,11 @@
-     end
+@@ -115,4 +121,7 @@
    end
+ `endif
  
-+  // ==========================================================================
-+  // Assertions
-+  // ==========================================================================
-+
 +  sweep_exclusive: assert property (@(posedge clk) disable iff (!rst_n)
 +    sweep_issue |-> !issue && ready);
 +
@@ -301,7 +299,7 @@ diff -Naur a/rtl/mvcc_slice_issue.sv b/rtl/mvcc_slice_issue.sv
 diff -Naur a/rtl/mvcc_slice_sweep.sv b/rtl/mvcc_slice_sweep.sv
 --- a/rtl/mvcc_slice_sweep.sv
 +++ b/rtl/mvcc_slice_sweep.sv
-@@ -0,0 +1,147 @@
+@@ -0,0 +1,180 @@
 +// ----------------------------------------------------------------------------
 +// mvcc_slice_sweep.sv  Reclaim sweep: limit, rounds, pointer, anchor, hint
 +// ----------------------------------------------------------------------------
@@ -443,10 +441,43 @@ diff -Naur a/rtl/mvcc_slice_sweep.sv b/rtl/mvcc_slice_sweep.sv
 +  // Assertions
 +  // ==========================================================================
 +
-+  // Only the current state is judged, since the slice runs on its start
-+  // state for a few edges until its reset arrives through the top's pipeline
 +  no_wait_issue: assert property (@(posedge clk) disable iff (!rst_n)
 +    pointer_issue |-> round_active && enable && !pointer_busy);
++
++`ifndef SYNTHESIS
++  // Judged from a reset until W falls. The slice runs on its start state
++  // until its reset arrives through the top's pipeline, and W reaches 0 at
++  // a core reset two cycles before the slice's reset does, with a round
++  // that may still begin in between.
++  logic            armed = 1'b0;
++  logic [TS_W-1:0] watermark_last;
++
++  always_ff @(posedge clk) begin
++    watermark_last <= watermark;
++    armed          <= !rst_n || (armed && watermark >= watermark_last);
++  end
++
++  // L follows W one cycle later
++  limit_follows: assert property (@(posedge clk) disable iff (!rst_n)
++    armed |=> limit_q == $past(watermark) - TS_W'(1));
++
++  // Gate on W: a sweep slot only while W is above 0 and L not all ones
++  sweep_gate: assert property (@(posedge clk) disable iff (!rst_n)
++    armed && sweep_issue |-> watermark != '0 && limit_q != '1);
++
++  // The round flag rises only where L is about to change and W is above 0
++  round_flag_set: assert property (@(posedge clk) disable iff (!rst_n)
++    armed && $past(armed) && $rose(round_flag)
++    |-> $past(watermark) != '0 && $past(limit_q) != $past(watermark) - TS_W'(1));
++
++  // First watermark: no flag or round while L is all ones, and no sweep
++  // slot before the second cycle after W reaches the slice
++  round_limit: assert property (@(posedge clk) disable iff (!rst_n)
++    armed && (round_flag || round_active) |-> limit_q != '1);
++
++  first_slot_wait: assert property (@(posedge clk) disable iff (!rst_n)
++    armed && $past(armed, 2) && sweep_issue |-> $past(watermark, 1) != '0 && $past(watermark, 2) != '0);
++`endif
 +
 +endmodule
 diff -Naur a/rtl/mvcc_slice_update.sv b/rtl/mvcc_slice_update.sv
@@ -552,6 +583,45 @@ diff -Naur a/rtl/mvcc_slice_update.sv b/rtl/mvcc_slice_update.sv
      end
    end
  
+@@ -191,4 +225,38 @@
+     rsp_data.versions  <= versions > 4'd3 ? 2'd3 : versions[1:0];
+   end
+ 
++  // ==========================================================================
++  // Assertions
++  // ==========================================================================
++
++`ifndef SYNTHESIS
++  // Judged only once a reset has been seen, because the slice runs on its
++  // start state until its reset arrives through the top's pipeline
++  logic reset_seen = 1'b0;
++
++  always_ff @(posedge clk) begin
++    reset_seen <= reset_seen || !rst_n;
++  end
++
++  function automatic logic [TS_W-1:0] larger(input logic [TS_W-1:0] a, input logic [TS_W-1:0] b);
++    return a > b ? a : b;
++  endfunction
++
++  // Raise by a sweep slot in the cycle after its U stage
++  sweep_floor_raise: assert property (@(posedge clk) disable iff (!rst_n)
++    reset_seen && sweep_raise_q |=> floor == larger($past(floor), $past(rts)));
++
++  // DR-9: a read miss in the U stage right after the raise leaves F at the
++  // largest of F before the raise, the raise and its own ts
++  sweep_floor_read_miss: assert property (@(posedge clk) disable iff (!rst_n)
++    reset_seen && $past(sweep_raise_q) && update_valid && is_read && !found
++    |=> floor == larger(larger($past(floor, 2), $past(rts, 2)), $past(update_ts)));
++
++  // DR-9: a write without a visible version in that U stage is late by the
++  // F of its S stage, which the raise has not reached, and leaves F alone
++  sweep_floor_write: assert property (@(posedge clk) disable iff (!rst_n)
++    reset_seen && $past(sweep_raise_q) && update_valid && is_write && !found
++    |=> $past(late) == ($past(floor, 2) > $past(update_ts)) && floor == $past(floor));
++`endif
++
+ endmodule
 diff -Naur a/rtl/mvcc_version_select.sv b/rtl/mvcc_version_select.sv
 --- a/rtl/mvcc_version_select.sv
 +++ b/rtl/mvcc_version_select.sv

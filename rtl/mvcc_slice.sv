@@ -322,4 +322,35 @@ module mvcc_slice
 
   assign rsp_data = rsp_word;
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  // Judged only once a reset has been seen, because the slice runs on its
+  // start state until its reset arrives through the top's pipeline
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n_q;
+  end
+
+  // One queue credit pulse per issued request, in the next cycle
+  req_credit_pulse: assert property (@(posedge clk) disable iff (!rst_n_q)
+    reset_seen |=> req_credit == $past(issue));
+
+  // An operation in R takes in S the new row of the slot ahead when that
+  // slot is in U on its bucket, else the new row of the slot before it
+  for (genvar w = 0; w < WAYS; w++) begin : g_forward_check
+    forward_newest: assert property (@(posedge clk) disable iff (!rst_n_q)
+      reset_seen && r_valid && u_valid && u_req.bucket == r_req.bucket
+      |=> g_way[w].u_bank.forwarded == $past(g_way[w].u_bank.updated));
+
+    forward_older: assert property (@(posedge clk) disable iff (!rst_n_q)
+      reset_seen && r_valid && !(u_valid && u_req.bucket == r_req.bucket)
+      && $past(u_valid, 2) && $past(u_req.bucket, 2) == r_req.bucket
+      |=> g_way[w].u_bank.forwarded == $past(g_way[w].u_bank.updated, 3));
+  end
+`endif
+
 endmodule

@@ -90,4 +90,29 @@ module mvcc_slice_issue
     end
   end
 
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+
+`ifndef SYNTHESIS
+  // Judged only once a reset has been seen, because the slice runs on its
+  // start state until its reset arrives through the top's pipeline
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= reset_seen || !rst_n;
+  end
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_credit_check
+    credit_bound: assert property (@(posedge clk) disable iff (!rst_n)
+      reset_seen |-> credits[lane] <= CREDITS);
+
+    credit_taken_held: assert property (@(posedge clk) disable iff (!rst_n)
+      reset_seen && credit_taken[lane] |-> credits[lane] != 3'd0);
+
+    credit_count: assert property (@(posedge clk) disable iff (!rst_n)
+      reset_seen |=> credits[lane] == $past(credits[lane]) + 3'($past(rsp_credit[lane])) - 3'($past(credit_taken[lane])));
+  end
+`endif
+
 endmodule
