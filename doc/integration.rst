@@ -492,11 +492,12 @@ strap's whole length through its own M6 to M2 grid. The stand-in draws each
 slice's current where its cells draw it. Its worst VDD node lies on M6 in
 slice 2, at (204.3, 200.7) um, and along the path of the largest current
 1.18 mV fall in M6, 0.38 mV in M7, 0.59 mV in M8 and 1.31 mV in M9, with
-0.22 mV in the vias. The run record Run ir-drop (sections 3 and 4) splits
-the centre-fed drop by layer on an earlier layout with the same grid and
-bump pitch, where most of it fell in the strap stub at the feed point and in
-M8. That split and the centre-fed cross-check of the stand-in were not
-repeated on top-route-9. The stand-in does not replace sign-off's verdict.
+0.22 mV in the vias. The run record Top IR drop, by layer (sections 3 and
+4) splits the centre-fed drop by layer on an earlier layout with the same
+grid and bump pitch, where most of it fell in the strap stub at the feed
+point and in M8. That split and the centre-fed cross-check of the stand-in
+were not repeated on top-route-9. The stand-in does not replace sign-off's
+verdict.
 
 Sign-off's power on the sustained workload (test=workload) at TT is listed
 below.
@@ -661,7 +662,8 @@ pending sign-off items are listed below as the list holds them.
        own M6 to M2 grid; the own check ir-spread, with each slice's current
        where its cells draw it, gives 0.53% VDD and 0.56% VSS at the top,
        1.19% and 1.05% with the slice's own drop, against 3%
-       (engine-signoff-7)
+       (engine-signoff-7; the same 2.88% again in engine-ir-retry-1 at
+       version 1.6d)
    * - mvcc_engine_final:ir
      - tool: 2.80% (VDD) against the top's 2.0%, 19.6 mV at slice 3's M6
        pin strap centre (197.5, 80.8), by the same model as mvcc_engine:ir

@@ -250,7 +250,9 @@ The throughput and latency come from the workload run, which is the same at
 both levels. The sweep_latency run also prints a largest latency of 16.
 The base measured 1,553 operations per 1,000 cycles with a workload that
 still sent supersede reclaims, so the two figures are not of the same load.
-The figures are from RTL simulation, and the gate-level runs were not made.
+The figures are from RTL simulation. The gate-level runs were made later,
+in the whole sign-off runs of both final levels on their layouts, and
+passed (run record Final drop, both levels).
 
 The sign-off bench check judges only the design's own list. The nine runs
 of the extra bench ran in the mutant check, from zeros and from all ones
@@ -477,6 +479,10 @@ it, always with L = 2, and no slot with L all ones.
   runs. The extra bench (the random start and the random runs with seeds 2
   and 3) is judged only through the mutant check, which fails when one of
   its runs fails without a mutant.
-* The layout of the final drop, its [frozen] table and the layout files of
-  the two configurations are not made (build/final_mvcc_slice and
-  build/final_mvcc_engine do not exist).
+* The final drop is laid out again on the base's frozen floorplan
+  (build/final_mvcc_slice and build/final_mvcc_engine) rather than patched
+  into the base's placed cells, so its standard cells are placed afresh.
+  Both configurations hold a [frozen] table with the base's outline, pins
+  and pin order. The final slice is signed off, and the final top is SIGNOFF
+  OPEN on the IR drop's tool row alone (run record Final drop, both
+  levels).

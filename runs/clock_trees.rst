@@ -10,7 +10,7 @@ The diagnosis below was made on a frozen copy of top-route-6, with a trial
 of the balance hook ``flow/mvcc_engine/cts_balance.tcl`` on a scratch copy
 of its tree database. The hook then went into the flow after the tree, and
 again into the eco stage on the extracted wires; section 7 gives its results
-on the layout of record, top-route-8.
+on top-route-8 and on top-route-9, the layout of record.
 
 1 Design and misses
 ===================

@@ -91,7 +91,7 @@ floorplan check now measures each zone of the placed slice:
 
 The placed design holds fewer cells than the routed one (5,855.1 um^2 of cells
 in slice-route-3, 53.8% with the macros), so the routed figure with the drop is
-about 55.2%.
+about 55.2%. The final drop's routed slice measured 54.4% (final_drop.rst).
 
 4 Global routing overflow
 =========================
@@ -125,8 +125,8 @@ repaired netlist is routed again in full at both levels.
      - 0.10 on M6 and M7
      - 1
      - 1
-   * - slice-route-3, top-route-8
-     - as above, the layouts of record
+   * - slice-route-3, top-route-8 and top-route-9
+     - as above; slice-route-3 and top-route-9 are the layouts of record
      - 2
      - 2
 
@@ -269,11 +269,11 @@ the top's placed one, so that CI catches such a fault.
 9 Sign-off
 ==========
 
-Both levels were signed off on one build from committed files (slice-route-3
-rebuilt from commit 91187a4, top-route-9 from 60404fe). The top's run had
-the pending list reduced to its IR row, whose text was rewritten after the
-run as a tool row (commit ec9866c). The table gives the figures of the two
-whole runs.
+Both levels had whole sign-off runs on one build from committed files
+(slice-route-3 rebuilt from commit 91187a4, top-route-9 from 60404fe). The
+top's run had the pending list reduced to its IR row, whose text was
+rewritten after the run as a tool row (commit ec9866c). The table gives the
+figures of the two whole runs.
 
 .. list-table::
    :header-rows: 1

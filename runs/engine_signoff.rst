@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. engine_signoff.rst  First whole sign-off run of the top level
+.. engine_signoff.rst  Whole sign-off runs of the top level
 .. ----------------------------------------------------------------------------
 
-====================
-Run engine-signoff-1
-====================
+==================
+Run engine-signoff
+==================
 
 1 What was run
 ==============
@@ -43,8 +43,9 @@ other three it had stripped before are now held. The two clock pins over
 the slew limit stand at the end of a long leaf in the gather buffers. The
 drop is read over only 17 pin shapes on M9, where the plan feeds the top
 from a bump array with each rail on a 50 um grid; the grid and the sources
-must follow the plan before the drop means anything. Each miss stands in
-signoff/pending with its figure.
+must follow the plan before the drop means anything. Each miss was listed
+in signoff/pending with its figure. Of these rows only the IR row is left,
+as a tool row (section 6).
 
 3 Passed
 ========
@@ -112,7 +113,7 @@ node is that column in slice 3. With the trial grid and the same bump
 sources the drop read 8.67% (VDD) and 8.25% (VSS), and over the 17 full M9
 straps of the first run 4.94% and 5.39%. VSS reads lower than VDD because
 its bumps stand at x = 200 um, over the column, and the VDD bumps 25 um to
-either side. The miss stands in signoff/pending with its figure.
+either side. The miss was listed in signoff/pending with its figure.
 
 5 Run engine-signoff-4
 ======================
@@ -143,14 +144,15 @@ registers of lane 1 are now clocked up to 56 ps after the mean at FF, and
 the one failing input path carries five hold buffers (about 350 ps) behind
 its input buffer, the surplus hold repair of runs/top_route.rst, section 4.
 The drop is the third well-founded attempt at the 2.0% (8.67%, 4.29%,
-2.82% with the bump sources), and stays listed with its best figure and
-cause. The setup and port skew misses are listed too; both are candidates
-for a scripted ECO on the routed top (removing surplus hold buffers on the
-port paths, and moving the late port registers to earlier leaves).
+2.82% with the bump sources), and stayed listed with its best figure and
+cause. The setup and port skew misses were listed too. Both were closed on
+the frozen outlines, by hold repair without padding (runs/hold_repair.rst)
+and by the clock balance at the tree and eco stages (runs/clock_trees.rst),
+and their rows were removed before engine-signoff-7 (section 6).
 
-Top-route-6 is the layout that the committed flow builds, since its drop is
-the lower by a third. Top-route-5 (engine-signoff-3) failed only on the
-drop, at 4.29%.
+Top-route-6 was then the layout that the committed flow built, since its
+drop is the lower by a third. Top-route-5 (engine-signoff-3) failed only on
+the drop, at 4.29%.
 
 6 Runs engine-signoff-6 and engine-signoff-7
 ============================================
@@ -202,5 +204,6 @@ pending list reduced to the IR row, in 27.0 minutes:
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF OPEN mvcc_engine (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faul
 
-Only the IR check is open, under its tool row (runs/ir_drop.rst, section 7).
+Only the IR check is open, under its pending row, whose text was rewritten
+after the run as a tool row (runs/ir_drop.rst, section 7).
 

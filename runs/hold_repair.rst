@@ -8,9 +8,10 @@ Run hold-repair
 
 The diagnosis below was made on a frozen copy of top-route-6 and the slice
 views it was built with. The fix was built into the flow at commit 4f23da8,
-and its figures come from top-route-7 and slice-route-3, the layouts of record
-on the frozen outlines (runs/closure.rst). The "after" column gives them by
-stage.
+and its figures come from top-route-7 and slice-route-3 on the frozen
+outlines, and for the top's layout of record from top-route-9
+(runs/closure.rst). The "after" column gives those of top-route-7 and
+slice-route-3 by stage.
 
 1 Design and counts
 ===================

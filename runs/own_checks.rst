@@ -29,7 +29,8 @@ the root Makefile.
      - 48 s
    * - ``make port-clocks``
      - fails on the skew between the levels at slices 1, 2 and 3 at SS
-       and 1 and 2 at FF, listed in signoff/pending
+       and 1 and 2 at FF, then listed in signoff/pending (closed in
+       section 6)
      - 17 s
    * - ``make vt-share``
      - pass, 0% SLVT at both levels
@@ -155,8 +156,9 @@ registers 362 to 364 ps later. The top registers facing a slice are held to
 The top's tree clocks the registers that face slices 1 and 2 late, most of
 all the status table's lookup registers beside the table macros. Flat
 timing through the slice pins keeps +96.4 ps of setup and +36.4 ps of hold,
-so the miss costs the slices' budget on paper only. It is listed in
-signoff/pending.
+so the miss costs the slices' budget on paper only. It was listed in
+signoff/pending until the layouts of section 6 closed it, and its row is
+removed.
 
 4 SLVT share
 ============
@@ -218,16 +220,16 @@ All passed.
 7 Final drop
 ============
 
-Each script has a twin for the final drop (``-final`` in its name), which
-reads build/final_LEVEL and the patched RTL in build/final and works in
-folders of its own. The final's floorplan check also compares the placed
-design's outline, macros, pins and special wiring with the base's. Its
-self-test moves a macro in a copy of the final slice, and the outline, a
-macro, a pin and an M6 strap in a copy of the base slice, and each was
-reported as a failure. Its first run failed on its own input script, whose
-pattern took only pins with PLACED status, while the final's pins are FIXED;
-the pattern now takes both. All twins passed on final-slice-route-2 and
-final-top-route-2.
+Each check of section 6 but the bump-source check has a twin for the final
+drop (``-final`` in its name), which reads build/final_LEVEL and the patched
+RTL in build/final and works in folders of its own. The final's floorplan
+check also compares the placed design's outline, macros, pins and special
+wiring with the base's. Its self-test moves a macro in a copy of the final
+slice, and the outline, a macro, a pin and an M6 strap in a copy of the base
+slice, and each was reported as a failure. Its first run failed on its own
+input script, whose pattern took only pins with PLACED status, while the
+final's pins are FIXED; the pattern now takes both. All twins passed on
+final-slice-route-2 and final-top-route-2.
 
 .. list-table::
    :header-rows: 1

@@ -33,9 +33,10 @@ Every own script of the target passed (route checks, flat timing, clock
 arrival at the port registers, SLVT share, scan shift through all 20 chains,
 the four-state reset check, equivalence of each final netlist, floorplan
 checks with the comparison of the final with the base, bump sources and the
-IR spread check, each with its self-test where it has one). The target then
-exits 1, as it must while a verdict is not SIGNOFF PASS. ``signoff run
---release`` was not run, since both tops stay open.
+IR spread check). Of the self-tests, the target runs only those of the IR
+spread check and of the final's floorplan comparison, and both passed. The
+target then exits 1, as it must while a verdict is not SIGNOFF PASS.
+``signoff run --release`` was not run, since both tops stay open.
 
 The open item at both tops is the static IR drop under its tool row in
 signoff/pending:
@@ -132,7 +133,7 @@ first-watermark run to the final bench, prove the final's hint-load mutant
 survivor equivalent (make hint-mutant-proof), and record the IR check's
 retry and this run. The final bench's lock, design, bench, coverage and
 mutant checks were run again at both levels at commit 628cb29 with the same
-figures (eco/README.rst, section 4.1), and those of all four
+figures (eco/README.rst, section 4), and those of all four
 configurations at commit 18b3f25 with the same figures and survivors. The
 gate-level bench runs (``--only gatesim``) passed on all four routed
 netlists with that bench. ``make signoff`` was run again in a clean clone of commit 8f09081 from

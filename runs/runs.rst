@@ -331,9 +331,9 @@ Records of the runs stand beside this table.
    * - slice-signoff-5
      - mvcc_slice
      - whole sign-off of slice-route-3 at commit f0cb121
-     - see slice_signoff.rst
+     - not recorded
      - 0
-     - see slice_signoff.rst
+     - not recorded
      - as slice-route-3
      - 0 (sign-off DRC passed)
      - 5,855.1 (35,862 cells)
@@ -370,7 +370,7 @@ Records of the runs stand beside this table.
      - closure.rst
    * - engine-signoff-7
      - mvcc_engine
-     - whole sign-off of top-route-9, SIGNOFF OPEN: only the IR drop fails, under its tool row
+     - whole sign-off of top-route-9, SIGNOFF OPEN: only the IR drop fails, under its pending row, rewritten after the run as a tool row
      - +29.0 (sign-off)
      - 0
      - +6.8 (sign-off, FF)

@@ -94,12 +94,13 @@ hook repairs timing once more after detailed routing.
      - +30.1
      - +29.9 / +14.4
 
-The router reports 0 violations, and utilization is 53.3%. The routed
-layout is drawn in doc/img/mvcc_slice_routed.png. The port
-registers' clock arrives between 353.7 and 375.3 ps at SS (mean 364.3 ps)
-and between 189.2 and 209.4 ps at FF. The macro clocks arrive 30 to 90 ps
-after the registers, which cost about 280 hold buffers; about 12,300 hold
-buffers stand in all, mostly on scan links and port inputs.
+The router reports 0 violations, and utilization is 53.3%. The routed layout
+was drawn in doc/img/mvcc_slice_routed.png, which commit ec9866c replaced
+with a picture of a later layout. The port registers' clock arrives between
+353.7 and 375.3 ps at SS (mean 364.3 ps) and between 189.2 and 209.4 ps at
+FF. The macro clocks arrive 30 to 90 ps after the registers, which cost
+about 280 hold buffers; about 12,300 hold buffers stand in all, mostly on
+scan links and port inputs.
 
 3 The top against the routed views
 ==================================
@@ -120,5 +121,7 @@ layout::
   figures: period_ns=0.909 setup_slack_ns=0.042665 hold_slack_ns=0.014092
 
 Paths through the macros rest on their typical-only views and are estimates.
-DRC, LVS, IR drop, the grid and the rest of the sign-off run were not run.
-The platform's fakeram GDS is empty, so the slice's GDS has no macro content.
+DRC, LVS, IR drop, the grid and the rest of the sign-off run were not run
+here. The first whole run on this layout is slice-signoff-1
+(runs/slice_signoff.rst). The platform's fakeram GDS is empty, so the
+slice's GDS has no macro content.

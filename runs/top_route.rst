@@ -116,23 +116,26 @@ engine-signoff-4.
 ==============
 
 About 23,000 of the top's cells are hold buffers (22,058 in top-route-6),
-and in top-route-2 7,200 of their chains ended on scan inputs of the
-gather buffers, lane stores and status table.
-A sampled path after routing, u_rsp_gather slice 2 lane 1 count[2] to the
-scan input of entry 3 of lane 0, keeps 57.9 ps of hold slack at FF behind
-three hold buffers, where it needed none: without them it would still
-have about 17 ps. The repair after the tree sees more hold than the
-routed layout shows, and the same two-corner session at the final stage
-gives the same 57.9 ps, so the cause lies in the state at the tree stage
-(estimated wires and the clock behind each entry's gate). It was not
-found in this pass. The buffers cost area and power, not timing, and the
-top stays under its cell ceiling.
+and in top-route-2 7,200 of their chains ended on scan inputs of the gather
+buffers, lane stores and status table. A sampled path after routing,
+u_rsp_gather slice 2 lane 1 count[2] to the scan input of entry 3 of lane 0,
+keeps 57.9 ps of hold slack at FF behind three hold buffers, where it needed
+none: without them it would still have about 17 ps. The repair after the
+tree sees more hold than the routed layout shows, and the same two-corner
+session at the final stage gives the same 57.9 ps, so the cause lies in the
+state at the tree stage (estimated wires and the clock behind each entry's
+gate). It was not found in this pass. A later diagnosis found it not in the
+tree stage's estimate but in the scan links between gated clock branches and
+in the padding of three repairs in turn (runs/hold_repair.rst). The buffers
+cost area and power, and in engine-signoff-4 also setup on one input path
+(runs/engine_signoff.rst, section 5). The top stays under its cell ceiling.
 
 5 Not checked by the flow
 =========================
 
-The floorplan should place the slices on a 2.16 um grid, which fits both
-the rows and the M4 tracks, so that the move before global routing is not
-needed. The table macros have no layout in the platform, so the GDS holds
-none. The sign-off runs on these layouts are recorded in
-runs/engine_signoff.rst.
+The floorplan should place the slices on a 2.16 um grid, which fits both the
+rows and the M4 tracks, so that the move before global routing is not
+needed. It has done so since commit 4f23da8, and the move is gone
+(runs/closure.rst, section 1). The table macros have no layout in the
+platform, so the GDS holds none. The sign-off runs on these layouts are
+recorded in runs/engine_signoff.rst.
