@@ -55,12 +55,12 @@ lock:
 	signoff lock
 
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage --out $(OUT)/signoff_bench_$*
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) --out $(OUT)/signoff_bench_$*
 
 bench: $(addprefix bench-,$(LEVELS))
 
 early-%: place-%
-	signoff run signoff/$*.toml --early $(OUT)/$*/placed.def --out $(OUT)/signoff_early_$*
+	signoff run signoff/$*.toml --early $(OUT)/$*/placed.def -j $(SIGNOFF_JOBS) --out $(OUT)/signoff_early_$*
 
 early: $(addprefix early-,$(LEVELS))
 
@@ -356,33 +356,146 @@ handoff-final: route-final-mvcc_engine
 # Continuous integration
 # ============================================================================
 
+# Each step runs in a make of its own with its log in $(OUT)/ci_STEP.log,
+# and a failed step stops no other. The steps run in three lanes side by
+# side: the layouts in their order, two at a time where they do not depend
+# on each other, the checks that read them one at a time, and the benches
+# and proofs, which read no layout, two at a time and the longest first. A
+# check is started with every layout target held (make -o), so that it
+# reads the layouts as they stand and two steps never build the same stage.
+# Steps that share a work folder follow one another. The layout tool takes
+# six threads, each bench four and each check at most four.
+CI_LAYOUT_JOBS ?= 2
+CI_BENCH_JOBS  ?= 2
+SIGNOFF_JOBS   ?= 4
+
+CI_LAYOUTS = final-tree place-mvcc_slice route-mvcc_slice place-mvcc_engine route-mvcc_engine \
+             route-final-mvcc_slice route-final-mvcc_engine
+CI_HELD    = $(addprefix -o ,$(CI_LAYOUTS) views views-final)
+
+CI_BENCH_STEPS = lock bench-final-mvcc_engine bench-mvcc_engine bench-final-mvcc_slice bench-mvcc_slice \
+                 assert-mutants reset-x reset-x-selftest reset-x-final hint-mutant-proof hint-mutant-proof-selftest
+
 CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine reset-x reset-x-selftest \
            place-mvcc_slice early-mvcc_slice fpcheck-mvcc_slice fpcheck-selftest \
-           route-check-mvcc_slice route-check-selftest \
+           route-mvcc_slice route-check-mvcc_slice route-check-selftest \
            scan-shift-mvcc_slice scan-shift-mvcc_slice-selftest \
            equiv-mvcc_slice equiv-mvcc_slice-selftest \
            place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine fpcheck-outline-selftest \
-           route-check-mvcc_engine equiv-mvcc_engine bumps-check bumps-check-selftest vt-share vt-share-selftest \
-           flat-timing flat-timing-selftest port-clocks port-clocks-selftest \
+           route-mvcc_engine route-check-mvcc_engine equiv-mvcc_engine bumps-check bumps-check-selftest \
+           vt-share vt-share-selftest flat-timing flat-timing-selftest port-clocks port-clocks-selftest \
            scan-shift-mvcc_engine scan-shift-mvcc_engine-selftest \
            bench-final-mvcc_slice bench-final-mvcc_engine reset-x-final hint-mutant-proof hint-mutant-proof-selftest \
-           route-final-mvcc_engine \
+           assert-mutants route-final-mvcc_slice route-final-mvcc_engine \
            fpcheck-final-mvcc_slice fpcheck-final-mvcc_engine fpcheck-final-selftest \
-           route-check-final-mvcc_slice route-check-final-mvcc_engine equiv-final-mvcc_slice equiv-final-mvcc_engine
+           route-check-final-mvcc_slice route-check-final-mvcc_engine equiv-final-mvcc_slice equiv-final-mvcc_engine \
+           flat-timing-final port-clocks-final vt-share-final scan-shift-final-mvcc_slice scan-shift-final-mvcc_engine
+
+CI_LAYOUT_STEPS = $(filter-out final-tree,$(CI_LAYOUTS))
+CI_CHECK_STEPS  = $(filter-out $(CI_LAYOUTS) $(CI_BENCH_STEPS),$(CI_STEPS))
+
+# The steps that each step waits for
+ci_after_place-mvcc_slice                := final-tree
+ci_after_route-mvcc_slice                := place-mvcc_slice
+ci_after_place-mvcc_engine               := route-mvcc_slice
+ci_after_route-mvcc_engine               := place-mvcc_engine
+ci_after_route-final-mvcc_slice          := route-mvcc_slice
+ci_after_route-final-mvcc_engine         := route-mvcc_engine route-final-mvcc_slice
+ci_after_bench-final-mvcc_slice          := final-tree
+ci_after_bench-final-mvcc_engine         := final-tree
+ci_after_reset-x-selftest                := reset-x
+ci_after_reset-x-final                   := final-tree
+ci_after_hint-mutant-proof               := final-tree
+ci_after_hint-mutant-proof-selftest      := hint-mutant-proof
+ci_after_assert-mutants                  := final-tree
+ci_after_early-mvcc_slice                := place-mvcc_slice
+ci_after_fpcheck-mvcc_slice              := place-mvcc_slice
+ci_after_fpcheck-selftest                := place-mvcc_slice
+ci_after_route-check-mvcc_slice          := route-mvcc_slice
+ci_after_route-check-selftest            := route-mvcc_slice
+ci_after_scan-shift-mvcc_slice           := route-mvcc_slice
+ci_after_scan-shift-mvcc_slice-selftest  := scan-shift-mvcc_slice
+ci_after_equiv-mvcc_slice                := route-mvcc_slice
+ci_after_equiv-mvcc_slice-selftest       := equiv-mvcc_slice
+ci_after_early-mvcc_engine               := place-mvcc_engine
+ci_after_fpcheck-mvcc_engine             := place-mvcc_engine
+ci_after_fpcheck-outline-selftest        := place-mvcc_slice place-mvcc_engine
+ci_after_route-check-mvcc_engine         := route-mvcc_engine
+ci_after_equiv-mvcc_engine               := route-mvcc_engine
+ci_after_bumps-check                     := route-mvcc_engine
+ci_after_bumps-check-selftest            := bumps-check
+ci_after_vt-share                        := route-mvcc_slice route-mvcc_engine
+ci_after_vt-share-selftest               := vt-share
+ci_after_flat-timing                     := route-mvcc_slice route-mvcc_engine
+ci_after_flat-timing-selftest            := flat-timing
+ci_after_port-clocks                     := flat-timing-selftest
+ci_after_port-clocks-selftest            := port-clocks
+ci_after_scan-shift-mvcc_engine          := route-mvcc_engine
+ci_after_scan-shift-mvcc_engine-selftest := scan-shift-mvcc_engine
+ci_after_fpcheck-final-mvcc_slice        := place-mvcc_slice route-final-mvcc_slice
+ci_after_fpcheck-final-mvcc_engine       := place-mvcc_engine route-final-mvcc_engine
+ci_after_fpcheck-final-selftest          := place-mvcc_slice route-final-mvcc_slice
+ci_after_route-check-final-mvcc_slice    := route-final-mvcc_slice
+ci_after_route-check-final-mvcc_engine   := route-final-mvcc_engine
+ci_after_equiv-final-mvcc_slice          := route-final-mvcc_slice
+ci_after_equiv-final-mvcc_engine         := route-final-mvcc_engine
+ci_after_flat-timing-final               := route-final-mvcc_slice route-final-mvcc_engine
+ci_after_port-clocks-final               := flat-timing-final
+ci_after_vt-share-final                  := route-final-mvcc_slice route-final-mvcc_engine
+ci_after_scan-shift-final-mvcc_slice     := route-final-mvcc_slice
+ci_after_scan-shift-final-mvcc_engine    := route-final-mvcc_engine
+
+# A layout step holds the layouts that it waits for, a check holds them all
+ci_held = $(if $(filter $(1),$(CI_LAYOUTS)),$(addprefix -o ,final-tree $(ci_after_$(1))),$(CI_HELD))
+
+ci_done = $(addprefix $(OUT)/ci/,$(addsuffix .done,$(1)))
+CI_DONE = $(call ci_done,final-tree $(CI_STEPS))
+.PHONY: ci ci-layout-lane ci-check-lane ci-bench-lane
+
+$(OUT)/ci/final-tree.done:
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j1 final-tree > $(OUT)/ci_final-tree.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	echo "$$result final-tree $$(( $$(date +%s) - start )) s" | tee $@
+
+# The check lane waits for the layout lane's steps rather than running them
+ifeq ($(CI_LANE),check)
+CI_RUN = $(call ci_done,$(CI_CHECK_STEPS))
+$(call ci_done,$(CI_LAYOUT_STEPS)):
+	@for second in $$(seq 0 5 10800); do test -f $@ && exit 0; sleep 5; done; exit 1
+else
+CI_RUN = $(filter-out %/final-tree.done,$(CI_DONE))
+endif
+
+.SECONDEXPANSION:
+$(CI_RUN): $(OUT)/ci/%.done: $$(call ci_done,$$(or $$(ci_after_$$*),final-tree))
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -j1 $(call ci_held,$*) $* > $(OUT)/ci_$*.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	echo "$$result $* $$(( $$(date +%s) - start )) s" | tee $@; \
+	if [ $$result = FAIL ]; then tail -n 30 $(OUT)/ci_$*.log; fi
+
+ci-layout-lane: $(call ci_done,$(CI_LAYOUT_STEPS))
+ci-check-lane: $(call ci_done,$(CI_CHECK_STEPS))
+ci-bench-lane: $(call ci_done,$(CI_BENCH_STEPS))
 
 ci:
-	@mkdir -p $(OUT)
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step > $(OUT)/ci_$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); echo "PASS $$step"; \
-	  else \
-	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -n 30 $(OUT)/ci_$$step.log; \
-	  fi; \
-	  grep -E "^SIGNOFF|^CHECK|^(cells|utilization|wns|tns) " $(OUT)/ci_$$step.log | tail -n 12 || true; \
+	@rm -rf $(OUT)/ci
+	@mkdir -p $(OUT)/ci
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j1 $(OUT)/ci/final-tree.done; \
+	$(MAKE) --no-print-directory -j$(CI_LAYOUT_JOBS) ci-layout-lane & \
+	$(MAKE) --no-print-directory -j1 CI_LANE=check ci-check-lane & \
+	$(MAKE) --no-print-directory -j$(CI_BENCH_JOBS) ci-bench-lane; \
+	wait; \
+	echo "=== steps in order, with their time"; \
+	passed=0; failed=0; \
+	for step in final-tree $(CI_STEPS); do \
+	  line=$$(cat $(OUT)/ci/$$step.done 2>/dev/null || echo "FAIL $$step not run"); \
+	  echo "$$line"; \
+	  case "$$line" in PASS*) passed=$$((passed + 1));; *) failed=$$((failed + 1));; esac; \
+	  grep -E "^SIGNOFF|^CHECK|^(cells|utilization|wns|tns) " $(OUT)/ci_$$step.log 2>/dev/null | tail -n 12 | sed 's/^/    /' || true; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, $$(( $$(date +%s) - start )) s"; \
 	test $$failed -eq 0
 
 # ============================================================================

@@ -38,5 +38,5 @@ final-diff:
 # ============================================================================
 
 bench-final-mvcc_slice bench-final-mvcc_engine: bench-final-%: final-tree
-	signoff run signoff/$*_final.toml --only lock,design,bench,mutants,coverage \
+	signoff run signoff/$*_final.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out build/signoff_bench_final_$*

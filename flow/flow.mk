@@ -179,7 +179,8 @@ $(BUILD)/synth.v $(BUILD)/synth.sdc &: $(STAMPS)/synth.sha
 # Layout
 # ============================================================================
 
-ORFS = $(PIN) $(PNR_MAKE) \
+# The flow's stages of one call run in order, also under a parallel make
+ORFS = $(PIN) $(PNR_MAKE) -j1 \
        DESIGN_CONFIG=$(ROOT)/flow/$(DESIGN)/config.mk \
        WORK_HOME=$(ORFS_WORK) \
        SYNTH_NETLIST_FILES=$(BUILD)/synth.v \
