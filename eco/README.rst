@@ -63,13 +63,75 @@ directly in S and U instead of being carried along the pipeline.
 
 The assertions in the patched RTL check that a sweep slot never issues with
 a request or before ready, and that a pointer slot issues only in a round,
-while W is above 0 and with no other pointer slot in flight. They judge the
-current cycle only. The slice runs on its start state for a few edges until
-its reset arrives through the top's reset pipeline, so an assertion over
-past cycles (pointer slot spacing, one req_credit pulse per issued request)
-fails in the power-up runs from a random start and is not kept. The queue
-credit rule (DR-11) is checked at the ports by the burst of sweep_latency
-and by the bench's lost-request and credit checks instead.
+while W is above 0 and with no other pointer slot in flight. The hazards
+that the bench cannot see at the ports have concurrent assertions over past
+cycles, listed below. They stand in an ``ifndef SYNTHESIS`` block, which
+synthesis and the sign-off's RTL reader skip, so the netlists do not change
+(both synthesized slices are byte-identical to those without them). The
+slice runs on its start state for a few edges until its reset arrives
+through the top's reset pipeline, so each unit holds a flag that starts at 0
+and is set at the first edge with its reset low, and every assertion is
+judged only once the flag is set. The sweep unit's flag also drops when W
+falls, since at a core reset the slice's W reaches 0 two edges before its
+own reset. The base slice's assertions (same-bucket forwarding within the
+two-cycle slot, the response credit counters and the queue's req_credit
+pulse) are in rtl/ and hold in both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Assertion
+     - Unit
+     - Property
+   * - sweep_floor_raise
+     - mvcc_slice_update
+     - in the cycle after a sweep slot's raise, F is the larger of F before
+       and the rts of the newest freed way (DR-9)
+   * - sweep_floor_read_miss
+     - mvcc_slice_update
+     - a read miss in the U stage right after the raise leaves F at the
+       largest of F before the raise, the raise and its ts (DR-9)
+   * - sweep_floor_write
+     - mvcc_slice_update
+     - a write without a visible version in that U stage is late exactly
+       when the F that its S stage saw is above its ts, and leaves F as it
+       is (DR-9)
+   * - limit_follows
+     - mvcc_slice_sweep
+     - L is W - 1 of the cycle before
+   * - sweep_gate
+     - mvcc_slice_sweep
+     - a sweep slot issues only with W above 0 and L not all ones
+   * - round_flag_set
+     - mvcc_slice_sweep
+     - the round flag rises only after a cycle with W above 0 in which L
+       was about to change
+   * - round_limit
+     - mvcc_slice_sweep
+     - no round flag and no active round while L is all ones
+   * - first_slot_wait
+     - mvcc_slice_sweep
+     - a sweep slot issues only if W was above 0 one and two cycles before,
+       the second part of the first-watermark run of section 12.8
+   * - forward_newest, forward_older
+     - mvcc_slice (each way)
+     - an operation whose bucket equals that of the slot one or two ahead
+       sees that slot's new row in S (DR-1)
+   * - credit_bound, credit_taken_held, credit_count
+     - mvcc_slice_issue (each lane)
+     - the response credits never exceed four, are taken only when held,
+       and move by returns minus takes
+   * - req_credit_pulse
+     - mvcc_slice
+     - one req_credit pulse for each issued request and none otherwise,
+       so none for a sweep slot (DR-11)
+
+``make assert-mutants`` builds a mutant of the RTL for each assertion from
+tests/cases/assert_NAME.patch (the base's on rtl/, the sweep's on the
+patched tree), runs the bench run that reaches it, and passes only when
+that run fails on the assertion NAME and the unchanged design passes the
+same runs. Its results are in section 4.3.
 
 2 Bench changes
 ===============
@@ -97,6 +159,12 @@ prints ``FIGURE full_per_kwrite``, and ends with D_sweep and a read of
 every key. When a watermark message is sent, the bench fails if W passes
 the timestamp of a load-generator transaction with a response outstanding
 (DR-14). Directed operations outside a transaction are not held to it.
+
+Without supersede reclaims the load's buckets stay full until the sweep
+frees them, and D_sweep is 27,700 cycles. The workload's isolated step
+therefore writes, reads, retracts and sends a reserved op in buckets of the
+lane's side that no key of the load maps to, the first two such buckets
+from bucket 3 in each slice, so that its install is checked exactly.
 
 The directed runs and what each checks in the bench are listed below.
 
@@ -140,8 +208,9 @@ The directed runs and what each checks in the bench are listed below.
        bucket 2 is freed at once, because the round starts at bucket 0; a
        hint while the sweep waits (versions written below W after the
        round) frees its key; with a hint pending in every free slot of
-       slice 0, bucket 20 is reached and bucket 18 is not reached within
-       380 cycles, as one sweep slot in four goes to the pointer; on idle
+       one slice, each slice in turn, bucket 20 is reached and bucket 18 is
+       not reached within 380 cycles, as one sweep slot in four goes to the
+       pointer; on idle
        slices a round through 251 buckets that each free a version keeps
        one pointer slot every six cycles, so no sweep slot leaves a hint
    * - +test=sweep_latency
@@ -184,7 +253,8 @@ each part started from a core reset), at the limit of twelve runs. Each
 configuration's extra bench holds the random runs with seeds 2 and 3 and
 the base's seven runs from a random start (powerup in its three shapes on
 two seeds each, and resets with bench seed 2), with the simulator's random
-start as in the base configurations. Every sweep run can also be run alone
+start as in the base configurations, and the workload with bench seeds 4
+and 7. Every sweep run can also be run alone
 by its own name.
 
 The patches are made against the working files of rtl/ and tb/, and the
@@ -432,12 +502,107 @@ a scratch copy (not kept, for the same reason) showed the first sweep slot
 of every slice 2 cycles (12 cases) or 3 cycles (12 cases) after W reached
 it, always with L = 2, and no slot with L all ones.
 
+4.3 Workload seeds
+------------------
+
+With bench seeds 4 and 7 the workload's isolated step used to fail. Its
+write to bucket 4 of slice 0 (seed 4) and bucket 3 of slice 1 (seed 7)
+answered full with occupancy 8, and the read and retract after it missed
+and were refused. Every way of those buckets held a version of the load
+that the sweep had not yet reached, and the model accepted each response.
+The expectation was wrong, not the design. With the step on buckets that
+no key of the load maps to (section 2), the workload was run at bench seeds
+1 to 9 in the sign-off simulator and 2 to 9 in the team's, on 2026-12-23,
+and every run passed. Both simulators printed the same figures at every
+seed, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Seed
+     - Operations per 1,000 cycles
+     - Largest latency (cycles)
+     - Full answers per 1,000 writes
+   * - 1
+     - 1,545
+     - 16
+     - 52
+   * - 2
+     - 1,563
+     - 16
+     - 46
+   * - 3
+     - 1,554
+     - 16
+     - 53
+   * - 4
+     - 1,530
+     - 16
+     - 57
+   * - 5
+     - 1,544
+     - 16
+     - 49
+   * - 6
+     - 1,557
+     - 16
+     - 51
+   * - 7
+     - 1,547
+     - 16
+     - 48
+   * - 8
+     - 1,581
+     - 16
+     - 57
+   * - 9
+     - 1,555
+     - 16
+     - 54
+
+The base workload, which the change does not touch, was run once at the
+same seeds 2 to 9 in both simulators, and every run passed with 1,526 to
+1,564 operations per 1,000 cycles and a largest latency of 16 (seed 1, the
+default, gives 1,553). The extra bench of both final configurations holds
+the workload with seeds 4 and 7.
+
+4.4 Assertion mutants
+---------------------
+
+``make assert-mutants`` passed on 2026-12-24 in 226 s, in the CI run of
+commit fc0117d from a clean clone. Every mutant failed on its own
+assertion, and the unchanged base and final trees passed the same runs.
+Three of the mutants pass the bench itself and are seen only by their
+assertion: the sweep's raise of F dropped, the gate on W tied high and a
+round begun by the change of L itself. The gate on W tied high is not
+equivalent, as section 4.2 had taken it to be. At a core reset the slice's
+W is 0 for two cycles before its own reset, and with the gate tied high a
+pointer slot issues there. The slot is lost in the reset, so no port shows
+it. The round begun by the change of L is the third change of section 4.2,
+which only sweep_hint saw before.
+
+With the assertions in, lock, design, bench, mutants and coverage of all
+four configurations passed with the same survivors (base slice 2 and 10,
+engine 2 and 91, final slice 2 and 11, final top 2, 30 and 92) and line and
+branch coverage of 100%. Every run of the design's own lists and the extra
+benches passed with no failed assertion in both simulators.
+
 5 Open points
 =============
 
 * The read miss and the write in the slot right after a sweep slot that
-  raises F (DR-9) are not placed by sweep_floor, because the bench cannot
-  see when a sweep slot issues. The RTL takes the maximum in U for both.
+  raises F (DR-9) are judged by sweep_floor_read_miss and
+  sweep_floor_write in every run, but no run of the lists places such a
+  request below the raise, because the bench cannot see when a sweep slot
+  issues. Their mutants in make assert-mutants are therefore general ones
+  (the read miss's compare inverted, a write without a version raising F),
+  caught where the request lies above the raise.
+* The turn count of the sweep was checked in slice 0 only, and the mutant
+  check of the top, whose draw changed with the assertions, left a mutant
+  of the count in slice 1 ('turns != 2'd3' stuck at 0) alive in the CI run
+  of commit fc0117d. sweep_hint now checks the count in every slice in
+  turn, which adds 16,320 cycles to its list entry.
 * Rounds are not checked for completeness on their own; the D_sweep reads
   of sweep_rule, sweep_floor, sweep_commit, sweep_reset and workload check
   that every eligible version is gone after D_sweep on an idle engine.
@@ -450,35 +615,29 @@ it, always with L = 2, and no slot with L all ones.
   nothing and only picks the next key, so a probe issued while L is all
   ones is not seen, nor is a round that begins while L is all ones if its
   slots wait for W, since its first slot is such a probe. The one such
-  change tried is caught by sweep_hint instead (section 4.2). The RTL gates
-  slots and the round flag on W rather than on L. No slot can issue in the
-  cycle after W first rises, because a round begins only in the cycle after
-  the change of L sets the flag and a hint needs a visible version below W,
-  which holds by the RTL's structure.
-* The run's second part, the limit register forced to 0 at the end of the
-  reset, is not in the bench, because it needs a force inside dut and the
-  sign-off's rules for a bench forbid reaching inside dut. Without it the
-  gate on W can be tied high unseen (section 4.2). Tied high, it changes
-  nothing at the ports while the limit register follows W through the
-  reset, as it does in this RTL.
+  change tried is caught by sweep_hint and by round_limit. The run's second
+  part, the limit register forced to 0 at the end of the reset, needs a
+  force inside dut, which the sign-off's rules for a bench forbid. The
+  assertions round_limit, sweep_gate and first_slot_wait stand in for it
+  inside the RTL (section 1).
 * That nothing is freed before W reaches the slice is checked through the
   scoreboard's rule (a free needs a W accepted at least 14 cycles before
   the response) and the reads after a round's time at W = 0, not at the
   cycle W reaches the slice. The state after the watermark is read after
   1,700 cycles, one round of an idle slice, at all six offsets, and after
   D_sweep only at the last, which keeps the run at 52,226 cycles.
-* The final workload run's isolated step expects an install in buckets 3
-  and 4, which the load's keys share. That holds only where the sweep has
-  already freed the load's older versions there, since D_sweep is 27,700
-  cycles. With bench seeds 4 and 7 (of 2 to 9 tried, in the sign-off
-  simulator) the write aborts as full and the run fails on that
-  expectation, while the model accepts every response. The list runs the
-  workload with its default seed only. The base passes this step because
-  its load still sends supersede reclaims.
 * The sign-off bench check judges only the design's own list of twelve
-  runs. The extra bench (the random start and the random runs with seeds 2
-  and 3) is judged only through the mutant check, which fails when one of
-  its runs fails without a mutant.
+  runs. The extra bench (the random start, the random runs with seeds 2 and
+  3 and the workload with seeds 4 and 7) is judged only through the mutant
+  check, which fails when one of its runs fails without a mutant. That
+  check simulates a netlist that Yosys writes from the RTL, without the
+  assertions, so the extra bench's runs with the assertions on were made
+  only by hand (section 4.4).
+* Outside the lists, the final bench fails ``+test=random +seed=4`` ("lane
+  order not settled at a quiet point") and ``+test=resets +seed=20`` from a
+  random start ("AXI write 00c: bvalid before address and data were
+  taken"), in the sign-off simulator, before and after the assertions. The
+  cause has not been traced.
 * The final drop is laid out again on the base's frozen floorplan
   (build/final_mvcc_slice and build/final_mvcc_engine) rather than patched
   into the base's placed cells, so its standard cells are placed afresh.
