@@ -583,9 +583,11 @@ it. The round begun by the change of L is the third change of section 4.2,
 which only sweep_hint saw before.
 
 With the assertions in, lock, design, bench, mutants and coverage of all
-four configurations passed with the same survivors (base slice 2 and 10,
-engine 2 and 91, final slice 2 and 11, final top 2, 30 and 92) and line and
-branch coverage of 100%. Every run of the design's own lists and the extra
+four configurations passed in the CI run of commit fc0117d, with line and
+branch coverage of 100%. The survivors were those of before (base slice 2
+and 10, engine 2 and 91, final slice 2 and 11) but for the final top, where
+2, 30 and 92 were joined by 90, a mutant of the sweep's turn count that the
+bench then checked in slice 0 only (section 5). Every run of the design's own lists and the extra
 benches passed with no failed assertion in both simulators.
 
 5 Open points
