@@ -20,27 +20,36 @@ SHELL := /bin/bash
 # ============================================================================
 
 # Each mutant is tests/cases/assert_NAME.patch and must fail the assertion
-# NAME. The base ones patch rtl/, the sweep ones the patched final tree.
+# NAME, or the one that ASSERT_NAME gives. The base ones patch rtl/, the
+# sweep ones the patched final tree.
 BASE_MUTANTS  = forward_newest forward_older credit_bound credit_taken_held credit_count req_credit_pulse
 FINAL_MUTANTS = sweep_floor_raise sweep_floor_read_miss sweep_floor_write limit_follows sweep_gate \
-                round_flag_set round_limit first_slot_wait
+                round_flag_set round_limit first_slot_wait sweep_floor_read_miss_dr9 sweep_floor_write_dr9
 MUTANTS       = $(BASE_MUTANTS) $(FINAL_MUTANTS)
 
 # The run that reaches each mutant
-RUN_forward_newest        = +test=hazard
-RUN_forward_older         = +test=hazard
-RUN_credit_bound          = +test=hazard
-RUN_credit_taken_held     = +test=reclaim
-RUN_credit_count          = +test=hazard
-RUN_req_credit_pulse      = +test=hazard
-RUN_sweep_floor_raise     = +test=hazard
-RUN_sweep_floor_read_miss = +test=hazard
-RUN_sweep_floor_write     = +test=hazard
-RUN_limit_follows         = +test=hazard
-RUN_sweep_gate            = +test=resets +seed=1
-RUN_round_flag_set        = +test=sweep_first_watermark
-RUN_round_limit           = +test=hazard
-RUN_first_slot_wait       = +test=hazard
+RUN_forward_newest            = +test=hazard
+RUN_forward_older             = +test=hazard
+RUN_credit_bound              = +test=hazard
+RUN_credit_taken_held         = +test=reclaim
+RUN_credit_count              = +test=hazard
+RUN_req_credit_pulse          = +test=hazard
+RUN_sweep_floor_raise         = +test=hazard
+RUN_sweep_floor_read_miss     = +test=hazard
+RUN_sweep_floor_write         = +test=hazard
+RUN_limit_follows             = +test=hazard
+RUN_sweep_gate                = +test=resets +seed=1
+RUN_round_flag_set            = +test=sweep_first_watermark
+RUN_round_limit               = +test=hazard
+RUN_first_slot_wait           = +test=hazard
+RUN_sweep_floor_read_miss_dr9 = +test=sweep_dr9
+RUN_sweep_floor_write_dr9     = +test=sweep_dr9
+
+# Mutants of DR-9 that only the slot right after a sweep raise shows
+ASSERT_sweep_floor_read_miss_dr9 = sweep_floor_read_miss
+ASSERT_sweep_floor_write_dr9     = sweep_floor_write
+
+assertion_of = $(or $(ASSERT_$(1)),$(1))
 
 tree_of   = $(if $(filter $(1),$(BASE_MUTANTS)),base,final)
 source_of = $(if $(filter base,$(1)),$(ROOT),$(ROOT)/build/final)
@@ -65,7 +74,7 @@ PERIOD      = +period_ns=0.909
 .PHONY: check
 check: $(foreach m,$(MUTANTS),$(HERE)/$(m)/mutant.log $(HERE)/$(m)/reference.log)
 	@for m in $(MUTANTS); do \
-	  printf '%-22s %s\n' $$m "$$(grep -o 'Assertion failed in [^ ]*' $(HERE)/$$m/mutant.log | sed 's/.*\.//; s/:$$//' | sort -u | tr '\n' ' ')"; \
+	  printf '%-26s %s\n' $$m "$$(grep -o 'Assertion failed in [^ ]*' $(HERE)/$$m/mutant.log | sed 's/.*\.//; s/:$$//' | sort -u | tr '\n' ' ')"; \
 	done
 	@echo "assert-mutants: $(words $(MUTANTS)) mutants failed on their own assertions, and the design passed the same runs"
 
@@ -98,11 +107,12 @@ $(HERE)/%/obj/mvcc_tb: $(HERE)/%/tree/tb/bench.f
 
 .SECONDEXPANSION:
 
-# The mutant must fail the assertion of its name
+# The mutant must fail its assertion
 $(HERE)/%/mutant.log: $(HERE)/%/obj/mvcc_tb
 	cd $(HERE)/$*/tree && taskset -c $(CPU_SET) $< $(RUN_$*) $(ERROR_LIMIT) $(PERIOD) > $@.run 2>&1; \
 	grep -m 3 "Assertion failed" $@.run; \
-	grep -q "Assertion failed in [^ ]*\.$*:" $@.run || { echo "$*: the assertion $* did not fail"; exit 1; }
+	grep -q "Assertion failed in [^ ]*\.$(call assertion_of,$*):" $@.run || \
+	  { echo "$*: the assertion $(call assertion_of,$*) did not fail"; exit 1; }
 	mv $@.run $@
 
 # The design must pass the same run with every assertion holding

@@ -67,7 +67,7 @@
       "+test=starve",
       "+test=random +seed=1",
       "+test=sweep_rule,sweep_floor,sweep_watermark,sweep_commit",
-      "+test=sweep_hazard,sweep_reset,sweep_hint,sweep_latency,sweep_first_watermark"
+      "+test=sweep_hazard,sweep_reset,sweep_hint,sweep_latency,sweep_first_watermark,sweep_dr9"
     ]
   },
   "spec": "doc/spec.rst",

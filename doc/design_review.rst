@@ -150,9 +150,10 @@ section 3.
        register, and F takes the raise at the end of the cycle after U. Only
        a write below W in the following slot can tell (spec 12.5, interface
        4.7 and 8).
-     - test=sweep_floor (read miss and write without V at or above W in the
-       slot after a sweep slot that raises F; F ends at the maximum and the
-       write installs); setup timing of the final slice
+     - test=sweep_dr9 (read miss and write without V in the slot after a
+       sweep slot that raises F; F ends at the maximum and the write
+       installs), the assertions sweep_floor_raise, sweep_floor_read_miss
+       and sweep_floor_write; setup timing of the final slice
    * - DR-10
      - Key A holds committed versions at 70 and 80, and W is 100. An evict
        of 80 is RECLAIM_REFUSED in the base, because 70 is still valid. In

@@ -1156,6 +1156,18 @@ drop adds are listed below with their pass criteria.
        before and the rts of every version freed; F is unchanged in a slice
        where nothing was eligible; the read miss leaves F at the larger of
        its ts and the raise, and the write installs
+   * - +test=sweep_dr9
+     - With W held, 64 keys in each slice with two versions below W, the
+       older one's rts rising from key to key. Each step reads a key to
+       leave a hint, fills the issue slots around one free slot, in which
+       only the hint slot can issue, and sends in the slot right after it a
+       read miss or a write to an absent key with ts between the old F and
+       the raise (DR-9)
+     - the last write of a step is late exactly when the raise came in the
+       free slot, and each slice reaches the case at least 16 times with
+       read misses and 16 times with writes; every write right after a
+       raise installs; after every 16 steps FLOOR equals the last raise
+       exactly and every key of the burst shows one version
    * - +test=sweep_hazard
      - With rounds running in every slice, same-bucket requests at gaps of 0
        to 5 cycles on buckets with eligible versions; writes to a full bucket

@@ -227,6 +227,18 @@ The directed runs and what each checks in the bench are listed below.
        W = 0; 1,700 cycles after the watermark, A at 1 gone in both buckets,
        B at 1 kept and FLOOR exactly 1 (rts of A at 1) in every slice; the
        same after D_sweep at the last offset
+   * - +test=sweep_dr9
+     - with W held after one idle round, 64 keys in each slice with two
+       versions below W whose older rts rises from key to key; in each step
+       a read leaves a hint, and the slots around one free slot are filled
+       so that only the hint slot takes it; in the slot right after it a
+       read miss or a write to an absent key with ts between the old F and
+       the raise (DR-9); the last write of the step is late exactly when
+       the raise came in the free slot, so the case is counted at the
+       ports, and each slice must reach it at least 16 times with read
+       misses and 16 with writes (all 64 steps of every slice reached it in
+       both simulators); every write right after a raise installs, and
+       FLOOR equals the last raise after every 16 steps
 
 The raises of W in sweep_latency run in a forked process. The sign-off
 simulator hands that process its own copy of the task's variables, so the
@@ -246,9 +258,9 @@ mutants and coverage of signoff/mvcc_slice_final.toml and
 signoff/mvcc_engine_final.toml into build/signoff_bench_final_LEVEL. The
 design files designs/mvcc_slice_final.json and mvcc_engine_final.json name
 the patched copy. The design's own bench list holds ten base runs and the
-nine sweep runs, four and five to a run
+ten sweep runs, four and six to a run
 (``+test=sweep_rule,sweep_floor,sweep_watermark,sweep_commit`` and
-``+test=sweep_hazard,sweep_reset,sweep_hint,sweep_latency,sweep_first_watermark``,
+``+test=sweep_hazard,sweep_reset,sweep_hint,sweep_latency,sweep_first_watermark,sweep_dr9``,
 each part started from a core reset), at the limit of twelve runs. Each
 configuration's extra bench holds the random runs with seeds 2 and 3 and
 the base's seven runs from a random start (powerup in its three shapes on
@@ -593,13 +605,15 @@ benches passed with no failed assertion in both simulators.
 5 Open points
 =============
 
-* The read miss and the write in the slot right after a sweep slot that
-  raises F (DR-9) are judged by sweep_floor_read_miss and
-  sweep_floor_write in every run, but no run of the lists places such a
-  request below the raise, because the bench cannot see when a sweep slot
-  issues. Their mutants in make assert-mutants are therefore general ones
-  (the read miss's compare inverted, a write without a version raising F),
-  caught where the request lies above the raise.
+* sweep_dr9 places the read miss and the write right after a sweep slot
+  that raises F only behind hint slots, not pointer slots, and relies on
+  the hint slot issuing at the earliest cycle that section 12 allows; a
+  later one would fail its count of reached steps rather than pass. F is
+  checked exactly at the end of each burst of 16 steps. Before it, no run
+  placed such a request below the raise, and two mutants that break DR-9
+  alone (the read miss judged by the S stage's flag as in the base, the
+  write judged by F in U) passed every run; both now fail in sweep_dr9 on
+  their assertions and at the ports (make assert-mutants).
 * The turn count of the sweep was checked in slice 0 only, and the mutant
   check of the top, whose draw changed with the assertions, left a mutant
   of the count in slice 1 ('turns != 2'd3' stuck at 0) alive in the CI run
