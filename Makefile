@@ -342,6 +342,13 @@ route-final-mvcc_engine: route-mvcc_engine
 views-final: route-final-mvcc_slice
 	$(MAKE) -f flow/views.mk views REVISION=final
 
+# The final slice as an ECO of the base slice's routed database, beside the
+# relaid final drop (runs/final_eco.rst); not yet signed off
+.PHONY: eco-final-mvcc_slice
+eco-final-mvcc_slice: route-mvcc_slice final-tree
+	$(MAKE) -f flow/flow.mk DESIGN=mvcc_slice REVISION=final FINAL_METHOD=eco \
+	  BUILD=$(abspath $(OUT))/eco_final_mvcc_slice final
+
 # Views for chip integration of each revision, built into build/handoff
 .PHONY: handoff handoff-base handoff-final
 handoff: handoff-base handoff-final

@@ -26,6 +26,18 @@ STAMPS  := $(BUILD)/stamps
 LOGS    := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
+# The final revision's eco stage starts from the base's database patched
+# with the changed cones, the base's from its own routed database
+FINAL_METHOD ?= relayout
+ifeq ($(REVISION)-$(FINAL_METHOD),final-eco)
+BASE_BUILD    := $(ROOT)/build/$(DESIGN)
+ECO_START     := $(BUILD)/patched.odb
+ECO_START_SDC := $(BASE_BUILD)/routed.sdc
+else
+ECO_START     := $(BUILD)/routed.odb
+ECO_START_SDC := $(BUILD)/routed.sdc
+endif
+
 ORFS_WORK    := $(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
@@ -35,7 +47,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
-.PHONY: all synth floorplan place cts grt route eco final abstract clean FORCE
+.PHONY: all synth floorplan place cts grt route patch eco final abstract clean FORCE
 all: place
 
 # ============================================================================
@@ -99,7 +111,7 @@ CTS_FILES       = $(BUILD)/placed.odb $(BUILD)/synth.sdc $(REPORT_FILES) $(ROOT)
                   $(ROOT)/flow/common/scan_check.tcl $(call named_files,$(CTS_VARIABLES))
 GRT_FILES       = $(BUILD)/cts.odb $(REPORT_FILES) $(call named_files,$(GRT_VARIABLES))
 ROUTE_FILES     = $(BUILD)/global.odb $(REPORT_FILES) $(call named_files,$(ROUTE_VARIABLES))
-ECO_FILES       = $(BUILD)/routed.odb $(BUILD)/synth.sdc $(REPORT_FILES) $(TOOLS_DIR)/eco.tcl \
+ECO_FILES       = $(ECO_START) $(BUILD)/synth.sdc $(REPORT_FILES) $(TOOLS_DIR)/eco.tcl \
                   $(call corner_libs,SS) $(call corner_libs,FF) $(call named_files,$(ECO_VARIABLES))
 FINAL_FILES     = $(BUILD)/eco.odb $(REPORT_FILES) $(call named_files,$(FINAL_VARIABLES))
 ABSTRACT_FILES  = $(BUILD)/final.odb $(BUILD)/synth.sdc $(TOOLS_DIR)/tools.mk $(ROOT)/flow/common/partition_view.tcl
@@ -139,7 +151,7 @@ $(STAMPS)/grt.sha: $(BUILD)/cts.odb FORCE
 $(STAMPS)/route.sha: $(BUILD)/global.odb FORCE
 	$(call stamp,$(ROUTE_FILES),$(ROUTE_VARIABLES))
 
-$(STAMPS)/eco.sha: $(BUILD)/routed.odb FORCE
+$(STAMPS)/eco.sha: $(ECO_START) FORCE
 	$(call stamp,$(ECO_FILES),$(ECO_VARIABLES))
 
 $(STAMPS)/final.sha: $(BUILD)/eco.odb FORCE
@@ -280,6 +292,55 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sha
 	$(call stage_report,routed)
 	@grep -h "Total number of violations\|DRT-0199" $(LOGS)/route.log | tail -1 || true
 
+# ============================================================================
+# Final drop as an ECO of the base's routed database
+# ============================================================================
+
+# The final revision starts from the base's database after its eco stage.
+# The registers, clock-gate enables, macro inputs and ports whose next-state
+# function the patch changes get the new netlist's cones, new registers come
+# with theirs, and the gates left dead go. Only the new cells are placed,
+# each new flop takes the nearest clock leaf of its clock and joins the
+# nearest chain, and the touched nets are routed again. The eco stage that
+# follows repairs timing on the patched database as on the base's.
+ifeq ($(REVISION)-$(FINAL_METHOD),final-eco)
+# New flops taken by one clock leaf, at most, and the new cells' placement:
+# the global placer's density for them alone, routability driven, and the
+# routing layers' reserve for the detailed router in the patch's routes
+ECO_LEAF_LOADS         ?= 4
+ECO_GLOBAL_PLACE       ?= 0.55
+ECO_GLOBAL_PLACE_ARGS  ?= -routability_driven
+ECO_LAYER_ADJUSTMENT   ?= 0.10
+
+PATCH_LIBS  = $(call corner_libs,SS)
+PATCH_FILES = $(BASE_BUILD)/eco.odb $(BASE_BUILD)/synth.v $(BUILD)/synth.v $(PATCH_LIBS) \
+              $(ROOT)/flow/common/eco_cones.py $(ROOT)/flow/common/eco_apply.tcl $(TOOLS_DIR)/tools.mk \
+              $(call named_files,$(GRT_VARIABLES))
+
+$(STAMPS)/patch.sha: $(BUILD)/synth.v FORCE
+	$(call stamp,$(PATCH_FILES),$(GRT_VARIABLES) ECO_LEAF_LOADS ECO_GLOBAL_PLACE ECO_GLOBAL_PLACE_ARGS ECO_LAYER_ADJUSTMENT)
+
+patch: $(BUILD)/patched.odb
+
+$(BUILD)/patched.odb: $(STAMPS)/patch.sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	printf 'read_db %s\nwrite_verilog %s\n' $(BASE_BUILD)/eco.odb $(BUILD)/base_layout.v > $(BUILD)/base_layout.tcl
+	$(PIN) $(call pnr_script,$(BUILD)/base_layout.tcl,$(LOGS)/base_layout.log,1)
+	$(call timed,cones,python3 $(ROOT)/flow/common/eco_cones.py $(BASE_BUILD)/synth.v $(BUILD)/synth.v \
+	  $(BUILD)/base_layout.v $(PATCH_LIBS) --edits $(BUILD)/eco_edits.tcl --report $(REPORTS)/eco_cones.txt \
+	  > $(LOGS)/eco_cones.log 2>&1)
+	@head -n 5 $(REPORTS)/eco_cones.txt
+	$(call timed,patch,ECO_BASE=$(BASE_BUILD)/eco.odb ECO_EDITS=$(BUILD)/eco_edits.tcl ECO_OUTPUT=$@ \
+	  ECO_REPORTS=$(REPORTS) ECO_REPORT=$(REPORTS)/eco_apply.txt ECO_TOUCHED=$(REPORTS)/eco_touched.txt \
+	  ECO_CLOCK_PORT=clk ECO_LEAF_LOADS=$(ECO_LEAF_LOADS) FILL_CELLS="$(FILLERS)" \
+	  ECO_GLOBAL_PLACE=$(ECO_GLOBAL_PLACE) ECO_GLOBAL_PLACE_ARGS="$(ECO_GLOBAL_PLACE_ARGS)" \
+	  ECO_LAYER_ADJUSTMENT=$(ECO_LAYER_ADJUSTMENT) \
+	  ECO_SLOW_LIBS="$(call corner_libs,SS)" ECO_FAST_LIBS="$(call corner_libs,FF)" ECO_RC=$(PLATFORM_DIR)/setRC.tcl \
+	  ECO_CONSTRAINTS=$(BUILD)/synth.sdc ECO_MARGINS="$(ECO_MARGINS)" ECO_DONT_USE="$(CELLS_NOT_USED)" \
+	  $(PIN) $(call pnr_script,$(ROOT)/flow/common/eco_apply.tcl,$(LOGS)/patch.log,$(NUM_CORES)))
+	@grep -h "^eco_apply:" $(LOGS)/patch.log
+endif
+
 # ECO on the routed database: the level's clock balance again on the
 # extracted wires, then repair rounds that route what they touch. The
 # result takes the routed database's place for the final stage.
@@ -291,8 +352,9 @@ FILLERS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(v
 eco: $(BUILD)/eco.odb
 
 $(BUILD)/eco.odb: $(STAMPS)/eco.sha
-	cp $(BUILD)/routed.odb $(ORFS_RESULTS)/5_route.odb
-	$(call timed,eco,ECO_INPUT=$(BUILD)/routed.odb ECO_OUTPUT=$(BUILD)/eco.odb \
+	@mkdir -p $(ORFS_RESULTS)
+	cp $(ECO_START) $(ORFS_RESULTS)/5_route.odb
+	$(call timed,eco,ECO_INPUT=$(ECO_START) ECO_OUTPUT=$(BUILD)/eco.odb \
 	  ECO_SLOW_LIBS="$(call corner_libs,SS)" ECO_FAST_LIBS="$(call corner_libs,FF)" \
 	  ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  ECO_CONSTRAINTS=$(BUILD)/synth.sdc ECO_MARGINS="$(ECO_MARGINS)" ECO_MODES="$(ECO_MODES)" ECO_REPORTS=$(REPORTS) \
@@ -300,7 +362,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sha
 	  $(PIN) $(call pnr_script,$(TOOLS_DIR)/eco.tcl,$(LOGS)/eco.log,$(NUM_CORES)))
 	@grep -h "^eco:\|cts_balance: after\|cts_balance: before" $(LOGS)/eco.log
 	cp $(BUILD)/eco.odb $(ORFS_RESULTS)/5_route.odb
-	cp $(BUILD)/routed.sdc $(ORFS_RESULTS)/5_route.sdc
+	cp $(ECO_START_SDC) $(ORFS_RESULTS)/5_route.sdc
 	$(call stage_report,eco)
 
 final: $(BUILD)/final.odb

@@ -488,3 +488,13 @@ Records of the runs stand beside this table.
      - 0 (sign-off DRC passed)
      - as release-1
      - release.rst
+   * - final-eco-slice-4
+     - mvcc_slice (final, ECO)
+     - make eco-final-mvcc_slice: the final's changed cones patched into the base slice's routed database (3,519 cells added, 1,199 removed), repaired, routed and filled; equivalent, scan shifts, frozen pins and outline kept; judged by sign-off only for parasitics, slack, clocks, frozen and equiv
+     - -236.0 (sign-off)
+     - 0
+     - +6.2 (sign-off, FF)
+     - 428 tracks over the base's routes in the patch, cleared by the router
+     - 0 (router); sign-off DRC not run
+     - 41,379 cells
+     - final_eco.rst
