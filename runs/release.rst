@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. release.rst  Release 1.0, make signoff from a clean checkout
+.. release.rst  Releases 1.0 and 1.0.1, make signoff from a clean checkout
 .. ----------------------------------------------------------------------------
 
-==========================
-Release 1.0: make signoff
-==========================
+======================================
+Releases 1.0 and 1.0.1: make signoff
+======================================
 
 1 Run
 =====
@@ -140,3 +140,52 @@ netlists with that bench. ``make signoff`` was run again in a clean clone of com
 18:26:54 to 20:15:06 UTC (1 hour 48 minutes, partly beside CI), as run release-2. It gave
 the same four verdicts and the same figures as the table above, and every
 own script passed, the hint-mutant proof and its self-test included.
+
+5 Release 1.0.1
+===============
+
+Release 1.0.1 is commit cda62a8. It mends the final bench's failing workload
+seeds, adds assertions over past cycles in every slice with a mutant for
+each, adds the run sweep_dr9, checks the sweep's turn count in every slice,
+runs CI in three lanes and corrects the documents against the runs. None of
+it changes an input of a layout: the assertions stand outside synthesis,
+and both synthesized slice netlists are byte-identical to release 1.0's, so
+no layout stage after synthesis runs again.
+
+It was cloned into an empty folder with build/ empty, and ``make signoff``
+ran from 02:15:28 to 04:04:29 UTC on 2026-12-24 (1 hour 49 minutes), beside
+the ECO trials of runs/final_eco.rst, as runs release-101-slice,
+release-101-engine, release-101-final-slice and release-101-final-engine.
+The target printed the verdicts below.
+
+.. code-block:: text
+
+   mvcc_slice           SIGNOFF PASS mvcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   mvcc_engine          SIGNOFF OPEN mvcc_engine (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   mvcc_slice_final     SIGNOFF PASS mvcc_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   mvcc_engine_final    SIGNOFF OPEN mvcc_engine_final (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
+
+Every own script of the target passed, the hint-mutant proof and its
+self-test included, and the own IR check gave the same stand-in figures as
+release 1.0 (0.525% and 0.559% at the base top, 1.190% and 1.047% with the
+slice's drop; 0.522% and 0.548%, 0.912% and 0.919% in the final).
+
+Every figure of the table of section 3 is the same in this run: setup
++61.9, +29.0, +20.1 and +30.1 ps, hold +8.9, +6.8, +2.4 and +3.7 ps, port
+skew 19.9, 41.0, 36.8 and 37.9 ps, IR drop 0.66, 2.88, 0.39 and 2.80%,
+utilization 54.2, 72.3, 54.9 and 72.3%, power 114.7, 492.4, 111.2 and 471.3
+mW, 1,553 and 1,545 operations per 1,000 cycles and a latency of 16. The
+mutant and coverage figures are the same too (93.3% and 100%, 96.7% and 95%,
+93.3% and 100%, 93.3% and 95%; coverage 100%), with the survivors of release
+1.0 (base slice 2 and 10, engine 2 and 91, final slice 2 and 11, final top
+2, 30 and 92), although the draw of the final top changed with the patched
+RTL's new lines. Its mutant 90, of the sweep's turn count in slice 1, lived
+in the CI run of fc0117d and is caught since sweep_hint checks the count in
+every slice.
+
+The port skew of the final top in the table, 37.9 ps, is the largest over
+its modes, and it is that of shift mode, whose limit is 500 ps. In
+functional mode, against the limit of 45.45 ps, the final top's skew is
+29.8 ps at SS, 26.2 at TT and 26.8 at FF, as the integration datasheet
+gives it (sign-off report of release-101-final-engine, port_skew/func).
+The base top's 41.0 ps is its functional figure.

@@ -498,3 +498,13 @@ Records of the runs stand beside this table.
      - 0 (router); sign-off DRC not run
      - 41,379 cells
      - final_eco.rst
+   * - release-101
+     - both levels, both revisions
+     - release 1.0.1, make signoff from a clean clone of cda62a8: the same four verdicts as release-1 (slices PASS, tops OPEN on the IR tool row), every own script passed
+     - as release-1
+     - 0
+     - as release-1
+     - as release-1
+     - 0 (sign-off DRC passed)
+     - as release-1
+     - release.rst
