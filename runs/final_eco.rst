@@ -2,9 +2,9 @@
 .. final_eco.rst  Final drop as an ECO of the base slice, trials
 .. ----------------------------------------------------------------------------
 
-==============================================
+==================================================
 Runs final-eco-slice-1 to 4: the slice as an ECO
-==============================================
+==================================================
 
 1 Method
 ========
