@@ -582,9 +582,11 @@ the workload with seeds 4 and 7.
 4.4 Assertion mutants
 ---------------------
 
-``make assert-mutants`` passed on 2026-12-24 in 226 s, in the CI run of
-commit fc0117d from a clean clone. Every mutant failed on its own
-assertion, and the unchanged base and final trees passed the same runs.
+``make assert-mutants`` passed on 2026-12-24 in 226 s with 14 mutants, in
+the CI run of commit fc0117d from a clean clone, and in 265 s with the 16
+of today's list (the two of sweep_dr9 added) in the CI run of 7e44ec6.
+Every mutant failed on its own assertion, and the unchanged base and final
+trees passed the same runs.
 Three of the mutants pass the bench itself and are seen only by their
 assertion: the sweep's raise of F dropped, the gate on W tied high and a
 round begun by the change of L itself. The gate on W tied high is not
