@@ -61,8 +61,11 @@ if {[info exists ::env(CTS_BALANCE_TCL)] && $::env(CTS_BALANCE_TCL) ne ""} {
 # Repair on extracted wires
 # ============================================================================
 
+# ECO_ROUTED_ARGS adds options to the first repair, which the final
+# drop's ECO takes to go on with rounds while setup still misses
 lassign $::env(ECO_MARGINS) setup_margin hold_margin
-repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+set routed_args [expr {[info exists ::env(ECO_ROUTED_ARGS)] ? $::env(ECO_ROUTED_ARGS) : {}}]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$routed_args \
   -hold_args $::env(HOLD_REPAIR_OPTIONS) -extract_args [list -ext_model_file $::env(ECO_RCX)]
 
 # The flow's constraints time the functional clocks with the scan ports

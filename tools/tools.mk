@@ -63,3 +63,13 @@ simulate = $(SIM_EXE) sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
 # $(call equivalence,JOB,LOG): a job file in the job's own folder
 equivalence = $(EQUIV_EXE) --config $(1) > $(2) 2>&1
+
+# ============================================================================
+# ECO of the final drop
+# ============================================================================
+
+# The new cells' global placement leaves registers where the wires put them
+# and changes no cell, and the routed repair of the ECO goes on with rounds
+# for any gain while setup misses
+PNR_ECO_PLACE_ARGS  = -skip_register_spreading -keep_resize_below_overflow 0
+PNR_ECO_ROUTED_ARGS = -all_gains -more_rounds
