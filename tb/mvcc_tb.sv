@@ -1001,12 +1001,16 @@ module mvcc_tb;
       end
     endtask
 
+    // A watermark that leaves the commit port makes superseded versions due,
+    // and host_tick queues their reclaims only at the next edge, so a quiet
+    // point also needs none of them due
     task wait_quiet(input int limit);
       int n = 0;
       while (!(pending[0].size() == 0 && pending[1].size() == 0 && lane_queue[0].size() == 0 &&
                lane_queue[1].size() == 0 && priority_queue[0].size() == 0 &&
                priority_queue[1].size() == 0 && cmt_queue.size() == 0 &&
-               txns[0].size() == 0 && txns[1].size() == 0)) begin
+               txns[0].size() == 0 && txns[1].size() == 0 &&
+               !(gc_list.size() > 0 && gc_list[0].ts < model.watermark))) begin
         @(posedge clk);
         n++;
         if (n > limit) begin
@@ -1068,9 +1072,16 @@ module mvcc_tb;
       rst_core_cmd = 1'b1;
     endtask
 
+    // Both resets fall a quarter period before the first edge, as in the
+    // power-up run. A reset that is already low at time 0 makes no edge, and
+    // the AXI synchronizer, whose clock stops while both resets are
+    // asserted, would then keep its start state.
     task power_up();
+      #(quarter_ns);
       rst_core_cmd = 1'b0;
       rst_axi_cmd = 1'b0;
+      rst_core_n = 1'b0;
+      rst_axi_n = 1'b0;
       wait_cycles(18);
       checks_on = 1;
       wait_cycles(4);
@@ -2862,11 +2873,11 @@ module mvcc_tb;
     scan_mode = 1'b0;
     scan_in = '0;
 
-    // The power-up run asserts its resets itself, from the random start
+    // Every run asserts its resets after time 0, from the start state
     rst_core_cmd = (test_name == "powerup");
     rst_axi_cmd = (test_name == "powerup");
-    rst_core_n = rst_core_cmd;
-    rst_axi_n = rst_axi_cmd;
+    rst_core_n = 1'b1;
+    rst_axi_n = 1'b1;
 
     gen_on = 0;
     gen_next_wm = 0;
