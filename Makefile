@@ -342,12 +342,40 @@ route-final-mvcc_engine: route-mvcc_engine
 views-final: route-final-mvcc_slice
 	$(MAKE) -f flow/views.mk views REVISION=final
 
-# The final slice as an ECO of the base slice's routed database, beside the
-# relaid final drop (runs/final_eco.rst); not yet signed off
-.PHONY: eco-final-mvcc_slice
-eco-final-mvcc_slice: route-mvcc_slice final-tree
-	$(MAKE) -f flow/flow.mk DESIGN=mvcc_slice REVISION=final FINAL_METHOD=eco \
-	  BUILD=$(abspath $(OUT))/eco_final_mvcc_slice final
+# The [frozen] except list of each final level names the cells of the base
+# that its ECO removed or moved and the registers and clock buffers that it
+# added. eco-except writes the lists from the layouts, and
+# eco-except-check fails where a committed list is not the layout's.
+ECO_EXCEPT       = $(addprefix eco-except-,$(LEVELS))
+ECO_EXCEPT_CHECK = $(addprefix eco-except-check-,$(LEVELS))
+.PHONY: eco-except $(ECO_EXCEPT) $(ECO_EXCEPT_CHECK) eco-except-check eco-except-selftest
+
+# $(call eco_except,LEVEL,OUTPUT)
+eco_except = python3 flow/common/eco_except.py $(OUT)/$(1)/final.def $(OUT)/final_$(1)/final.def \
+  --output $(2) --record $(OUT)/final_$(1)/reports/eco_except.txt
+
+$(ECO_EXCEPT): eco-except-%:
+	$(call eco_except,$*,signoff/$*_final.eco.toml)
+	cat $(OUT)/final_$*/reports/eco_except.txt
+
+eco-except: $(ECO_EXCEPT)
+
+$(ECO_EXCEPT_CHECK): eco-except-check-%:
+	$(call eco_except,$*,$(OUT)/final_$*/eco_except.toml)
+	diff -q signoff/$*_final.eco.toml $(OUT)/final_$*/eco_except.toml
+	@echo "eco-except-check-$*: the committed list is the layout's"
+
+eco-except-check: $(ECO_EXCEPT_CHECK)
+
+# The check must fail on a list that lacks one removed cell of the slice
+ECO_EXCEPT_BAD = $(OUT)/own_checks_final/eco_except
+eco-except-selftest:
+	@mkdir -p $(ECO_EXCEPT_BAD)
+	awk '/^  # removed/ {skip = 1; print; next} skip == 1 {skip = 0; next} {print}' \
+	  signoff/mvcc_slice_final.eco.toml > $(ECO_EXCEPT_BAD)/short.toml
+	$(call eco_except,mvcc_slice,$(ECO_EXCEPT_BAD)/layout.toml)
+	! diff -q $(ECO_EXCEPT_BAD)/short.toml $(ECO_EXCEPT_BAD)/layout.toml
+	@echo "eco-except-selftest: a list short of one removed cell was rejected"
 
 # Views for chip integration of each revision, built into build/handoff
 .PHONY: handoff handoff-base handoff-final

@@ -26,9 +26,12 @@ STAMPS  := $(BUILD)/stamps
 LOGS    := $(BUILD)/logs
 REPORTS := $(BUILD)/reports
 
-# The final revision's eco stage starts from the base's database patched
-# with the changed cones, the base's from its own routed database
-FINAL_METHOD ?= relayout
+# The final revision is an ECO of the base's routed database: its eco
+# stage starts from the base's database patched with the changed cones, the
+# base's from its own routed database. FINAL_METHOD = relayout lays the
+# final drop out again from synthesis on the base's floorplan instead, as
+# releases up to 1.0.1 did.
+FINAL_METHOD ?= eco
 ifeq ($(REVISION)-$(FINAL_METHOD),final-eco)
 BASE_BUILD    := $(ROOT)/build/$(DESIGN)
 ECO_START     := $(BUILD)/patched.odb
@@ -91,7 +94,7 @@ CTS_VARIABLES       = $(COMMON_VARIABLES) $(call stage_variables,cts) CLOCK_WIRE
                       CTS_BALANCE_TCL CTS_SLICE_INSERTION
 GRT_VARIABLES       = $(COMMON_VARIABLES) $(call stage_variables,grt) GRT_HOLD_SLACK_MARGIN
 ROUTE_VARIABLES     = $(COMMON_VARIABLES) $(call stage_variables,route) ROUTE_REPAIR_MARGINS HOLD_REPAIR_OPTIONS
-ECO_VARIABLES       = $(COMMON_VARIABLES) ECO_MARGINS ECO_MODES HOLD_REPAIR_OPTIONS CTS_BALANCE_TCL CTS_SLICE_INSERTION \
+ECO_VARIABLES       = $(COMMON_VARIABLES) ECO_MARGINS ECO_MODES ECO_ROUTED_ARGS HOLD_REPAIR_OPTIONS CTS_BALANCE_TCL CTS_SLICE_INSERTION \
                       MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 FINAL_VARIABLES     = $(COMMON_VARIABLES) $(call stage_variables,final)
 
@@ -304,13 +307,28 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sha
 # nearest chain, and the touched nets are routed again. The eco stage that
 # follows repairs timing on the patched database as on the base's.
 ifeq ($(REVISION)-$(FINAL_METHOD),final-eco)
-# New flops taken by one clock leaf, at most, and the new cells' placement:
-# the global placer's density for them alone, routability driven, and the
-# routing layers' reserve for the detailed router in the patch's routes
-ECO_LEAF_LOADS         ?= 4
+# New flops are grouped by place, up to ECO_CLOCK_GROUP within
+# ECO_CLOCK_RADIUS um. A group of at most ECO_LEAF_LOADS flops that near a
+# leaf joins it. A larger group gets a leaf buffer of its own on a nearby
+# leaf or on its parent, whichever brings it nearest the mean clock arrival
+# of the base's registers, counting ECO_CLOCK_BUFFER_DELAY ps for the new
+# buffer and ECO_CLOCK_PS_PER_UM for each um away. The new gates are spread
+# by the global placer around the locked base, timing driven, and repaired
+# on global routes, then together with the base's cells on the paths that
+# still miss (ECO_REPAIR_BASE). The eco stage goes on with routed rounds
+# while setup misses (ECO_ROUTED_ARGS).
+ECO_CLOCK_GROUP        ?= 16
+ECO_CLOCK_RADIUS       ?= 12
+ECO_LEAF_LOADS         ?= 2
+ECO_PARENT_STRENGTH    ?= 4
+ECO_CLOCK_BUFFER_DELAY ?= 50
+ECO_CLOCK_PS_PER_UM    ?= 0.5
 ECO_GLOBAL_PLACE       ?= 0.55
-ECO_GLOBAL_PLACE_ARGS  ?= -routability_driven
+ECO_GLOBAL_PLACE_ARGS  ?= -routability_driven -timing_driven $(PNR_ECO_PLACE_ARGS)
 ECO_LAYER_ADJUSTMENT   ?= 0.10
+ECO_REPAIR_BASE        ?= 1
+ECO_REPAIR_PARASITICS  ?= global_routing
+ECO_ROUTED_ARGS        ?= $(PNR_ECO_ROUTED_ARGS)
 
 PATCH_LIBS  = $(call corner_libs,SS)
 PATCH_FILES = $(BASE_BUILD)/eco.odb $(BASE_BUILD)/synth.v $(BUILD)/synth.v $(PATCH_LIBS) \
@@ -318,7 +336,7 @@ PATCH_FILES = $(BASE_BUILD)/eco.odb $(BASE_BUILD)/synth.v $(BUILD)/synth.v $(PAT
               $(call named_files,$(GRT_VARIABLES))
 
 $(STAMPS)/patch.sha: $(BUILD)/synth.v FORCE
-	$(call stamp,$(PATCH_FILES),$(GRT_VARIABLES) ECO_LEAF_LOADS ECO_GLOBAL_PLACE ECO_GLOBAL_PLACE_ARGS ECO_LAYER_ADJUSTMENT)
+	$(call stamp,$(PATCH_FILES),$(GRT_VARIABLES) ECO_CLOCK_GROUP ECO_CLOCK_RADIUS ECO_LEAF_LOADS ECO_PARENT_STRENGTH ECO_CLOCK_BUFFER_DELAY ECO_CLOCK_PS_PER_UM ECO_GLOBAL_PLACE ECO_GLOBAL_PLACE_ARGS ECO_LAYER_ADJUSTMENT ECO_REPAIR_BASE ECO_REPAIR_PARASITICS)
 
 patch: $(BUILD)/patched.odb
 
@@ -331,10 +349,11 @@ $(BUILD)/patched.odb: $(STAMPS)/patch.sha
 	  > $(LOGS)/eco_cones.log 2>&1)
 	@head -n 5 $(REPORTS)/eco_cones.txt
 	$(call timed,patch,ECO_BASE=$(BASE_BUILD)/eco.odb ECO_EDITS=$(BUILD)/eco_edits.tcl ECO_OUTPUT=$@ \
-	  ECO_REPORTS=$(REPORTS) ECO_REPORT=$(REPORTS)/eco_apply.txt ECO_TOUCHED=$(REPORTS)/eco_touched.txt \
-	  ECO_CLOCK_PORT=clk ECO_LEAF_LOADS=$(ECO_LEAF_LOADS) FILL_CELLS="$(FILLERS)" \
+	  ECO_REPORTS=$(REPORTS) ECO_REPORT=$(REPORTS)/eco_apply.txt ECO_TOUCHED=$(REPORTS)/eco_touched.txt ECO_DEF=$(BUILD)/placed.def \
+	  ECO_CLOCK_PORT=clk ECO_LEAF_LOADS=$(ECO_LEAF_LOADS) ECO_CLOCK_GROUP=$(ECO_CLOCK_GROUP) ECO_CLOCK_RADIUS=$(ECO_CLOCK_RADIUS) ECO_PARENT_STRENGTH=$(ECO_PARENT_STRENGTH) \
+	  ECO_CLOCK_BUFFER_DELAY=$(ECO_CLOCK_BUFFER_DELAY) ECO_CLOCK_PS_PER_UM=$(ECO_CLOCK_PS_PER_UM) FILL_CELLS="$(FILLERS)" \
 	  ECO_GLOBAL_PLACE=$(ECO_GLOBAL_PLACE) ECO_GLOBAL_PLACE_ARGS="$(ECO_GLOBAL_PLACE_ARGS)" \
-	  ECO_LAYER_ADJUSTMENT=$(ECO_LAYER_ADJUSTMENT) \
+	  ECO_LAYER_ADJUSTMENT=$(ECO_LAYER_ADJUSTMENT) ECO_REPAIR_BASE=$(ECO_REPAIR_BASE) ECO_REPAIR_PARASITICS=$(ECO_REPAIR_PARASITICS) \
 	  ECO_SLOW_LIBS="$(call corner_libs,SS)" ECO_FAST_LIBS="$(call corner_libs,FF)" ECO_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  ECO_CONSTRAINTS=$(BUILD)/synth.sdc ECO_MARGINS="$(ECO_MARGINS)" ECO_DONT_USE="$(CELLS_NOT_USED)" \
 	  $(PIN) $(call pnr_script,$(ROOT)/flow/common/eco_apply.tcl,$(LOGS)/patch.log,$(NUM_CORES)))
@@ -344,8 +363,9 @@ endif
 # ECO on the routed database: the level's clock balance again on the
 # extracted wires, then repair rounds that route what they touch. The
 # result takes the routed database's place for the final stage.
-ECO_MARGINS ?= $(ROUTE_REPAIR_MARGINS)
-ECO_MODES   ?=
+ECO_MARGINS     ?= $(ROUTE_REPAIR_MARGINS)
+ECO_MODES       ?=
+ECO_ROUTED_ARGS ?=
 FILLERS = $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
             $(foreach size,1 2 4 6 10,DECAPx$(size)_ASAP7_75t_$(vt)))
 
@@ -358,7 +378,7 @@ $(BUILD)/eco.odb: $(STAMPS)/eco.sha
 	  ECO_SLOW_LIBS="$(call corner_libs,SS)" ECO_FAST_LIBS="$(call corner_libs,FF)" \
 	  ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RCX=$(PLATFORM_DIR)/rcx_patterns.rules \
 	  ECO_CONSTRAINTS=$(BUILD)/synth.sdc ECO_MARGINS="$(ECO_MARGINS)" ECO_MODES="$(ECO_MODES)" ECO_REPORTS=$(REPORTS) \
-	  FILL_CELLS="$(FILLERS)" \
+	  ECO_ROUTED_ARGS="$(ECO_ROUTED_ARGS)" FILL_CELLS="$(FILLERS)" \
 	  $(PIN) $(call pnr_script,$(TOOLS_DIR)/eco.tcl,$(LOGS)/eco.log,$(NUM_CORES)))
 	@grep -h "^eco:\|cts_balance: after\|cts_balance: before" $(LOGS)/eco.log
 	cp $(BUILD)/eco.odb $(ORFS_RESULTS)/5_route.odb

@@ -224,6 +224,25 @@ if {[info exists ::env(ECO_NETLIST)]} {
 }
 
 # ============================================================================
+# Timing views
+# ============================================================================
+
+# Loaded ahead of the placement, whose global step can weigh the nets of
+# the new cones by their slack
+define_corners slow fast
+foreach library $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $library
+}
+source $::env(ECO_RC)
+set ::clock_tree_built 1
+source $::env(ECO_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(ECO_DONT_USE)
+
+# ============================================================================
 # Placement of the new cells
 # ============================================================================
 
@@ -289,12 +308,18 @@ foreach inst [$block getInsts] {
 }
 # The new cells are spread by the global placer from those places, around
 # the locked base, so that they take free room rather than the nearest
+# Only the new gates are sized and buffered, in placement and in repair:
+# the base's cells keep their masters, so that what the patch does not
+# change keeps its timing
+set_dont_touch [get_cells *]
+unset_dont_touch [get_cells eco_cell_*]
 if {[info exists ::env(ECO_GLOBAL_PLACE)] && $::env(ECO_GLOBAL_PLACE) ne ""} {
   global_placement -skip_initial_place -density $::env(ECO_GLOBAL_PLACE) -pad_left 1 -pad_right 1 \
     {*}[expr {[info exists ::env(ECO_GLOBAL_PLACE_ARGS)] ? $::env(ECO_GLOBAL_PLACE_ARGS) : {}}]
 }
 detailed_placement
 check_placement -verbose
+unset_dont_touch [get_cells *]
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -363,45 +388,174 @@ proc nearest {items x y} {
   return $best
 }
 
-set leaves_of [dict create]
-set leaf_loads [dict create]
+# New flops of one clock source are grouped by place. A group takes a leaf
+# buffer of its own, a copy of the nearest leaf's driver on the same parent
+# net, so that it sits at the same level of the tree as its neighbours and
+# no leaf of the base gains a long wire. A lone flop beside a leaf joins
+# that leaf, as does every flop of a leaf that a clock gate drives.
+proc leaf_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return {}
+}
+
+set groups_of [dict create]
 foreach flop $new_flops {
   lassign $flop inst source
-  if {![dict exists $leaves_of $source]} {
-    if {$source eq "port"} {
-      set source_net [[$block findBTerm $::env(ECO_CLOCK_PORT)] getNet]
-    } else {
-      set source_net [[[inst_of $source] findITerm GCLK] getNet]
+  lassign [$inst getLocation] x y
+  set groups {}
+  if {[dict exists $groups_of $source]} {
+    set groups [dict get $groups_of $source]
+  }
+  set chosen -1
+  set index 0
+  foreach group $groups {
+    lassign $group group_x group_y members
+    if {[llength $members] < $::env(ECO_CLOCK_GROUP)
+        && abs($group_x - $x) + abs($group_y - $y) <= $::env(ECO_CLOCK_RADIUS) * 1000} {
+      set chosen $index
+      break
     }
-    set items {}
-    foreach net [clock_leaves $source_net] {
-      set point [driver_location $net]
-      if {$point ne {}} {
-        lappend items [list $net {*}$point]
+    incr index
+  }
+  if {$chosen < 0} {
+    lappend groups [list $x $y [list $inst]]
+  } else {
+    lassign [lindex $groups $chosen] group_x group_y members
+    lappend members $inst
+    set count [llength $members]
+    set group_x [expr {$group_x + ($x - $group_x) / $count}]
+    set group_y [expr {$group_y + ($y - $group_y) / $count}]
+    lset groups $chosen [list $group_x $group_y $members]
+  }
+  dict set groups_of $source $groups
+}
+
+# Clock arrivals on the placed design, in ps
+estimate_parasitics -placement
+proc driver_arrival {iterm} {
+  set pin [get_pins -quiet "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+  set arrival [get_property $pin arrival_max_rise]
+  return [expr {[string is double -strict $arrival] && abs($arrival) < 1e6 ? $arrival : 1e9}]
+}
+set arrivals {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6 && ![string match eco_* [get_full_name $pin]]} {
+    lappend arrivals $arrival
+  }
+}
+set target_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts "eco_apply: mean clock arrival of [llength $arrivals] register pins [format %.1f $target_arrival] ps"
+
+set buffer_count 0
+set new_clock_buffers {}
+set leaf_loads [dict create]
+set parent_loads [dict create]
+dict for {source groups} $groups_of {
+  if {$source eq "port"} {
+    set source_net [[$block findBTerm $::env(ECO_CLOCK_PORT)] getNet]
+  } else {
+    set source_net [[[inst_of $source] findITerm GCLK] getNet]
+  }
+  set items {}
+  foreach net [clock_leaves $source_net] {
+    set point [driver_location $net]
+    if {$point ne {}} {
+      lappend items [list $net {*}$point]
+    }
+  }
+  if {[llength $items] == 0} {
+    error "eco_apply: no clock leaf under $source"
+  }
+  foreach group $groups {
+    lassign $group x y members
+    set leaf [nearest $items $x $y]
+    set driver [leaf_driver $leaf]
+    set buffered [regexp {^(BUF|CLKBUF)} [[[$driver getInst] getMaster] getName]]
+    lassign [driver_location $leaf] leaf_x leaf_y
+    set near [expr {abs($leaf_x - $x) + abs($leaf_y - $y) <= $::env(ECO_CLOCK_RADIUS) * 1000}]
+    set loads [expr {[dict exists $leaf_loads [$leaf getName]] ? [dict get $leaf_loads [$leaf getName]] : 0}]
+    if {!$buffered || ($near && $loads + [llength $members] <= $::env(ECO_LEAF_LOADS))} {
+      dict incr leaf_loads [$leaf getName] [llength $members]
+      foreach inst $members {
+        [$inst findITerm CLK] connect $leaf
+        puts $report "clock [$inst getName] [$leaf getName]"
+      }
+      touch $leaf
+      continue
+    }
+    # The new buffer hangs on a leaf near the group or on that leaf's parent,
+    # whichever brings its flops nearest the mean clock arrival of the base's
+    # registers. A parent must have a strong driver and takes one new buffer.
+    set parent {}
+    set best_error {}
+    foreach item $items {
+      lassign $item net item_x item_y
+      set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+      if {$distance > 2 * $::env(ECO_CLOCK_RADIUS) * 1000} {
+        continue
+      }
+      set net_driver [leaf_driver $net]
+      if {![regexp {^BUFx([0-9]+)} [[[$net_driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set upper_net [[[$net_driver getInst] findITerm A] getNet]
+      foreach candidate [list $net $upper_net] {
+        set candidate_driver [leaf_driver $candidate]
+        if {$candidate_driver eq {} || [dict exists $parent_loads [$candidate getName]]
+            || ![regexp {^BUFx([0-9]+)} [[[$candidate_driver getInst] getMaster] getName] -> strength]
+            || $strength < $::env(ECO_PARENT_STRENGTH)} {
+          continue
+        }
+        set error [expr {abs([driver_arrival $candidate_driver] + $::env(ECO_CLOCK_BUFFER_DELAY) - $target_arrival)
+                         + $distance * 1e-3 * $::env(ECO_CLOCK_PS_PER_UM)}]
+        if {$best_error eq {} || $error < $best_error} {
+          set best_error $error
+          set parent $candidate
+          set driver $net_driver
+        }
       }
     }
-    if {[llength $items] == 0} {
-      error "eco_apply: no clock leaf under $source"
+    if {$parent eq {}} {
+      set parent $leaf
     }
-    dict set leaves_of $source $items
-  }
-  lassign [$inst getLocation] x y
-  set items {}
-  foreach item [dict get $leaves_of $source] {
-    set name [[lindex $item 0] getName]
-    if {![dict exists $leaf_loads $name] || [dict get $leaf_loads $name] < $::env(ECO_LEAF_LOADS)} {
-      lappend items $item
+    dict set parent_loads [$parent getName] 1
+    incr buffer_count
+    set buffer [odb::dbInst_create $block [[$driver getInst] getMaster] eco_clkbuf_$buffer_count]
+    set net [odb::dbNet_create $block eco_clknet_$buffer_count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    touch $parent
+    touch $net
+    foreach inst $members {
+      [$inst findITerm CLK] connect $net
+      puts $report "clock [$inst getName] [$net getName] [[$buffer getMaster] getName] beside [$leaf getName]"
     }
+    lappend new_clock_buffers $buffer
+    lappend new_insts $buffer
   }
-  set leaf [nearest $items $x $y]
-  if {$leaf eq {}} {
-    error "eco_apply: every clock leaf under $source has taken its new loads"
-  }
-  dict incr leaf_loads [$leaf getName]
-  [$inst findITerm CLK] connect $leaf
-  touch $leaf
-  puts $report "clock [$inst getName] [$leaf getName]"
 }
+
+# The new leaf buffers are legalized with every other cell in place
+set others {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_clock_buffers $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend others $inst
+  }
+}
+detailed_placement
+foreach inst $others {
+  $inst setPlacementStatus PLACED
+}
+puts "eco_apply: $buffer_count clock leaf buffers added for [llength $new_flops] new flops"
 
 # A new flop goes into the chain right ahead of the nearest flop of the
 # base: it takes over that flop's SI net, whatever buffers the link holds,
@@ -432,6 +586,12 @@ foreach flop $new_flops {
   puts $report "scan [$inst getName] -> [$after getName]"
 }
 
+# A trial of the placement alone stops ahead of the repair
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL) eq "placement"} {
+  write_db $::env(ECO_OUTPUT).trial.odb
+  exit 0
+}
+
 # ============================================================================
 # Timing repair of the patched cones
 # ============================================================================
@@ -448,31 +608,35 @@ foreach name [dict keys $touched_nets] {
 }
 global_route -end_incremental
 
-define_corners slow fast
-foreach library $::env(ECO_SLOW_LIBS) {
-  read_liberty -corner slow $library
-}
-foreach library $::env(ECO_FAST_LIBS) {
-  read_liberty -corner fast $library
-}
-source $::env(ECO_RC)
-set ::clock_tree_built 1
-source $::env(ECO_CONSTRAINTS)
-set_propagated_clock [all_clocks]
-set_dont_use $::env(ECO_DONT_USE)
 
 set before_repair [dict create]
 foreach inst [$block getInsts] {
   dict set before_repair [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
-# Only the new cells are sized and buffered: the base's cells keep their
-# masters, so that what the patch does not change keeps its timing
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells eco_cell_*]
-estimate_parasitics -placement
+estimate_parasitics -$::env(ECO_REPAIR_PARASITICS)
 lassign $::env(ECO_MARGINS) setup_margin hold_margin
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# A second round may also size and buffer the base's cells, but only those
+# on the worst path to each endpoint that still misses
+set missing [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]
+if {[llength $missing] > 0 && $::env(ECO_REPAIR_BASE)} {
+  set path_cells {}
+  foreach path_end $missing {
+    foreach pin [[$path_end path] pins] {
+      if {![$pin is_top_level_port]} {
+        lappend path_cells [$pin instance]
+      }
+    }
+  }
+  set path_cells [lsort -unique $path_cells]
+  puts "eco_apply: [llength $missing] endpoints miss after the first repair, [llength $path_cells] cells on their paths"
+  unset_dont_touch $path_cells
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_OPTIONS)
 unset_dont_touch [get_cells *]
 
@@ -580,3 +744,6 @@ puts $touched [join [dict keys $touched_nets] \n]
 close $touched
 puts "eco_apply: [llength $new_insts] cells added, [llength $removed] removed, $moved_endpoints endpoints moved, $rerouted nets rerouted"
 write_db $::env(ECO_OUTPUT)
+if {[info exists ::env(ECO_DEF)]} {
+  write_def $::env(ECO_DEF)
+}

@@ -427,12 +427,14 @@ def main():
     for net in new.driver:
         if len(set(new_signature[net])) < 2:
             continue
-        # The net nearest its cone is taken: not a port's, and not one that
-        # a buffer or an inverter pair of the layout's repair drives
+        # The earliest copy is taken: not a port's, then the fewest gate
+        # levels, since the layout's repair chains of buffers and inverters
+        # carry the same function several levels later
         matches = [match for match in layout_by_signature.get(new_signature[net], ())
                    if layout_support[match] == new_support[net] and layout_depth[match] <= new_depth[net] + DEPTH_ALLOWANCE]
         if matches:
             reused[net] = min(matches, key=lambda match: (match in layout.ports,
+                                                          layout_depth[match],
                                                           layout.driver[match][0].startswith(('BUF', 'INV', 'HB')),
                                                           match))
     net_map.update(reused)
