@@ -42,6 +42,27 @@ equivalence_job = { \
   echo "report_json: '$(basename $(notdir $(1))).json'"; \
   echo "log_file: '$(basename $(notdir $(1))).log'"; } > $(1)
 
+# $(call equivalence_pair_job,JOB,TOP,LIBS,CLOCKS,OLD,NEW,THREADS,SECONDS): two
+# netlists of one design compared register by register, with every compare
+# point where they differ in the report (JOB's name with .json, the log
+# with .log). All paths are real ones.
+equivalence_pair_job = { \
+  echo "input_paths: ['$(strip $(5))', '$(strip $(6))']"; \
+  echo "verilog_design1_top: '$(strip $(2))'"; \
+  echo "verilog_design2_top: '$(strip $(2))'"; \
+  echo "liberty_files: [$(call equivalence_list,$(3))]"; \
+  echo "registers: paired"; \
+  echo "clock: [$(call equivalence_list,$(4))]"; \
+  echo "threads: $(strip $(7))"; \
+  echo "budget_wall_s: $(strip $(8))"; \
+  echo "max_reported_differences: 1000000"; \
+  echo "report_json: '$(basename $(strip $(1))).json'"; \
+  echo "log_file: '$(basename $(strip $(1))).log'"; } > $(1)
+
+# $(call equivalence_points,REPORT,OUT): the unequal points of a pair job as
+# endpoint keys of the flow's ECO, one a line
+equivalence_points = python3 $(TOOLS_DIR)/equiv_points.py $(1) > $(2)
+
 # Exit code of a proof that found a difference
 EQUIV_UNEQUAL_EXIT = 1
 
