@@ -17,6 +17,7 @@ FLOW_HOME    ?= /opt/orfs/flow
 PLATFORM_DIR  = $(FLOW_HOME)/platforms/$(PLATFORM)
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/tools/equiv.mk
 include $(ROOT)/flow/$(DESIGN)/config.mk
 
 # The final drop is laid out from the patched copy of the tree into a
@@ -329,14 +330,28 @@ ECO_LAYER_ADJUSTMENT   ?= 0.10
 ECO_REPAIR_BASE        ?= 1
 ECO_REPAIR_PARASITICS  ?= global_routing
 ECO_ROUTED_ARGS        ?= $(PNR_ECO_ROUTED_ARGS)
+ECO_CLOCK_PORT         ?= clk
+ECO_HOLD_BASE_NETS     ?=
+
+# A level that sets ECO_PROVE_CHANGES takes the changed endpoints from a
+# proof of the base's and the final's synthesized netlists, registers paired
+# by name, rather than from the random comparison. The proof gives no answer
+# where the final adds registers.
+ECO_PROVE_CHANGES ?=
+ECO_PROOF_SECONDS ?= 900
+ECO_POINTS         = $(if $(ECO_PROVE_CHANGES),$(BUILD)/eco_points.txt)
+ECO_PROOF          = $(realpath $(BUILD))/eco_proof
 
 PATCH_LIBS  = $(call corner_libs,SS)
 PATCH_FILES = $(BASE_BUILD)/eco.odb $(BASE_BUILD)/synth.v $(BUILD)/synth.v $(PATCH_LIBS) \
               $(ROOT)/flow/common/eco_cones.py $(ROOT)/flow/common/eco_apply.tcl $(TOOLS_DIR)/tools.mk \
+              $(if $(ECO_PROVE_CHANGES),$(TOOLS_DIR)/equiv.mk $(TOOLS_DIR)/equiv_points.py) \
               $(call named_files,$(GRT_VARIABLES))
 
 $(STAMPS)/patch.sha: $(BUILD)/synth.v FORCE
-	$(call stamp,$(PATCH_FILES),$(GRT_VARIABLES) ECO_CLOCK_GROUP ECO_CLOCK_RADIUS ECO_LEAF_LOADS ECO_PARENT_STRENGTH ECO_CLOCK_BUFFER_DELAY ECO_CLOCK_PS_PER_UM ECO_GLOBAL_PLACE ECO_GLOBAL_PLACE_ARGS ECO_LAYER_ADJUSTMENT ECO_REPAIR_BASE ECO_REPAIR_PARASITICS)
+	$(call stamp,$(PATCH_FILES),$(GRT_VARIABLES) ECO_CLOCK_PORT ECO_CLOCK_GROUP ECO_CLOCK_RADIUS ECO_LEAF_LOADS \
+	  ECO_PARENT_STRENGTH ECO_CLOCK_BUFFER_DELAY ECO_CLOCK_PS_PER_UM ECO_GLOBAL_PLACE ECO_GLOBAL_PLACE_ARGS \
+	  ECO_LAYER_ADJUSTMENT ECO_HOLD_BASE_NETS ECO_PROVE_CHANGES ECO_REPAIR_BASE ECO_REPAIR_PARASITICS)
 
 patch: $(BUILD)/patched.odb
 
@@ -344,16 +359,26 @@ $(BUILD)/patched.odb: $(STAMPS)/patch.sha
 	@mkdir -p $(LOGS) $(REPORTS)
 	printf 'read_db %s\nwrite_verilog %s\n' $(BASE_BUILD)/eco.odb $(BUILD)/base_layout.v > $(BUILD)/base_layout.tcl
 	$(PIN) $(call pnr_script,$(BUILD)/base_layout.tcl,$(LOGS)/base_layout.log,1)
+ifneq ($(ECO_PROVE_CHANGES),)
+	$(call equivalence_pair_job,$(ECO_PROOF).yaml,$(DESIGN_NAME),$(PATCH_LIBS),$(ECO_CLOCK_PORT),\
+	  $(realpath $(BASE_BUILD)/synth.v),$(realpath $(BUILD)/synth.v),$(NUM_CORES),$(ECO_PROOF_SECONDS))
+	$(call timed,points,$(PIN) $(call equivalence,$(ECO_PROOF).yaml,$(LOGS)/eco_points.log); \
+	  test $$? -le $(EQUIV_UNEQUAL_EXIT))
+	$(call equivalence_points,$(ECO_PROOF).json,$(ECO_POINTS))
+	@echo "proof: $$(wc -l < $(ECO_POINTS)) endpoints of the final differ from the base's"
+endif
 	$(call timed,cones,python3 $(ROOT)/flow/common/eco_cones.py $(BASE_BUILD)/synth.v $(BUILD)/synth.v \
 	  $(BUILD)/base_layout.v $(PATCH_LIBS) --edits $(BUILD)/eco_edits.tcl --report $(REPORTS)/eco_cones.txt \
-	  > $(LOGS)/eco_cones.log 2>&1)
+	  $(if $(ECO_POINTS),--changed $(ECO_POINTS)) > $(LOGS)/eco_cones.log 2>&1)
 	@head -n 5 $(REPORTS)/eco_cones.txt
 	$(call timed,patch,ECO_BASE=$(BASE_BUILD)/eco.odb ECO_EDITS=$(BUILD)/eco_edits.tcl ECO_OUTPUT=$@ \
-	  ECO_REPORTS=$(REPORTS) ECO_REPORT=$(REPORTS)/eco_apply.txt ECO_TOUCHED=$(REPORTS)/eco_touched.txt ECO_DEF=$(BUILD)/placed.def \
-	  ECO_CLOCK_PORT=clk ECO_LEAF_LOADS=$(ECO_LEAF_LOADS) ECO_CLOCK_GROUP=$(ECO_CLOCK_GROUP) ECO_CLOCK_RADIUS=$(ECO_CLOCK_RADIUS) ECO_PARENT_STRENGTH=$(ECO_PARENT_STRENGTH) \
+	  ECO_REPORTS=$(REPORTS) ECO_REPORT=$(REPORTS)/eco_apply.txt ECO_TOUCHED=$(REPORTS)/eco_touched.txt \
+	  ECO_DEF=$(BUILD)/placed.def ECO_CLOCK_PORT=$(ECO_CLOCK_PORT) ECO_LEAF_LOADS=$(ECO_LEAF_LOADS) \
+	  ECO_CLOCK_GROUP=$(ECO_CLOCK_GROUP) ECO_CLOCK_RADIUS=$(ECO_CLOCK_RADIUS) ECO_PARENT_STRENGTH=$(ECO_PARENT_STRENGTH) \
 	  ECO_CLOCK_BUFFER_DELAY=$(ECO_CLOCK_BUFFER_DELAY) ECO_CLOCK_PS_PER_UM=$(ECO_CLOCK_PS_PER_UM) FILL_CELLS="$(FILLERS)" \
 	  ECO_GLOBAL_PLACE=$(ECO_GLOBAL_PLACE) ECO_GLOBAL_PLACE_ARGS="$(ECO_GLOBAL_PLACE_ARGS)" \
-	  ECO_LAYER_ADJUSTMENT=$(ECO_LAYER_ADJUSTMENT) ECO_REPAIR_BASE=$(ECO_REPAIR_BASE) ECO_REPAIR_PARASITICS=$(ECO_REPAIR_PARASITICS) \
+	  ECO_LAYER_ADJUSTMENT=$(ECO_LAYER_ADJUSTMENT) ECO_HOLD_BASE_NETS=$(ECO_HOLD_BASE_NETS) \
+	  ECO_REPAIR_BASE=$(ECO_REPAIR_BASE) ECO_REPAIR_PARASITICS=$(ECO_REPAIR_PARASITICS) \
 	  ECO_SLOW_LIBS="$(call corner_libs,SS)" ECO_FAST_LIBS="$(call corner_libs,FF)" ECO_RC=$(PLATFORM_DIR)/setRC.tcl \
 	  ECO_CONSTRAINTS=$(BUILD)/synth.sdc ECO_MARGINS="$(ECO_MARGINS)" ECO_DONT_USE="$(CELLS_NOT_USED)" \
 	  $(PIN) $(call pnr_script,$(ROOT)/flow/common/eco_apply.tcl,$(LOGS)/patch.log,$(NUM_CORES)))

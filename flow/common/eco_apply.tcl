@@ -615,6 +615,25 @@ foreach inst [$block getInsts] {
 }
 set_dont_touch [get_cells *]
 unset_dont_touch [get_cells eco_cell_*]
+# A level may hold the base's nets too, so that the repair buffers only nets
+# that a new cell drives or reads and the rest keep their routed wires
+set held_nets {}
+if {[info exists ::env(ECO_HOLD_BASE_NETS)] && $::env(ECO_HOLD_BASE_NETS) ne ""} {
+  set new_nets [dict create]
+  foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set new_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $new_nets [$net getName]]} {
+      $net setDoNotTouch 1
+      lappend held_nets $net
+    }
+  }
+}
 estimate_parasitics -$::env(ECO_REPAIR_PARASITICS)
 lassign $::env(ECO_MARGINS) setup_margin hold_margin
 repair_design
@@ -639,6 +658,9 @@ if {[llength $missing] > 0 && $::env(ECO_REPAIR_BASE)} {
 }
 repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_REPAIR_OPTIONS)
 unset_dont_touch [get_cells *]
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
 
 global_route -start_incremental
 set changed_by_repair {}

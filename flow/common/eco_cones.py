@@ -8,13 +8,18 @@ writes the edits that bring the new netlist's cones of those that differ
 into the routed layout of the old one.
 
 Usage: eco_cones.py OLD.v NEW.v LAYOUT.v LIBERTY... --edits EDITS.tcl
-                    --report REPORT.txt [--rounds N]
+                    --report REPORT.txt [--rounds N] [--changed KEYS.txt]
 
 Registers are paired by name. Each endpoint is simulated on the same random
 values of the register outputs, ports and macro outputs in both netlists;
 an endpoint whose words differ in any round has changed. The equivalence
 check of the patched layout against the new netlist is the proof; this
 comparison only chooses what to copy.
+
+With --changed, the endpoints that a proof of the two netlists found
+unequal are taken instead (one key a line: reg:NAME, icg:INSTANCE for each
+pin of a clock gate, mac:INSTANCE/PIN, out:PORT), and the simulation only
+finds the layout nets that the copied cones can reuse.
 """
 
 import argparse
@@ -346,6 +351,7 @@ def main():
     parser.add_argument('--edits', required=True)
     parser.add_argument('--report', required=True)
     parser.add_argument("--rounds", type=int, default=32)
+    parser.add_argument('--changed')
     arguments = parser.parse_args()
 
     cells = read_liberty(arguments.liberty)
@@ -360,6 +366,19 @@ def main():
         old_net, new_net = old.endpoints[key], new.endpoints[key]
         if old_net and new_net and old_support.get(old_net, frozenset()) != support_of_new.get(new_net, frozenset()):
             changed.add(key)
+
+    # A rare condition, such as one address of a wide decoder, is seldom
+    # drawn, so a proof's list replaces the guess where the flow has one
+    if arguments.changed:
+        changed = set()
+        with open(arguments.changed) as handle:
+            for key in handle.read().split():
+                keys = [key] if key in new.endpoints else []
+                if key.startswith('icg:') and not keys:
+                    keys = [other for other in new.endpoints if other.startswith(key + '/')]
+                if not keys:
+                    sys.exit('eco_cones: %s is no endpoint of the new netlist' % key)
+                changed.update(keys)
     if removed:
         sys.exit('eco_cones: endpoints of the old netlist missing from the new: %s' % ', '.join(sorted(removed)[:10]))
     touched = sorted(changed | added)

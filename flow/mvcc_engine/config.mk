@@ -201,3 +201,26 @@ export PRE_FINAL_REPORT_TCL = $(ENGINE_DIR)/final_rc.tcl
 # The slices' own layout is merged into the top's GDS. The table macros have
 # no layout of their own, as the platform ships none.
 export ADDITIONAL_GDS = $(SLICE_VIEWS)/mvcc_slice.gds
+
+# ============================================================================
+# Final drop as an ECO
+# ============================================================================
+
+# The status register's new bit shows only at one read address, which the
+# random comparison of the ECO's cones never drew, so the changed endpoints
+# come from a proof of the two synthesized netlists. The final top adds no
+# register, so registers pair one to one.
+ECO_PROVE_CHANGES = 1
+
+# On the placement estimate the base's nets into the slices read too slow,
+# and the patch's repair buffered some 200 of the base's nets that the
+# routed base meets, so it may buffer only the nets of the new cells
+ECO_HOLD_BASE_NETS = 1
+
+# The top's patch is one read multiplexer, which meets timing with room: it
+# is placed for wires and routes alone, repaired once on the placement, and
+# the routed repair keeps to its usual rounds
+ECO_GLOBAL_PLACE_ARGS = -routability_driven
+ECO_REPAIR_PARASITICS = placement
+ECO_REPAIR_BASE       = 0
+ECO_ROUTED_ARGS       =
