@@ -377,6 +377,17 @@ eco-except-selftest:
 	! diff -q $(ECO_EXCEPT_BAD)/short.toml $(ECO_EXCEPT_BAD)/layout.toml
 	@echo "eco-except-selftest: a list short of one removed cell was rejected"
 
+# Pictures of each final level: the ECO's added cells in red and the base's
+# moved cells in orange over the base's, written into doc/img from the
+# layouts and committed
+ECO_PICTURES = $(addprefix eco-picture-,$(LEVELS))
+.PHONY: eco-pictures $(ECO_PICTURES)
+$(ECO_PICTURES): eco-picture-%:
+	$${PYTHON_EXE:-python3} flow/common/eco_picture.py $(OUT)/$*/final.def $(OUT)/final_$*/final.def \
+	  doc/img/$*_final_eco.png --lef $(CELL_LEFS) $(RAM_LEFS) $(OUT)/final_mvcc_slice/mvcc_slice.lef
+
+eco-pictures: $(ECO_PICTURES)
+
 # Views for chip integration of each revision, built into build/handoff
 .PHONY: handoff handoff-base handoff-final
 handoff: handoff-base handoff-final
@@ -424,7 +435,8 @@ CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine reset-x reset-x-selftest \
            assert-mutants route-final-mvcc_slice route-final-mvcc_engine \
            fpcheck-final-mvcc_slice fpcheck-final-mvcc_engine fpcheck-final-selftest \
            route-check-final-mvcc_slice route-check-final-mvcc_engine equiv-final-mvcc_slice equiv-final-mvcc_engine \
-           flat-timing-final port-clocks-final vt-share-final scan-shift-final-mvcc_slice scan-shift-final-mvcc_engine
+           flat-timing-final port-clocks-final vt-share-final scan-shift-final-mvcc_slice scan-shift-final-mvcc_engine \
+           eco-except-check-mvcc_slice eco-except-check-mvcc_engine eco-except-selftest
 
 CI_LAYOUT_STEPS = $(filter-out final-tree,$(CI_LAYOUTS))
 CI_CHECK_STEPS  = $(filter-out $(CI_LAYOUTS) $(CI_BENCH_STEPS),$(CI_STEPS))
@@ -479,6 +491,9 @@ ci_after_port-clocks-final               := flat-timing-final
 ci_after_vt-share-final                  := route-final-mvcc_slice route-final-mvcc_engine
 ci_after_scan-shift-final-mvcc_slice     := route-final-mvcc_slice
 ci_after_scan-shift-final-mvcc_engine    := route-final-mvcc_engine
+ci_after_eco-except-check-mvcc_slice     := route-final-mvcc_slice
+ci_after_eco-except-check-mvcc_engine    := route-final-mvcc_engine
+ci_after_eco-except-selftest             := route-final-mvcc_slice
 
 # A layout step holds the layouts that it waits for, a check holds them all
 ci_held = $(if $(filter $(1),$(CI_LAYOUTS)),$(addprefix -o ,final-tree $(ci_after_$(1))),$(CI_HELD))
@@ -565,7 +580,8 @@ OWN_SIGNOFF_FINAL = fpcheck-final-mvcc_slice fpcheck-final-mvcc_engine fpcheck-f
                     route-check-final-mvcc_slice route-check-final-mvcc_engine flat-timing-final port-clocks-final \
                     vt-share-final scan-shift-final-mvcc_slice scan-shift-final-mvcc_engine reset-x-final \
                     equiv-final-mvcc_slice equiv-final-mvcc_engine ir-spread-final \
-                    hint-mutant-proof hint-mutant-proof-selftest
+                    hint-mutant-proof hint-mutant-proof-selftest \
+                    eco-except-check-mvcc_slice eco-except-check-mvcc_engine eco-except-selftest
 OWN_SIGNOFF += $(OWN_SIGNOFF_FINAL)
 
 clean:

@@ -25,14 +25,19 @@ pass() {
   echo "CHECK $1 PASS $2"
 }
 
-# Router violations, from the last report of the detailed router
-violations=$(grep -h "Number of violations = " "$build/logs/route.log" 2>/dev/null | tail -1 | sed -E 's/.*= ([0-9]+).*/\1/')
+# Router violations, from the last report of the detailed router: the
+# route stage's, or the patch stage's where the level is an ECO
+route_log=$build/logs/route.log
+if [ ! -f "$route_log" ] && [ -f "$build/logs/patch.log" ]; then
+  route_log=$build/logs/patch.log
+fi
+violations=$(grep -h "Number of violations = " "$route_log" 2>/dev/null | tail -1 | sed -E 's/.*= ([0-9]+).*/\1/')
 if [ -z "$violations" ]; then
-  fail drc "no violation count in $build/logs/route.log"
+  fail drc "no violation count in $route_log"
 elif [ "$violations" -ne 0 ]; then
-  fail drc "$violations router violations"
+  fail drc "$violations router violations in $route_log"
 else
-  pass drc "0 router violations"
+  pass drc "0 router violations in $route_log"
 fi
 
 # Slack at each corner, on extracted parasitics

@@ -304,9 +304,9 @@ $(BUILD)/routed.odb: $(STAMPS)/route.sha
 # The registers, clock-gate enables, macro inputs and ports whose next-state
 # function the patch changes get the new netlist's cones, new registers come
 # with theirs, and the gates left dead go. Only the new cells are placed,
-# each new flop takes the nearest clock leaf of its clock and joins the
-# nearest chain, and the touched nets are routed again. The eco stage that
-# follows repairs timing on the patched database as on the base's.
+# new flops join the clock tree and the nearest chain, and the touched nets
+# are routed again. The eco stage that follows repairs timing on the
+# patched database as on the base's.
 ifeq ($(REVISION)-$(FINAL_METHOD),final-eco)
 # New flops are grouped by place, up to ECO_CLOCK_GROUP within
 # ECO_CLOCK_RADIUS um. A group of at most ECO_LEAF_LOADS flops that near a
@@ -351,7 +351,7 @@ PATCH_FILES = $(BASE_BUILD)/eco.odb $(BASE_BUILD)/synth.v $(BUILD)/synth.v $(PAT
 $(STAMPS)/patch.sha: $(BUILD)/synth.v FORCE
 	$(call stamp,$(PATCH_FILES),$(GRT_VARIABLES) ECO_CLOCK_PORT ECO_CLOCK_GROUP ECO_CLOCK_RADIUS ECO_LEAF_LOADS \
 	  ECO_PARENT_STRENGTH ECO_CLOCK_BUFFER_DELAY ECO_CLOCK_PS_PER_UM ECO_GLOBAL_PLACE ECO_GLOBAL_PLACE_ARGS \
-	  ECO_LAYER_ADJUSTMENT ECO_HOLD_BASE_NETS ECO_PROVE_CHANGES ECO_REPAIR_BASE ECO_REPAIR_PARASITICS)
+	  ECO_LAYER_ADJUSTMENT ECO_HOLD_BASE_NETS ECO_PROVE_CHANGES ECO_REPAIR_BASE ECO_REPAIR_PARASITICS ECO_MARGINS)
 
 patch: $(BUILD)/patched.odb
 

@@ -21,19 +21,19 @@ mvcc_engine_final,bench_cycles,41296
 mvcc_engine_final,bench_full_per_kwrite,52
 mvcc_engine_final,bench_latency_max_cycles,16
 mvcc_engine_final,bench_ops_per_kcycle,1545
-mvcc_engine_final,cell_area_um2,6708.74
+mvcc_engine_final,cell_area_um2,6747.19
 mvcc_engine_final,core_area_um2,256574
 mvcc_engine_final,die_area_um2,258824
 mvcc_engine_final,excepted_endpoints,24
 mvcc_engine_final,exceptions,6
-mvcc_engine_final,hold_slack_ns,0.003676
+mvcc_engine_final,hold_slack_ns,0.007204
 mvcc_engine_final,max_delays_ns,0.909
 mvcc_engine_final,period_ns,0.909
-mvcc_engine_final,power_mw,471.285
-mvcc_engine_final,setup_slack_ns,0.030066
-mvcc_engine_final,synth_cells,23751
+mvcc_engine_final,power_mw,474.083
+mvcc_engine_final,setup_slack_ns,0.051023
+mvcc_engine_final,synth_cells,23401
 mvcc_engine_final,timed_endpoints,47010
-mvcc_engine_final,wire_length_um,688309
+mvcc_engine_final,wire_length_um,690937
 mvcc_slice,bench_commits_per_kcycle,135
 mvcc_slice,bench_cycles,11317
 mvcc_slice,bench_latency_max_cycles,16
@@ -55,15 +55,15 @@ mvcc_slice_final,bench_cycles,41296
 mvcc_slice_final,bench_full_per_kwrite,52
 mvcc_slice_final,bench_latency_max_cycles,16
 mvcc_slice_final,bench_ops_per_kcycle,1545
-mvcc_slice_final,cell_area_um2,6138.97
+mvcc_slice_final,cell_area_um2,6525.56
 mvcc_slice_final,core_area_um2,42240.2
 mvcc_slice_final,die_area_um2,43186.7
 mvcc_slice_final,excepted_endpoints,0
 mvcc_slice_final,exceptions,2
-mvcc_slice_final,hold_slack_ns,0.002392
+mvcc_slice_final,hold_slack_ns,0.004344
 mvcc_slice_final,period_ns,0.909
-mvcc_slice_final,power_mw,111.155
-mvcc_slice_final,setup_slack_ns,0.020053
+mvcc_slice_final,power_mw,111.801
+mvcc_slice_final,setup_slack_ns,0.007149
 mvcc_slice_final,synth_cells,25108
 mvcc_slice_final,timed_endpoints,39832
-mvcc_slice_final,wire_length_um,679407
+mvcc_slice_final,wire_length_um,792168

@@ -2,7 +2,8 @@
 # mvcc_engine_final.toml  Sign-off of the top with the final drop
 # ----------------------------------------------------------------------------
 
-include = ["signoff/mvcc_engine.limits.toml", "signoff/mvcc_engine.power.toml"]
+include = ["signoff/mvcc_engine.limits.toml", "signoff/mvcc_engine.power.toml",
+           "signoff/mvcc_engine_final.eco.toml"]
 design = "designs/mvcc_engine_final.json"
 
 # Views of the hardened slice, as its own flow writes them
@@ -15,11 +16,13 @@ synth = "$top/synth.v"
 def = "$top/final.def"
 gds = "$top/final.gds"
 
-# The final drop is laid out again on the base's frozen floorplan, so its
-# outline, pins and pin order must stay the base's
+# The final drop is an ECO of the base's routed database, so the base's
+# outline, pins, pin order, cell places and clock tree stay. The except list
+# in the included file names the cells that the ECO removed, moved or added
+# on the clock tree, each group with its reason.
 [frozen]
 start = "build/mvcc_engine/final.def"
-keep  = ["pins", "pin_order", "outline"]
+keep  = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # ============================================================================
 # Modes

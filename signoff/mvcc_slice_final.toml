@@ -2,7 +2,7 @@
 # mvcc_slice_final.toml  Sign-off of the slice with the final drop
 # ----------------------------------------------------------------------------
 
-include = "signoff/mvcc_slice.limits.toml"
+include = ["signoff/mvcc_slice.limits.toml", "signoff/mvcc_slice_final.eco.toml"]
 design = "designs/mvcc_slice_final.json"
 
 [vars]
@@ -13,11 +13,13 @@ synth = "$slice/synth.v"
 def = "$slice/final.def"
 gds = "$slice/final.gds"
 
-# The final drop is laid out again on the base's frozen floorplan, so its
-# outline, pins and pin order must stay the base's
+# The final drop is an ECO of the base's routed database, so the base's
+# outline, pins, pin order, cell places and clock tree stay. The except list
+# in the included file names the cells that the ECO removed, moved or added
+# on the clock tree, each group with its reason.
 [frozen]
 start = "build/mvcc_slice/final.def"
-keep  = ["pins", "pin_order", "outline"]
+keep  = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # ============================================================================
 # Modes

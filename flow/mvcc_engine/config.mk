@@ -218,9 +218,16 @@ ECO_PROVE_CHANGES = 1
 ECO_HOLD_BASE_NETS = 1
 
 # The top's patch is one read multiplexer, which meets timing with room: it
-# is placed for wires and routes alone, repaired once on the placement, and
-# the routed repair keeps to its usual rounds
+# is placed for wires and routes alone and repaired once on the placement.
+# The final slice's outputs come later than the base's, so the routed
+# repair goes on with its rounds while a path from a slice still misses.
 ECO_GLOBAL_PLACE_ARGS = -routability_driven
 ECO_REPAIR_PARASITICS = placement
 ECO_REPAIR_BASE       = 0
-ECO_ROUTED_ARGS       =
+
+# The routed repair reads a slice output's path 16 ps better than the final
+# extraction does (slack +6.3 against -9.7 ps, on a net with a slow edge),
+# so the final top's routed repair aims at 20 ps of setup slack
+ifeq ($(REVISION),final)
+ECO_MARGINS = 40 $(HOLD_SLACK_MARGIN)
+endif
