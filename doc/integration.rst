@@ -17,10 +17,10 @@ to M7 at the top and on M1 to M6 inside the slices, and M8 and M9 carry only
 the power grid. The abstract obstructs every layer from M1 to M9 over the
 whole outline, so no chip-level route may cross the block. The base
 revision is built from the layouts top-route-9 and slice-route-3 (run record
-Closure of the base), and the final revision from final-top-route-2 and
-final-slice-route-2 (run record Final drop, both levels). Both revisions
-have the same outline, pins, macro placement and power grid, and their
-abstracts are the same. The figures in sections 1 to 9 are those of the
+Closure of the base). The final revision is an ECO of those routed
+databases, final-eco-top-1 and final-eco-slice-5 (run record Final drop as
+an ECO of the base, both levels). Both revisions have the same outline,
+pins, macro placement and power grid, and their abstracts are the same. The figures in sections 1 to 9 are those of the
 base, and each names the run or layout that gave it. Section 10 gives what
 the final revision changes, with its own figures.
 
@@ -527,8 +527,8 @@ At 0.7 V the 492.4 mW draw about 703 mA on each rail.
 ``make handoff`` builds both levels of both revisions through routing if
 needed and writes the views of each into build/handoff/<revision>/<level>/
 (revision base or final, level mvcc_engine or mvcc_slice). The base's views
-come from top-route-9 and slice-route-3, the final's from final-top-route-2
-and final-slice-route-2. The views of mvcc_engine are those that the chip
+come from top-route-9 and slice-route-3, the final's from the ECO's
+databases final-eco-top-1 and final-eco-slice-5. The views of mvcc_engine are those that the chip
 uses, and the slice's are given for a flat netlist or flat timing. They are
 listed below with the step of the layout flow that made each.
 
@@ -709,15 +709,23 @@ coverage exist (section 5), and the macros have no layout (section 8).
 
 The final revision adds the reclaim sweep of the design specification
 (section 12) to every slice. Its RTL and bench are patches to a copy of the
-frozen tree, and its layouts final-slice-route-2 and final-top-route-2 were
-built from that copy with the base's floorplan, pin, macro placement, power
-grid and stage scripts (run record Final drop, both levels). The floorplan
-check finds the outline, macros, pins and power grid of both final levels
-equal to the base's, and sign-off's frozen check finds no change to the
-outline, pins or pin order in final-slice-signoff-1 and
-final-engine-signoff-1. The abstracts are the same files in both
-revisions. The pins of section 1, the budgets of section 2 and the supply
-pins and bumps of section 6 hold for both. STATUS bit 2 reads 1 in
+frozen tree. Each final level is built as an ECO of the base's routed
+database after its eco stage, which make first rebuilds from the base's own
+RTL and scripts. The patched RTL is synthesized, the fan-in cones of the
+registers that the patch changes or adds are copied into the base's
+database, the gates left dead are removed, and only the new cells are
+placed, clocked, chained and routed, with the base's cells locked. Repair
+then touches the base's cells only on paths that miss, and the base's eco
+and final stages follow (``make route-final-LEVEL``; run record Final drop
+as an ECO of the base, both levels). In the slice the ECO touched 4.4% of
+the base's cells (1,260 removed, 361 moved, 364 resized) and added 7,395,
+among them 234 registers on 25 new clock leaf buffers. At the top it
+removed 12 cells, moved 31 and added 126, among them 35 clock balance
+delays. Sign-off's frozen check keeps the base's outline, pins, pin order,
+cell places and clock tree, with the changed cells listed by name and
+reason in signoff/LEVEL_final.eco.toml. The abstracts are the same files in
+both revisions. The pins of section 1, the budgets of section 2 and the
+supply pins and bumps of section 6 hold for both. STATUS bit 2 reads 1 in
 the final revision, and what the host sees is given in the interface
 datasheet (section 4.7).
 

@@ -651,15 +651,15 @@ benches passed with no failed assertion in both simulators.
   check simulates a netlist that Yosys writes from the RTL, without the
   assertions, so the extra bench's runs with the assertions on were made
   only by hand (section 4.4).
-* Outside the lists, the final bench fails ``+test=random +seed=4`` ("lane
-  order not settled at a quiet point") and ``+test=resets +seed=20`` from a
-  random start ("AXI write 00c: bvalid before address and data were
-  taken"), in the sign-off simulator, before and after the assertions. The
-  cause has not been traced.
-* The final drop is laid out again on the base's frozen floorplan
-  (build/final_mvcc_slice and build/final_mvcc_engine) rather than patched
-  into the base's placed cells, so its standard cells are placed afresh.
-  Both configurations hold a [frozen] table with the base's outline, pins
-  and pin order. The final slice is signed off, and the final top is SIGNOFF
-  OPEN on the IR drop's tool row alone (run record Final drop, both
-  levels).
+* Outside the lists, the bench of both revisions failed ``+test=random
+  +seed=4`` ("lane order not settled at a quiet point") and ``+test=resets
+  +seed=20`` from a random start ("AXI write 00c: bvalid before address and
+  data were taken"). Both were faults of the bench, traced and mended in
+  the testbench (its document, sections 2.1 and 3). Neither run was added
+  to a list.
+* The final drop is an ECO of the base's routed databases at both levels
+  (build/final_mvcc_slice and build/final_mvcc_engine, run record Final
+  drop as an ECO). The floorplan, macros, pins, clock tree and the cells
+  that the patch leaves alone keep their places, and the [frozen] check of
+  each final configuration keeps pins, pin order, outline, placement and
+  clock tree with the except list in signoff/LEVEL_final.eco.toml.

@@ -1,174 +1,339 @@
 .. ----------------------------------------------------------------------------
-.. final_eco.rst  Final drop as an ECO of the base slice, trials
+.. final_eco.rst  Final drop as an ECO of the base, both levels
 .. ----------------------------------------------------------------------------
 
-==================================================
-Runs final-eco-slice-1 to 4: the slice as an ECO
-==================================================
+=============================================
+Final drop as an ECO of the base, both levels
+=============================================
 
 1 Method
 ========
 
-The final revision of the slice can be built as an ECO of the base slice's
-database of record after its eco stage (build/mvcc_slice/eco.odb), with
-``make eco-final-mvcc_slice`` into build/eco_final_mvcc_slice. The release
-flow does not use it: ``make signoff`` and CI still lay the final drop out
-again on the frozen floorplan (FINAL_METHOD = relayout, the default of
-flow/flow.mk). The ECO runs in three stages of flow/flow.mk.
+From release 1.1 the final revision of each level is an ECO of the base's
+database of record after its eco stage (build/LEVEL/eco.odb). The base's
+RTL and scripts are unchanged, so make rebuilds that database first. The
+patched RTL is synthesized, and ``make route-final-LEVEL`` then runs the
+stages below into build/final_LEVEL (FINAL_METHOD = eco, the default of
+flow/flow.mk). FINAL_METHOD = relayout still lays the final drop out again
+on the frozen floorplan, as releases 1.0 and 1.0.1 did.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 14 86
 
    * - Stage
      - Work
    * - cones
-     - flow/common/eco_cones.py compares the base's and the final's
-       synthesized netlists endpoint by endpoint (register inputs, clock-gate
-       enables, macro inputs and output ports), with registers paired by
-       name. Each endpoint is simulated on 32 rounds of 64 random words with
-       a bias of their own at the register outputs, ports and macro outputs,
-       and an endpoint changes where a word or its set of leaves differs.
-       The new netlist's cones of changed and new endpoints are copied into
-       the layout. A net of the new netlist is taken from the layout
-       instead where a layout net has the same words, the same leaves and at
-       most two gate levels more.
+     - flow/common/eco_cones.py pairs the registers of the base's and the
+       final's synthesized netlists by name and finds the endpoints whose
+       function changed (register inputs, clock-gate enables, macro inputs,
+       output ports). The slice, which adds 234 registers, finds them by
+       simulating both netlists on 32 rounds of 64 random words. The top
+       adds none. Its only change, STATUS bit 2, shows at one read address
+       that no round draws, so its endpoints come from a proof of the two
+       netlists (ECO_PROVE_CHANGES). The final netlist's cones of those
+       endpoints are copied. A net of the base's layout stands in for a net
+       of a cone where it has the same words and leaves and at most two
+       gate levels more, and of such nets the one with the fewest levels is
+       taken.
    * - patch
-     - flow/common/eco_apply.tcl adds the copied gates and new flip-flops
+     - flow/common/eco_apply.tcl adds the copied gates and the new flops
        (as scan flops), moves the changed endpoints onto them and removes
-       the gates left dead. The new cells are spread by the global placer
-       around the locked base (density 0.55, routability driven) and
-       legalized with every other cell locked. Each new flop takes the
-       nearest clock leaf of its clock, at most four to a leaf, and enters
-       the scan chain right ahead of the nearest flop of the base, whose SI
-       net it takes over. The touched nets are routed globally, the new
-       cells alone are repaired for slew, load, setup and hold on estimated
-       wires with every cell of the base under dont_touch, the cells that
-       the repair adds or resizes are legalized, and the touched nets are
-       routed in detail.
-   * - eco, final
-     - the base's eco stage (routed repair in both modes) and final stage
-       (fill, GDS, reports), unchanged
+       the gates left dead. The new gates are spread by the global placer
+       around the locked base, timing driven, and legalized with every
+       other cell locked. New flops are grouped by place, up to 16 within
+       12 um. A group takes a leaf buffer of its own, a copy of a nearby
+       leaf's driver, hung on that leaf or on its parent, whichever brings
+       its flops nearest the mean clock arrival of the base's registers.
+       Each new flop enters the scan chain right ahead of the nearest flop
+       of the base. The touched nets are routed globally and the new cells
+       repaired for slew, load, setup and hold on the global routes. The
+       base's cells on the worst path to each endpoint that still misses
+       then join a second setup repair. The top keeps every net of the base
+       out of its repair (ECO_HOLD_BASE_NETS). The changed nets are routed
+       in detail and the layout is filled.
+   * - eco
+     - the base's eco stage on the patched database: the top's clock
+       balance against the slices' views on extracted wires, then repair
+       rounds that route what they touch. In the final drop these rounds go
+       on while setup misses, and the top's aim at 40 ps of setup slack
+       (section 3).
+   * - final
+     - the base's final stage (fill, GDS, reports), unchanged
 
-2 Results
-=========
+``make eco-except`` writes the [frozen] except list of each final level
+(signoff/LEVEL_final.eco.toml, included by the level's configuration) from
+the base's and the ECO's final DEF with flow/common/eco_except.py. It names
+the cells of the base that the ECO removed or moved, the registers and
+clock cells that it added, and the base's clock cells that an added delay
+now drives, each group with its reason. A cell that was only resized keeps
+its place and is not listed. ``make eco-except-check`` fails where a
+committed list differs from the layout's (seen to fail on a list short of
+one removed cell, ``make eco-except-selftest``). ``make eco-pictures``
+draws doc/img/LEVEL_final_eco.png, with the ECO's added cells in red and
+the base's moved cells in orange over the base's cells in grey.
 
-The trial runs named here were made on 2026-12-24 with ``make
-eco-final-mvcc_slice`` from the base slice's database as commit cda62a8
-lays it out, with the scripts as committed with this record. The
-last of them, final-eco-slice-4, was judged by the sign-off command with
-``--only parasitics,slack,clocks,frozen,equiv`` on its layout (``-D
-slice=build/eco_final_mvcc_slice``), by the project's equivalence check and
-by its scan shift check. The whole sign-off was not run on it.
+2 Slice
+=======
+
+The slice's ECO copies the cones of 171 changed and 234 new registers:
+3,285 of the final netlist's 16,071 gates. The figures below come from the
+layout that ``make route-final-mvcc_slice`` builds (final-eco-slice-5) and
+its whole sign-off run (final-slice-signoff-2), both made at commit
+cdde4fe's scripts with the top's changes of section 3, which leave the
+slice's database byte for byte as it was.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
-     - ECO trial (final-eco-slice-4)
-     - Release 1.0 final slice, laid out again
-   * - endpoints changed, added
-     - 171 registers, 234 registers
-     - (not applicable)
-   * - gates copied from the new netlist
-     - 3,285 of 16,071
-     - (all placed afresh)
-   * - cells added and removed by the patch
-     - 3,519 added, 1,199 removed
-     - (all placed afresh)
-   * - cells of the base changed by the patch's repair
-     - 130
-     - (not applicable)
-   * - [frozen] figures (sign-off, against the base's final layout)
-     - cells_added 6,716, cells_removed 1,199, cells_resized 3,
-       cells_moved 106, nets_rerouted 15,821
-     - (placement not compared)
-   * - scan links changed
-     - 470 (235 new flops); all 4 chains shift (2,198 to 2,281 flops)
-     - chains stitched afresh; all shift
-   * - cells, utilization (flow's report)
-     - 41,379, 55.2%
-     - 38,511, 54.4%
-   * - setup at SS (sign-off)
-     - -236.0 ps, 286 of 19,746 endpoints miss
-     - +20.1 ps
-   * - hold at SS, TT and FF (sign-off)
-     - +12.2, +12.4, +6.2 ps
+     - ECO (final-slice-signoff-2)
+     - Release 1.0 final, laid out again (final-slice-signoff-1)
+   * - routed cells
+     - 41,997
+     - 38,511
+   * - cell area, utilization of the core (sign-off)
+     - 6,525.6 um^2, 55.8%
+     - 6,139.0 um^2, 54.9%
+   * - wire length (sign-off)
+     - 792,168 um
+     - 679,407 um
+   * - setup slack, func, SS / TT / FF (sign-off)
+     - +7.1 / +246.0 / +353.4 ps
+     - +20.1 / +269.0 / +346.7 ps
+   * - hold slack, SS / TT / FF (sign-off)
+     - +17.9 / +14.2 / +4.3 ps
      - +2.4 ps at FF
-   * - clock slew at TT (sign-off)
-     - 233 ps at 214 flop clock pins, against 60 ps: a miss
+   * - clock slew, worst pin at TT (limit 60 ps)
+     - 51.4 ps
      - met
-   * - clock skew of all registers at SS (flow's report)
-     - 108.3 ps (349.4 to 457.8 ps)
-     - 62.7 ps (333.7 to 396.4 ps)
-   * - parasitics, frozen (pins, pin order, outline), equiv (sign-off)
-     - pass, pass, pass
-     - pass, pass, pass
-   * - detailed routing violations
-     - 0
-     - 0
-   * - run time, cones + patch + eco + final
-     - 69 + 130 + 33 + 21 s
+   * - clk port skew, SS / TT / FF (limit 45.45 ps)
+     - 27.7 / 18.3 / 14.9 ps
+     - 36.8 / 22.6 / 14.6 ps
+   * - register clock arrival at SS (flow), skew
+     - 343.6 to 487.5 ps, 143.9 ps
+     - 333.7 to 396.4 ps, 62.7 ps
+   * - power, workload at TT (sign-off)
+     - 111.8 mW
+     - 111.2 mW
+   * - static IR drop (sign-off)
+     - 0.754%
+     - 0.390%
+   * - throughput, latency (sign-off bench)
+     - 1,545 operations per 1,000 cycles, 16 cycles
+     - 1,545, 16
+   * - run time from the base's database (6 threads)
+     - cones 63 s, patch 76 s, eco 48 s, final 17 s
      - 138 s from floorplan to final
 
-The worst setup paths end at the sweep's next-anchor registers
-(u_select.anchor_next_q) and at the update unit's floor registers, through
-the F update logic, whose new cone is about 30 gates deep. Synthesis left
-that cone with no slack by its estimate, and the relaid final drop met it
-only with its cells placed together and sized by the full repairs of every
-stage. In the ECO its gates lie between the base's registers that feed it,
-around the locked base, and the repair may size only the new cells. The
-clock slew misses are at the new flops, whose clock pins hang on the base's
-leaf nets, up to four to a leaf, without a buffer of their own.
-
-The trials before it found the following, each mended in the scripts.
+The ECO touched the slice as follows (sign-off's frozen figures, against
+the base's final layout, and make eco-except's record). The base holds
+42,575 cells, fill aside.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 50 50
 
-   * - Trial finding
-     - Mend
-   * - A layout net of the same random words but other leaves stood for a
-       net of the new netlist (a wide condition never drawn), and the
-       paired equivalence check failed on 88 registers
-     - a net is taken from the layout only with the same leaves
-   * - Nets taken from the late end of the base's logic made the new
-       cones 650 ps too slow
-     - at most two gate levels deeper than in the new netlist
-   * - Each new cell at the mean of its neighbours, then legalized:
-       routing left 1,073 violations after 30 rounds, setup -653 ps
-     - the global placer spreads the new cells (density 0.55, routability
-       driven), and the layers' reserve in the patch's routes is 0.10:
-       428 tracks of overflow left, which the detailed router cleared
-   * - A repair that may also resize the base's cells touched 7,172 of
-       them and left -175 ps
-     - only the new cells are repaired
-   * - 772 nets had no or partial parasitics in sign-off: the new flops'
-       names carried plain brackets, which a DEF reader takes for a bus
-       index, and nets that only gained a load kept their old wires
-     - the new flops' names keep their brackets escaped as the base's do,
-       and every net that gains a pin is routed again
+   * - Figure
+     - Slice
+   * - cells_added
+     - 7,395 (3,544 by the patch, the rest by its repair and the eco
+       stage's)
+   * - cells_removed
+     - 1,260 (2.96% of the base)
+   * - cells_resized
+     - 364 (0.85%)
+   * - cells_moved
+     - 361 (0.85%)
+   * - nets_rerouted
+     - 17,169
+   * - cells of the base touched in all
+     - 1,862 (4.37%)
+   * - clock tree
+     - 25 leaf buffers added, for 227 of the 234 new flops; 7 flops
+       joined a leaf nearby; no clock cell of the base rewired
+   * - scan
+     - 468 links changed; all 4 chains shift
+   * - except list
+     - 1,260 removed, 361 moved, 234 registers and 25 clock buffers added
 
-3 Open
+.. image:: ../doc/img/mvcc_slice_final_eco.png
+
+The picture shows where the new cones went: into the channels beside the
+macro columns and along the top edge, most densely in the channel of the
+version select, whose global route is the most crowded of the slice
+(150% of the detailed router's room near (190, 59) um in the patch's
+route). The slice's setup slack stays below the relaid drop's because the
+copied cones must fit around the base's cells. Sign-off's worst path runs
+from a way bank's register of the base (g_way[7].u_bank.take_newest)
+through 24 gates, the base's compare logic and then the copied cone, to a
+new flop of the version select (u_select.g_row[5].g_column[7].
+g_lower.not_below_q), whose leaf buffer hangs below a leaf of the base.
+
+3 Top
+=====
+
+The top's proof finds one changed endpoint (u_axi_regs.axi_rdata[2]), and
+the ECO copies its cone of 43 gates and removes 12 of the base's. It adds no
+register, so no clock leaf or scan link changes. The eco stage balances the
+top's clock against the final slices' views (35 delays ahead of leaves), and
+its repair rounds aim at 40 ps of setup slack.
+
+The final slice's port registers are clocked 11 ps later on average than
+the base slice's (363.4 against 352.5 ps at SS, flow's report), since the
+new leaf buffers hang on parent nets of the slice's tree, so its outputs
+come later at the top. With the usual margin of 0 ps the routed repair read
+the path from g_slice[0].u_slice/rsp_data[114] to the status table at
++6.3 ps, the flow's final report at -9.7 ps and sign-off at -12.0 ps. The
+slice output drives 35.7 fF with a 215 ps edge, where the repair's quick
+parasitics differ most. A margin of 20 ps gave +21.6 ps in the repair,
++1.5 ps in the flow's report and -12.2 ps in sign-off. The margin of 40 ps
+gave +40.7 ps in the repair and +33.9 ps in the flow's final report.
+
+The figures below come from the layout that ``make route-final-mvcc_engine``
+builds on final-eco-slice-5's views (final-eco-top-1) and its whole
+sign-off run (final-engine-signoff-2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ECO (final-engine-signoff-2)
+     - Release 1.0 final, laid out again (final-engine-signoff-1)
+   * - routed cells
+     - 39,968
+     - 39,351
+   * - cell area, utilization of the core (sign-off)
+     - 6,747.2 um^2, 72.3%
+     - 6,708.7 um^2, 72.3%
+   * - wire length (sign-off)
+     - 690,937 um
+     - 688,309 um
+   * - setup slack, func, SS / TT / FF (sign-off)
+     - +51.0 / +180.6 / +237.4 ps
+     - +30.1 / +190.6 / +250.2 ps
+   * - hold slack, worst mode and corner (sign-off)
+     - +7.2 ps
+     - +3.7 ps (shift)
+   * - clk port skew, func, SS / TT / FF (limit 45.45 ps)
+     - 40.0 / 30.5 / 29.6 ps
+     - 29.8 / 26.2 / 26.8 ps
+   * - skew between the levels, worst at SS / FF (limit 50 ps, make
+       port-clocks-final)
+     - 26.5 / 25.7 ps
+     - 35.4 / 24.0 ps
+   * - clock slew, worst pin at TT (limit 60 ps)
+     - 30.3 ps
+     - met
+   * - power, workload at TT (sign-off)
+     - 474.1 mW
+     - 471.3 mW
+   * - static IR drop, VDD (sign-off, tool row)
+     - 2.81%
+     - 2.80%
+   * - static IR drop, own stand-in, VDD / VSS at the top, and with the
+       slice's drop
+     - 0.52% / 0.55%, 1.28% / 1.17%
+     - 0.52% / 0.55%, 0.91% / 0.92%
+   * - throughput, latency (sign-off bench)
+     - 1,545 operations per 1,000 cycles, 16 cycles
+     - 1,545, 16
+   * - run time from the base's database (6 threads)
+     - proof 2 s, cones 61 s, patch 18 s, eco 234 s, final 34 s
+     - about 6 minutes from floorplan to final
+
+The ECO touched the top as follows. The base holds 52,680 cells, fill
+aside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Top
+   * - cells_added
+     - 126 (43 by the patch, 35 clock balance delays, the rest by repair)
+   * - cells_removed
+     - 12 (0.02% of the base)
+   * - cells_resized
+     - 30 (0.06%)
+   * - cells_moved
+     - 31 (0.06%)
+   * - nets_rerouted
+     - 375
+   * - cells of the base touched in all
+     - 70 (0.13%)
+   * - clock tree
+     - 35 delays added ahead of leaves, 35 leaf buffers of the base behind
+       them
+   * - scan
+     - no link changed; all 20 chains shift
+   * - except list
+     - 12 removed, 31 moved, 35 clock buffers added, 35 rewired
+
+.. image:: ../doc/img/mvcc_engine_final_eco.png
+
+The few red cells of the picture are the read multiplexer beside the AXI
+registers at the east edge and the clock balance's delays.
+
+4 Trials
+========
+
+The slice's ECO was tried on 2026-12-24 before these scripts were
+committed. Each row names a finding and the change that it led to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Finding
+     - Change
+   * - Release 1.0.1's trial (final-eco-slice-4): setup -236 ps, clock
+       slew 233 ps at 214 new flops, 4 new flops hung on each base leaf
+     - the first new flops took the nearest leaves, so later ones went up
+       to 175 um from theirs: new flops now get leaf buffers of their own
+   * - A cone's input taken from the third inverter of a repair chain
+       (s_req[118] through 7 inverters, 1,165 ps)
+     - of the layout nets with a cone net's function, the one with the
+       fewest gate levels is taken
+   * - New leaf buffers on the parent net of a leaf: 153 ps of slew at a
+       BUFx2 parent with 9 loads, flops 110 ps late
+     - a parent must have a driver of strength 4 or more and takes one new
+       buffer; leaf or parent is chosen by the mean arrival
+   * - Hung below a leaf, one level later, new launching flops came 150 ps
+       after the capturing ones (-33.6 ps)
+     - the choice between leaf and parent aims at the mean clock arrival of
+       the base's registers (+7.7 ps, flow)
+   * - Repair on placement estimates: -12 ps estimated, -197 ps routed;
+       on global routes: -137 ps estimated, -105 ps routed
+     - the patch repairs on global routes
+   * - The routed repair stopped after two rounds at -104.9 ps ("too far
+       from its target for new wires to pay")
+     - it goes on with rounds while setup misses: -33.6 ps after 7 rounds,
+       then +7.7 ps with the clock choice above
+   * - Timing-driven global placement spread the new registers along long
+       paths (hint_tag flops from 59 to 235 um in x) and buffered the base
+     - registers stay where the wires put them, and the placer changes no
+       cell
+   * - The random comparison missed the top's change and copied 8 cones of
+       unchanged registers instead
+     - the top's endpoints come from a proof of the two netlists
+
+5 Open
 ======
 
-* Setup misses by 236 ps and the new flops' clock slew by 173 ps, so the
-  ECO is not signed off, and the release flow keeps the relaid final drop
-  with its [frozen] check of pins, pin order and outline. The next steps
-  are a placement of each deep cone in one region near its endpoints, a
-  clock buffer for each group of new flops at its leaf, useful skew on
-  those leaves, and a repair that may size the base's cells on the paths
-  that miss only.
-* The rest of the sign-off (DRC, LVS, IR drop, gate-level runs and the
-  other checks) was not run on the ECO's layout. The [frozen] placement
-  and clock_tree comparison with its except list (the 1,199 removed and
-  130 repaired cells are listed by name in
-  build/eco_final_mvcc_slice/reports/eco_apply.txt) is not written.
-* The top's ECO (the status register's sweep bit and the final slices'
-  views on the base top's database) was not tried.
-* The comparison of endpoints is a simulation on random words with the
-  leaves compared too, so an endpoint that differs only on values that no
-  round draws would be taken as unchanged. The equivalence checks of the
-  result are the proof, and they passed.
+* The final slice meets setup by 7.1 ps at SS, against 20.1 ps for the
+  relaid drop, and its register clock skew is 143.9 ps against 62.7 ps.
+  No limit binds the skew, but paths between the new flops and the
+  base's registers carry it.
+* The final slice's wire length is 16.6% above the relaid drop's, and its
+  static IR drop 0.754% against 0.390% of the slice's 1.0%.
+* The top needs a setup margin of 40 ps in its routed repair, chosen from
+  the three trials of section 3, because the repair's parasitics read one
+  slice output's net about 20 ps better than the final extraction.
+* The comparison of the slice's endpoints is a simulation on random words,
+  so an endpoint that differs only on values that no round draws would be
+  taken as unchanged. The equivalence checks of the result (sign-off equiv
+  and rtl, make equiv-final-mvcc_slice) are the proof, and they pass.

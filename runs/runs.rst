@@ -508,3 +508,43 @@ Records of the runs stand beside this table.
      - 0 (sign-off DRC passed)
      - as release-1
      - release.rst
+   * - final-eco-slice-5
+     - mvcc_slice (final, ECO)
+     - make route-final-mvcc_slice: the final's changed cones patched into the base slice's routed database (3,544 cells added, 1,209 removed by the patch), 234 new flops on 25 new leaf buffers, repaired on global routes, routed, then the eco stage's rounds and fill
+     - +7.7 (extracted)
+     - 0
+     - +18.4 SS, +10.1 FF
+     - 392 tracks over the adjusted capacity in the patch's route, all with free tracks, cleared by the router
+     - 0
+     - 6,525.6 (41,997 cells)
+     - final_eco.rst
+   * - final-slice-signoff-2
+     - mvcc_slice (final, ECO)
+     - whole sign-off of final-eco-slice-5 with the frozen check of placement and clock tree: every check passed but record, whose figures in runs/signoff.csv were the relaid drop's and were replaced by this run's
+     - +7.1 (sign-off)
+     - 0
+     - +4.3 (sign-off, FF)
+     - as final-eco-slice-5
+     - 0 (sign-off DRC passed)
+     - 6,525.6
+     - final_eco.rst
+   * - final-eco-top-1
+     - mvcc_engine (final, ECO)
+     - make route-final-mvcc_engine on final-eco-slice-5's views: one changed endpoint from the proof, 43 gates patched in and 12 removed, routed, then the eco stage's clock balance (35 delays) and rounds aimed at 40 ps of setup slack, and fill
+     - +33.9 (extracted)
+     - 0
+     - +27.3 SS, +10.2 FF
+     - no new overflow in the patch's incremental route (no congestion markers stored)
+     - 0
+     - 6,748.5 (39,968 cells)
+     - final_eco.rst
+   * - final-engine-signoff-2
+     - mvcc_engine (final, ECO)
+     - whole sign-off of final-eco-top-1 with the frozen check of placement and clock tree: every check passed but the IR drop's tool row (2.81% VDD), record (runs/signoff.csv held the relaid drop's figures, replaced by this run's) and levels (the slice's report of final-slice-signoff-2 said FAIL on its record)
+     - +51.0 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - as final-eco-top-1
+     - 0 (sign-off DRC passed)
+     - 6,747.2
+     - final_eco.rst
