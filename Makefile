@@ -379,12 +379,15 @@ eco-except-selftest:
 
 # Pictures of each final level: the ECO's added cells in red and the base's
 # moved cells in orange over the base's, written into doc/img from the
-# layouts and committed
+# layouts and committed. The slice's also marks in green each gcell edge
+# that the patch's global route left over its capacity. The top's route
+# stores no markers of its own, and its report holds the base's.
 ECO_PICTURES = $(addprefix eco-picture-,$(LEVELS))
 .PHONY: eco-pictures $(ECO_PICTURES)
 $(ECO_PICTURES): eco-picture-%:
 	$${PYTHON_EXE:-python3} flow/common/eco_picture.py $(OUT)/$*/final.def $(OUT)/final_$*/final.def \
-	  doc/img/$*_final_eco.png --lef $(CELL_LEFS) $(RAM_LEFS) $(OUT)/final_mvcc_slice/mvcc_slice.lef
+	  doc/img/$*_final_eco.png --lef $(CELL_LEFS) $(RAM_LEFS) $(OUT)/final_mvcc_slice/mvcc_slice.lef \
+	  $(if $(filter mvcc_slice,$*),--congestion $(OUT)/final_$*/reports/eco_congestion.rpt)
 
 eco-pictures: $(ECO_PICTURES)
 

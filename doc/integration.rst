@@ -308,7 +308,7 @@ neighbours' registers of each interface to the mean arrival of section 2
 rather than to the pin. The neighbour of the AXI4-Lite port is clocked from
 clk_axi, whose rising edge at the pin lies within 25 ps of the mean
 axi_clk arrival at SS (570.8 to 599.5 ps against 580.7 ps in the base,
-561.9 to 591.2 ps against 586.9 ps in the final), so the neighbour's own
+570.9 to 599.5 ps against 580.7 ps in the final), so the neighbour's own
 tree delay from clk_axi is taken from its 910 ps budgets.
 
 The block is closed with 27 ps setup and 10 ps hold uncertainty on every
@@ -316,8 +316,8 @@ clock (design specification, section 11.1), with 5% derates on cells and
 nets. The jitter of the chip's clk must fit in that uncertainty, or the
 chip's timing of the block must use larger values. Sign-off drove clk from a
 BUFx2_ASAP7_75t_R, and the Liberty views give the clk pin's minimum pulse
-width (about 175 ps high and 187 ps low at SS in the base, 175 ps and
-185 ps in the final).
+width (about 175 ps high and 187 ps low at SS in the base; 174 ps and
+190 ps in the final, at the smallest input transition of its view).
 
 4 Resets
 ========
@@ -731,8 +731,8 @@ datasheet (section 4.7).
 
 The netlists, GDS, timing models, parasitics and flat constraints differ.
 The measured figures of both revisions are listed below. Each comes from
-the whole sign-off run of its level, slice-signoff-6, final-slice-signoff-1,
-engine-signoff-7 and final-engine-signoff-1 in the order of the columns,
+the whole sign-off run of its level, slice-signoff-6, final-slice-signoff-2,
+engine-signoff-7 and final-engine-signoff-2 in the order of the columns,
 except the stand-in rows, which come from ir-spread and ir-spread-final.
 
 .. list-table::
@@ -749,7 +749,7 @@ except the stand-in rows, which come from ir-spread and ir-spread-final.
      - 23,713
      - 25,104
      - 23,517
-     - 23,743
+     - 23,393
    * - flip-flops
      - 8,771
      - 9,005
@@ -757,54 +757,54 @@ except the stand-in rows, which come from ir-spread and ir-spread-final.
      - 10,854
    * - routed cells
      - 35,862
-     - 38,511
+     - 41,997
      - 39,840
-     - 39,351
+     - 39,968
    * - cell area (um^2)
      - 5,855.1
-     - 6,139.0
+     - 6,525.6
      - 6,737.7
-     - 6,708.7
+     - 6,747.2
    * - utilization, cells and macros over the core
      - 54.2%
-     - 54.9%
+     - 55.8%
      - 72.3%
      - 72.3%
    * - setup slack, func, SS / TT / FF (ps)
      - +61.9 / +292.9 / +368.6
-     - +20.1 / +269.0 / +346.7
+     - +7.1 / +246.0 / +353.4
      - +29.0 / +176.4 / +232.9
-     - +30.1 / +190.6 / +250.2
+     - +51.0 / +180.6 / +237.4
    * - hold slack, FF, worst mode (ps)
      - +8.9
-     - +2.4
+     - +4.3
      - +6.8 (shift)
-     - +3.7 (shift)
+     - +7.2 (shift)
    * - mean clk arrival at the port registers, SS / TT / FF (ps)
      - 358.5 / 257.9 / 200.5
-     - 353.5 / 253.2 / 196.0
+     - 373.6 / 269.0 / 209.1
      - 580.9 / 420.7 / 328.5
-     - 610.0 / 440.2 / 342.2
+     - 581.8 / 421.3 / 329.0
    * - mean axi_clk arrival at the port registers, SS / TT / FF (ps)
      - none
      - none
      - 580.7 / 430.3 / 343.4
-     - 586.9 / 436.9 / 349.2
+     - 580.7 / 430.3 / 343.4
    * - clk port skew, SS / TT / FF (limit 45.45 ps)
      - 19.9 / 13.2 / 10.4
-     - 36.8 / 22.6 / 14.6
+     - 27.7 / 18.3 / 14.9
      - 41.0 / 31.2 / 30.1
-     - 29.8 / 26.2 / 26.8
+     - 40.0 / 30.5 / 29.6
    * - power, workload at TT (mW)
      - 114.7
-     - 111.2
+     - 111.8
      - 492.4
-     - 471.3
+     - 474.1
    * - static IR drop, sign-off, VDD / VSS
      - 0.665% / 0.488%
-     - 0.390% / 0.371%
+     - 0.754% / 0.618%
      - 2.883% / 1.178%
-     - 2.795% / 1.142%
+     - 2.811% / 1.148%
    * - static IR drop at the top, own stand-in, VDD / VSS
      - none
      - none
@@ -814,7 +814,7 @@ except the stand-in rows, which come from ir-spread and ir-spread-final.
      - none
      - none
      - 1.190% / 1.047%
-     - 0.912% / 0.919%
+     - 1.277% / 1.166%
    * - sign-off verdict
      - PASS
      - PASS
@@ -831,19 +831,20 @@ except the stand-in rows, which come from ir-spread and ir-spread-final.
      - 16
      - 16
 
-The final slice's worst setup path runs from s_req[72] to the sweep's floor
-compare (u_update.floor_above_q), and the final top's from
-u_status_table.lookup_need[0] to the address of table copy A, which touches
-a macro and is therefore an estimate (section 8). Hold at FF is met by
-2.4 ps in the final slice (m_req[18] to the scan input of a queue entry)
-and by 3.7 ps in the final top in shift (axi_wdata[2] to
-u_axi_regs.w_data_q[2]). The final's port registers of clk are 641 at the
-top against 642 in the base, and their mean arrival at SS is 29.1 ps later.
-The chip must balance the neighbours of the final to the final's own means,
-which its flat constraints give as the reference registers of section 7.
-The delay from clk to clk_axi in the final's Liberty views, read as in
-section 3.2, is 561.9 to 591.2 ps at SS, 410.7 to 432.4 ps at TT and 323.8
-to 340.9 ps at FF.
+The final slice's worst setup path runs from a way bank's register
+(g_way[7].u_bank.take_newest) to a new flop of the version select
+(u_select.g_row[5].g_column[7].g_lower.not_below_q), and the final top's
+from g_slice[0].u_slice/rsp_data[114] to a word of the status table's
+lookup (u_status_table.g_lookup[0].word[114]). Hold at FF is met by 4.3 ps
+in the final slice (req_q[52] to a queue entry) and by 7.2 ps in the final
+top in shift (axi_wdata[28] to u_axi_regs.w_data_q[28]). The final's port
+registers of clk are 642 at the top, as in the base, and their mean
+arrival at SS is 0.9 ps later, since the ECO keeps the base's clock tree.
+The slice's port registers arrive 15.1 ps later on average at SS than in
+the base, and the top's clock balance of its eco stage put 35 delays ahead
+of its leaves to follow them. The delay from clk to clk_axi in the final's
+Liberty views, read as in section 3.2, is 570.9 to 599.5 ps at SS, 415.7
+to 436.5 ps at TT and 327.4 to 343.6 ps at FF.
 
 The final's workload sends no supersede reclaims and runs for 37.5 us
 against the base's 10.3 us. Its throughput and power are therefore not of

@@ -162,9 +162,11 @@ the base's final layout, and make eco-except's record). The base holds
 
 The picture shows where the new cones went: into the channels beside the
 macro columns and along the top edge, most densely in the channel of the
-version select, whose global route is the most crowded of the slice
-(150% of the detailed router's room near (190, 59) um in the patch's
-route). The slice's setup slack stays below the relaid drop's because the
+version select. The green squares mark the 367 gcell edges that the
+patch's global route left over their capacity, most of them in that
+channel and at the macros' pin edges beside it (150% of the detailed
+router's room near (190, 59) um); the detailed router cleared them with 0
+violations. The slice's setup slack stays below the relaid drop's because the
 copied cones must fit around the base's cells. Sign-off's worst path runs
 from a way bank's register of the base (g_way[7].u_bank.take_newest)
 through 24 gates, the base's compare logic and then the copied cone, to a

@@ -48,6 +48,7 @@ def main():
     parser.add_argument('png')
     parser.add_argument('--lef', nargs='+', required=True)
     parser.add_argument('--width', type=int, default=1600)
+    parser.add_argument('--congestion', help="global route's congestion report of the patch")
     arguments = parser.parse_args()
 
     sizes = lef_sizes(arguments.lef)
@@ -57,7 +58,8 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / units
     top = layout.create_cell('eco')
-    layers = {kind: layout.layer(index, 0) for index, kind in enumerate(('die', 'macro', 'base', 'moved', 'added'), 1)}
+    kinds = ('die', 'macro', 'base', 'moved', 'added', 'congestion')
+    layers = {kind: layout.layer(index, 0) for index, kind in enumerate(kinds, 1)}
     top.shapes(layers['die']).insert(db.Box(*die))
     for name, (master, x, y, orient) in eco.items():
         if FILL.match(master):
@@ -74,17 +76,31 @@ def main():
             kind = 'moved'
         top.shapes(layers[kind]).insert(db.Box(x, y, x + width, y + height))
 
+    # Each gcell edge over its capacity is drawn 3 um wide, so that it shows
+    if arguments.congestion:
+        text = open(arguments.congestion).read()
+        for match in re.finditer(r'bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)', text):
+            x0, y0, x1, y1 = (float(value) * units for value in match.groups())
+            half = 1.5 * units
+            centre_x, centre_y = (x0 + x1) / 2, (y0 + y1) / 2
+            top.shapes(layers['congestion']).insert(
+                db.Box(int(centre_x - half), int(centre_y - half), int(centre_x + half), int(centre_y + half)))
+
     view = lay.LayoutView()
     view.show_layout(layout, False)
     view.clear_layers()
-    colours = {'die': 0x404040, 'macro': 0x3060c0, 'base': 0xb0b0b0, 'moved': 0xf0a000, 'added': 0xe02020}
+    colours = {'die': 0x404040, 'macro': 0x3060c0, 'base': 0xb0b0b0, 'moved': 0xf0a000, 'added': 0xe02020,
+               'congestion': 0x00a000}
     for kind, index in layers.items():
         properties = lay.LayerPropertiesNode()
-        properties.source = '%d/0' % (list(layers).index(kind) + 1)
+        properties.source = '%d/0' % (kinds.index(kind) + 1)
         properties.fill_color = colours[kind]
         properties.frame_color = colours[kind]
         properties.dither_pattern = 0 if kind in ('base', 'moved', 'added') else 1
-        properties.width = 1
+        if kind == 'congestion':
+            properties.width = 2
+        if kind != 'congestion':
+            properties.width = 1
         view.insert_layer(view.end_layers(), properties)
     view.set_config('background-color', '#ffffff')
     view.set_config('grid-visible', 'false')
