@@ -273,6 +273,14 @@ The patches are made against the working files of rtl/ and tb/, and the
 tb/mvcc_tb.sv patch holds only small hunks, so that changes to the base
 bench elsewhere in that file still let it apply.
 
+``make route-final-mvcc_slice`` and ``route-final-mvcc_engine`` build the
+final levels as ECOs of the base's routed databases into
+build/final_LEVEL: the patched tree is synthesized, its changed cones are
+copied into the base's database and the base's eco and final stages
+follow (run record Final drop as an ECO of the base, both levels).
+``make eco-except`` writes the [frozen] except lists of both final
+configurations from those layouts.
+
 4 Results
 =========
 

@@ -8,11 +8,15 @@ Final drop, both levels
 
 The final drop adds the reclaim sweep to every slice (design specification,
 section 12). Its RTL and bench are two patches of a copy of the tree
-(eco/README.rst), and ``make route-final-mvcc_engine`` lays the copy out
-with the base's floorplan, power grid and stage scripts into
-build/final_mvcc_slice and build/final_mvcc_engine. The layouts of record
-are final-slice-route-2 and final-top-route-2, built from commit 380b742 on
-the base layouts slice-route-3 and top-route-9.
+(eco/README.rst). In releases 1.0 and 1.0.1 ``make route-final-mvcc_engine``
+laid the copy out with the base's floorplan, power grid and stage scripts
+into build/final_mvcc_slice and build/final_mvcc_engine, and this record
+describes that method. The layouts were final-slice-route-2 and
+final-top-route-2, built from commit 380b742 on the base layouts
+slice-route-3 and top-route-9. From release 1.1 the final drop is an ECO
+of the base's routed databases instead (run record Final drop as an ECO of
+the base, both levels), and FINAL_METHOD = relayout gives this method
+again.
 
 1 Pins
 ======
