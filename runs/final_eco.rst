@@ -55,9 +55,11 @@ on the frozen floorplan, as releases 1.0 and 1.0.1 did.
    * - eco
      - the base's eco stage on the patched database: the top's clock
        balance against the slices' views on extracted wires, then repair
-       rounds that route what they touch. In the final drop these rounds go
-       on while setup misses, and the top's aim at 40 ps of setup slack
-       (section 3).
+       rounds that route what they touch. The slice's rounds time both
+       modes at once in the flow's constraints, whose scan enable is free,
+       and the top repairs hold once more in each mode, as in the base. In
+       the final drop the rounds go on while setup misses, and the top's
+       aim at 40 ps of setup slack (section 3).
    * - final
      - the base's final stage (fill, GDS, reports), unchanged
 
