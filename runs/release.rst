@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. release.rst  Releases 1.0 and 1.0.1, make signoff from a clean checkout
+.. release.rst  Releases 1.0 to 1.1, make signoff from a clean checkout
 .. ----------------------------------------------------------------------------
 
 ======================================
-Releases 1.0 and 1.0.1: make signoff
+Releases 1.0 to 1.1: make signoff
 ======================================
 
 1 Run
@@ -189,3 +189,50 @@ functional mode, against the limit of 45.45 ps, the final top's skew is
 29.8 ps at SS, 26.2 at TT and 26.8 at FF, as the integration datasheet
 gives it (sign-off report of release-101-final-engine, port_skew/func).
 The base top's 41.0 ps is its functional figure.
+
+6 Release 1.1
+=============
+
+Release 1.1 is commit 0889c3f. It builds the final revision of both levels
+as an ECO of the base's routed databases (run record Final drop as an ECO
+of the base, both levels), keeps the base's placement and clock tree in the
+final configurations' [frozen] checks with the listed exceptions, and
+mends the two bench faults of the random runs outside the lists. The base's
+layouts are unchanged.
+
+It was cloned into an empty folder with build/ empty, and ``make signoff``
+ran from 07:08:42 to 08:47:11 UTC on 2026-12-24 (1 hour 38 minutes), as
+runs release-11-slice, release-11-engine, release-11-final-slice and
+release-11-final-engine. The target printed the verdicts below.
+
+.. code-block:: text
+
+   mvcc_slice           SIGNOFF PASS mvcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   mvcc_engine          SIGNOFF OPEN mvcc_engine (not signed off): 29 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults
+   mvcc_slice_final     SIGNOFF PASS mvcc_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   mvcc_engine_final    SIGNOFF OPEN mvcc_engine_final (not signed off): 30 passed; open: ir; not applicable: antenna, rebuilt, faults
+
+Every own script of the target passed, the ECO's except-list checks of
+both final levels and their self-test included, and the target exits 1
+because the tops are not SIGNOFF PASS. The final layouts of the release
+run are the same files as those of final-slice-signoff-2 and
+final-engine-signoff-2 (final DEF compared, the date line aside), and the
+committed except lists equal the ones written from them.
+
+The base's figures are those of release 1.0.1 (setup +61.9 and +29.0 ps,
+hold +8.9 and +6.8 ps, 1,553 operations per 1,000 cycles, latency 16). The
+final's are: setup +7.1 ps (slice) and +51.0 ps (top), hold +4.3 and
++7.2 ps, clk port skew 27.7 and 40.0 ps at SS, clock slew 51.4 and
+30.3 ps, power 111.8 and 474.1 mW, IR drop 0.754% in the slice and 2.81%
+at the top as the command reads it (own stand-in 0.52% and 0.55%, 1.28%
+and 1.17% with the slice's drop), 1,545 operations per 1,000 cycles and a
+latency of 16. The frozen figures are cells_added 7,395 and 126,
+cells_removed 1,260 and 12, cells_resized 364 and 30, cells_moved 361 and
+31, nets_rerouted 17,169 and 375. The mutant figures are 93.3% and 100%,
+96.7% and 95%, 93.3% and 100%, 93.3% and 95%, with the survivors of
+release 1.0.1 (base slice 2 and 10, engine 2 and 91, final slice 2 and 11,
+final top 2, 30 and 92), and coverage is 100%.
+
+CI ran on a clean clone of commit df69ca7 in 1,162 s (19 minutes), alone on
+the machine after the release run, with 57 steps passed and none failed.
+

@@ -548,3 +548,13 @@ Records of the runs stand beside this table.
      - 0 (sign-off DRC passed)
      - 6,747.2
      - final_eco.rst
+   * - release-11
+     - both levels, both revisions
+     - release 1.1, make signoff from a clean clone of 0889c3f: slices PASS, tops OPEN on the IR tool row, every own script passed; the final levels as ECOs, identical to final-eco-slice-5 and final-eco-top-1
+     - as final-slice-signoff-2 and final-engine-signoff-2 (final), release-101 (base)
+     - 0
+     - as those runs
+     - as those runs
+     - 0 (sign-off DRC passed)
+     - as those runs
+     - release.rst
