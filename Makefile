@@ -367,7 +367,9 @@ $(ECO_EXCEPT_CHECK): eco-except-check-%:
 
 eco-except-check: $(ECO_EXCEPT_CHECK)
 
-# The check must fail on a list that lacks one removed cell of the slice
+# The check must fail on a list that lacks one removed cell of the slice,
+# and the lists must not be written where the ECO moved a macro, a tap or a
+# clock buffer of the base
 ECO_EXCEPT_BAD = $(OUT)/own_checks_final/eco_except
 eco-except-selftest:
 	@mkdir -p $(ECO_EXCEPT_BAD)
@@ -376,6 +378,14 @@ eco-except-selftest:
 	$(call eco_except,mvcc_slice,$(ECO_EXCEPT_BAD)/layout.toml)
 	! diff -q $(ECO_EXCEPT_BAD)/short.toml $(ECO_EXCEPT_BAD)/layout.toml
 	@echo "eco-except-selftest: a list short of one removed cell was rejected"
+	for pattern in '^fakeram' '^TAPCELL' '^clkbuf_'; do \
+	  tests/cases/eco_except_moved.sh $(OUT)/final_mvcc_slice/final.def $(ECO_EXCEPT_BAD)/moved.def "$$pattern" || exit 1; \
+	  if python3 flow/common/eco_except.py $(OUT)/mvcc_slice/final.def $(ECO_EXCEPT_BAD)/moved.def \
+	      --output $(ECO_EXCEPT_BAD)/moved.toml --record $(ECO_EXCEPT_BAD)/moved.txt; then \
+	    echo "eco-except-selftest: a moved $$pattern cell was listed, not refused"; exit 1; \
+	  fi; \
+	done
+	@echo "eco-except-selftest: a moved macro, tap and clock buffer were each refused"
 
 # Pictures of each final level: the ECO's added cells in red and the base's
 # moved cells in orange over the base's, written into doc/img from the

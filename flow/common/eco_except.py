@@ -8,6 +8,8 @@ import sys
 
 FILL = re.compile(r'^(FILLER|DECAP)')
 REGISTER = re.compile(r'^(SDFH|DFFH|DFFL|ICG)')
+MACRO = re.compile(r'^(fakeram|mvcc_slice$)')
+TAP = re.compile(r'^TAPCELL')
 
 
 def components(path):
@@ -92,6 +94,19 @@ def main():
         name for name, source in start_clock.items()
         if name in start_drivers and name in final_clock and final_clock[name] != source)
     groups['added clock buffers'] = sorted(name for name in final_drivers if name not in start and name in final)
+
+    # Legalization of the repair has no cause to move a macro, a tap or end
+    # cap, or a clock tree cell of the base: such a move is a fault of the
+    # ECO, not an exception
+    fixed = {
+        'macro': [name for name in groups['moved'] if MACRO.match(start[name][0])],
+        'tap or end cap': [name for name in groups['moved'] if TAP.match(start[name][0])],
+        'clock tree cell': [name for name in groups['moved'] if name in start_drivers],
+    }
+    faults = ['%s %s' % (kind, name) for kind, names in fixed.items() for name in names]
+    if faults:
+        sys.exit('eco_except: %d base cells that the ECO may not move have moved: %s'
+                 % (len(faults), ', '.join(faults[:10])))
 
     reasons = {
         'removed': 'gates whose outputs the patch leaves unread, removed with their cones',
