@@ -199,14 +199,14 @@ BUMPS = $(OUT)/own_checks/bumps
 .PHONY: bumps-check bumps-check-selftest
 bumps-check: route-mvcc_engine
 	@mkdir -p $(BUMPS)
-	flow/mvcc_engine/bumps.py $(OUT)/mvcc_engine/final.def $(BUMPS)/power.toml
+	flow/mvcc_engine/bumps.py $(OUT)/mvcc_engine/final.def $(OUT)/mvcc_slice/mvcc_slice.lef $(BUMPS)/power.toml
 	cmp $(BUMPS)/power.toml signoff/mvcc_engine.power.toml
 	@echo "bumps-check: signoff/mvcc_engine.power.toml matches the routed top"
 
 bumps-check-selftest: route-mvcc_engine
 	@mkdir -p $(BUMPS)
 	sed '0,/\["M9", \([0-9.]*\), /s//["M9", 1.000, /' signoff/mvcc_engine.power.toml > $(BUMPS)/moved.toml
-	flow/mvcc_engine/bumps.py $(OUT)/mvcc_engine/final.def $(BUMPS)/power.toml
+	flow/mvcc_engine/bumps.py $(OUT)/mvcc_engine/final.def $(OUT)/mvcc_slice/mvcc_slice.lef $(BUMPS)/power.toml
 	! cmp -s $(BUMPS)/power.toml $(BUMPS)/moved.toml
 	@echo "bumps-check-selftest: the moved point was rejected"
 
@@ -386,6 +386,16 @@ eco-except-selftest:
 	  fi; \
 	done
 	@echo "eco-except-selftest: a moved macro, tap and clock buffer were each refused"
+
+# Close-up of the top's M6 and M7 grid on the slices' centre line at the
+# south slice's worst strap (y = 80.8 um), written into doc/img from the
+# routed top and committed
+.PHONY: grid-picture
+grid-picture:
+	PICTURE_LEFS="$(TECH_LEF) $(CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(OUT)/mvcc_slice/mvcc_slice.lef" \
+	  PICTURE_DEF=$(OUT)/mvcc_engine/final.def PICTURE_PNG=doc/img/mvcc_engine_grid_line.png \
+	  PICTURE_AREA="195.5 78.5 199.5 83.5" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/mvcc_engine/grid_picture.tcl > $(OUT)/grid_picture.log 2>&1
 
 # Pictures of each final level: the ECO's added cells in red and the base's
 # moved cells in orange over the base's, written into doc/img from the
