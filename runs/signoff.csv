@@ -8,14 +8,14 @@ mvcc_engine,core_area_um2,256574
 mvcc_engine,die_area_um2,258824
 mvcc_engine,excepted_endpoints,24
 mvcc_engine,exceptions,6
-mvcc_engine,hold_slack_ns,0.006787
+mvcc_engine,hold_slack_ns,0.00491
 mvcc_engine,max_delays_ns,0.909
 mvcc_engine,period_ns,0.909
-mvcc_engine,power_mw,492.422
-mvcc_engine,setup_slack_ns,0.028963
+mvcc_engine,power_mw,492.158
+mvcc_engine,setup_slack_ns,0.009122
 mvcc_engine,synth_cells,23525
 mvcc_engine,timed_endpoints,47010
-mvcc_engine,wire_length_um,687972
+mvcc_engine,wire_length_um,694436
 mvcc_engine_final,bench_commits_per_kcycle,166
 mvcc_engine_final,bench_cycles,41296
 mvcc_engine_final,bench_full_per_kwrite,52
@@ -26,14 +26,14 @@ mvcc_engine_final,core_area_um2,256574
 mvcc_engine_final,die_area_um2,258824
 mvcc_engine_final,excepted_endpoints,24
 mvcc_engine_final,exceptions,6
-mvcc_engine_final,hold_slack_ns,0.007204
+mvcc_engine_final,hold_slack_ns,0.004768
 mvcc_engine_final,max_delays_ns,0.909
 mvcc_engine_final,period_ns,0.909
-mvcc_engine_final,power_mw,474.083
-mvcc_engine_final,setup_slack_ns,0.051023
+mvcc_engine_final,power_mw,473.895
+mvcc_engine_final,setup_slack_ns,0.043399
 mvcc_engine_final,synth_cells,23401
 mvcc_engine_final,timed_endpoints,47010
-mvcc_engine_final,wire_length_um,690937
+mvcc_engine_final,wire_length_um,697020
 mvcc_slice,bench_commits_per_kcycle,135
 mvcc_slice,bench_cycles,11317
 mvcc_slice,bench_latency_max_cycles,16
