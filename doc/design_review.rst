@@ -24,6 +24,11 @@ have not been written or run, and no timing run of the final drop exists yet.
 The cases that were worked through without showing a fault are listed in
 section 3.
 
+The top's power grid and bump map were changed for release 1.2, so that the
+grid meets every slice pin strap at its centre, where sign-off draws the
+slice's current. That change was reviewed in the same way against the
+specification (section 10) and the routed top, and gave GR-1 to GR-4.
+
 2 Findings
 ==========
 
@@ -213,6 +218,49 @@ section 3.
        all its requests have been received (interface 4.6).
      - test=sweep_commit, with a host assertion in every final-drop run that
        W never exceeds the ts of a transaction with a response outstanding
+   * - GR-1
+     - Sign-off's worst VDD strap, in slice 3 at (197.451, 80.817) um,
+       lies 1.75 um and 2.27 um of M7 from the two nearest V7 arrays of
+       VDD, 0.728 ohm in parallel, so its M7 part is 4.16 mV at the
+       strap's 5.71 mA (sign-off's own segment currents give 3.99 and
+       4.45 mV on the two branches). The specification's derivation gave
+       1.93 mV from the average over all straps, and its M8, V8 and M9 row
+       was what remained of sign-off's figure, not a derivation.
+     - medium
+     - Specification section 10 derives each part at that strap, gives the
+       range of the M7 part over all straps, and names the last row as the
+       remainder of sign-off's figure.
+     - Sign-off's ir check of the release run, whose figure the derivation
+       sums to (run record Top IR drop, by layer, section 9)
+   * - GR-2
+     - The specification counted 28 M6 pin straps a rail. The slice LEF has
+       27 (local y = 1.833 to 142.233 um for VDD), and sign-off draws
+       163.80 mA a slice over 27 centre nodes, 6.07 mA a strap and not
+       5.85 mA.
+     - low
+     - 27 straps and 6.07 mA in section 10, as in the integration datasheet.
+     - The slice LEF, read by flow/mvcc_engine/pdn.tcl and bumps.py, which
+       stop where the straps have more than one centre line
+   * - GR-3
+     - Section 10 said that every strap on the line lies at most 25 um from
+       a bump of its rail. The lowest VSS straps of slice 3, at y = 10.2,
+       15.6 and 21.0 um, lie 39.8, 34.4 and 29.0 um from the first VSS bump
+       at (197.451, 50).
+     - low
+     - Section 10 states the exception. The rows are kept: moving them
+       changed the stand-in's drop by less than the spread between its
+       models, and sign-off's worst VSS node lies at y = 80.4 um.
+     - Run record Top IR drop, by layer, section 9.1 (ideas 1b to 1d)
+   * - GR-4
+     - The integration datasheet still gave the old bump map, 84 VSS bumps,
+       two M9 straps under each pad and 68 VSS supply pins. The new top has
+       96 VSS bumps on columns at x = 47.451 + 50i um, two or three straps
+       of its net under each pad, and 67 VSS pins.
+     - medium
+     - Integration datasheet section 6 rewritten from the routed top's DEF
+       and the bump script's output.
+     - make bumps-check, which compares the committed feed points with the
+       routed top's straps
 
 3 Cases without a fault
 =======================
@@ -292,3 +340,23 @@ no fault. Each is listed with the reason.
        M6.
      - Spec 12.9 lists it. No route of the final drop exists, so no failing
        case can be shown yet.
+   * - The M7 pair on the centre line, two 0.544 um straps 0.072 um apart,
+       breaks the M7 or cut rules.
+     - 0.544 um is in M7's width table, the spacing table asks 0.072 um at
+       that width, and the end-of-line rule applies only to edges under
+       0.0375 um. The V6 cuts of the two nets lie 0.116 um apart (rule
+       0.034 um), and their V7 arrays lie on different M8 straps, at least
+       1.0 um apart.
+   * - The grid takes more of the M7 tracks over the slices, where M7 is the
+       top's only signal layer.
+     - Of 4,577 M7 tracks over a slice's width, a 0.032 um wire within the
+       0.072 um spacing of a strap is lost on 567 with the new grid (21 a
+       pair) and 594 with release 1.1's (22 a pair): the change frees 27.
+   * - A bump pad lands on the other rail, outside the die, or off a 50 um
+       grid.
+     - All 200 pads lie inside the die, the east column 0.74 um from the
+       edge, each rail on a regular 50 x 50 um grid, and all 4,842 feed
+       points on straps of the pad's own net.
+   * - The final top does not keep the base's grid.
+     - The final top's special nets, via definitions and supply pins are
+       byte-identical to the base top's.

@@ -436,16 +436,23 @@ no fault coverage was computed.
 The block has one supply, VDD, and its ground, VSS, at 0.7 V nominal (0.63 V
 in the SS views, 0.77 V in the FF views). Their pins are the M9 straps of
 the grid, 2.0 um wide every 6.0 um for each net, north to south over the
-whole height (67 for VDD and 68 for VSS in the abstract). The grid of the
-design specification (section 10) joins them through M8 and M7 to the
-slices' M6 straps.
+whole height (67 for VDD and 67 for VSS in the abstract, VSS at
+x = 3.951 + 6i um and VDD 3.0 um east of each). The grid of the design
+specification (section 10) joins them through M8 and M7 to the slices' M6
+straps, with one M9 pair and one M7 pair on the slices' centre line
+(x = 197.451 um).
 
-The block is fed from a micro-bump array. Each rail's bumps stand on a 50 um
-grid, VDD at (25 + 50i, 25 + 50j) um and VSS half a pitch off, at
-(50 + 50i, 50 + 50j) um, and each 16 um pad covers two M9 straps of its net.
-On the frozen outline that gives 104 VDD and 84 VSS bumps. The specification
-counted 96 VSS bumps on the trial die of 410 x 648 um, and the column at
-x = 400 um and the row at y = 650 um do not fit on 406.19 x 637.20 um.
+The block is fed from a micro-bump array of 16 um pads, each rail on a
+50 um grid. The columns of both rails stand on the slices' centre line and
+every 50 um from it, at x = 47.451 + 50i um (i = 0 to 7). VDD pads are at
+y = 25 + 50j um (j = 0 to 12) and VSS pads at y = 50 + 50j um (j = 0 to 11),
+so that the two rails alternate every 25 um along each column, with 9 um
+between pads, and the columns are 34 um apart. That gives 104 VDD and 96
+VSS bumps. The east column's pads end 0.74 um inside the die edge. Each pad
+lands on two or three M9 straps of its own net, three on the centre line,
+and also lies over two or three straps of the other net, so the pad must
+join its own straps only, from the layer above M9. signoff/mvcc_engine.power.toml
+lists the feed points under each pad (flow/mvcc_engine/bumps.py).
 
 The static IR drop is shared as 1.0% of the rail in the slice and 2.0% at the
 top, from the bumps to the slice pins. The figures are listed below.

@@ -19,7 +19,7 @@ draws 493.6 mW (705.1 mA a rail at 0.7 V), of which each slice takes
 Engine-signoff-4 failed the top's share at 2.816% (19.7 mV) on VDD and
 2.642% (18.5 mV) on VSS, both at the terminal of g_slice[3].u_slice. The
 sign-off analysis hangs each slice's whole current on the centre of each of
-its 28 M6 pin straps of the rail (x = 199.341 um). This record splits that
+its 27 M6 pin straps of the rail (x = 199.341 um). This record splits that
 drop by layer and compares it with the project's own check, which draws the
 slice current where the slice's cells draw it.
 
@@ -346,3 +346,141 @@ row.
    OPEN  ir           1 of 2 items passed, 1062 s
            fail drop/VDD: 2.8833 % (at most 2), 20.2 mV at g_slice[3].u_slice (197.451, 80.817)
            note: static, with ideal supplies: VDD at the 2457 points of power.sources; VSS at the 2052 points of power.sources
+
+9 Grid on the slices' centre line
+=================================
+
+Sign-off hangs each slice's whole current on the centres of the slice's
+27 M6 pin straps of each rail, joined at one terminal, and those centres
+lie on one north-south line through the column of slices (x = 197.451 um).
+Section 3 put most of the 20.2 mV on that line: the M6 stub from the centre
+to the nearest V6 array (0.965 um on VDD, 1.861 um on VSS), and on VDD the
+M8 path to bumps 25 um off the line. The grid and bump map were therefore
+designed to meet the line. The specification (section 10, Power grid)
+gives the result and derives its drop by part.
+
+9.1 Ideas tried
+---------------
+
+Each idea was built by a scratch script that ran the grid script on the
+routed top of release 1.1 (top-route-9) and wrote its DEF, so that only the
+grid differed, and judged by the stand-in in three ways: fed as the cells
+draw the current (``ir-spread``), with equal shares at each strap centre
+(``ir-spread-centre``), and with each slice's strap centres joined at one
+terminal as sign-off joins them (the script's ``--terminal-ohms 0.0001``).
+The power tables were those of release 1.1's sign-off runs. The table
+below gives the top's drop on VDD and VSS in percent.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Idea
+     - Centre
+     - Terminal
+     - Spread
+     - Sign-off
+   * - 0: release 1.1's grid and bumps
+     - 2.61, 1.61
+     - 2.27, 0.95
+     - 0.53, 0.56
+     - 2.88 and under 2.0 (engine-signoff-7)
+   * - 1: one M7 pair on the line, 72 nm apart, VSS west and VDD east, so
+       that every strap meets a V6 array of its net 36 nm from its centre;
+       bump columns of both rails on the line and every 50 um from it, rows
+       as before (VDD at 25 + 50j um, VSS half a pitch above)
+     - 1.51, 1.69
+     - 0.83, 1.00
+     - 0.48, 0.52
+     - no valid reading (engine-ir-trial-1, below)
+   * - 1b to 1d: as 1, with the rows moved (VDD at 50, 30 or 18.6 um and VSS
+       25 um from it)
+     - 2.04 to 1.50, 1.86 to 1.58
+     - 0.80 to 0.85, 0.91 to 1.03
+     - 0.48 to 0.60, 0.47 to 0.62
+     - not run
+   * - 2: as 1, with an M9 pair on the line (VSS at x - 1.5 um, VDD at
+       x + 1.5 um), so that each pad on the line covers three straps of its
+       net
+     - 1.50, 1.62
+     - 0.82, 0.89
+     - 0.48, 0.53
+     - 1.011, 1.101 (engine-ir-trial-2)
+
+The worst node of idea 1 under the centre model moved from the stub into
+M7 and M8 (VDD path: M6 0.26, V6 1.46, M7 3.62, V7 0.25, M8 4.98 mV). The
+row offsets changed the figures by less than the spread between the
+stand-in's models, so the rows were kept. Idea 2 was adopted. Its terminal
+model's path to the worst node reads, in mV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - M6
+     - V6
+     - M7
+     - V7
+     - M8
+     - V8
+     - M9
+     - Sum
+   * - VDD
+     - 0.43
+     - 2.56
+     - 2.07
+     - 0.46
+     - 0.02
+     - 0.20
+     - 0.02
+     - 5.76
+   * - VSS
+     - 0.61
+     - 3.65
+     - 1.00
+     - 0.65
+     - 0.03
+     - 0.28
+     - 0.04
+     - 6.24
+
+The stub, which gave 7.1 mV (VDD) and 14.9 mV (VSS) in section 3, is now
+under 0.7 mV, and M8 under 0.1 mV. V6 and M7 remain the largest parts, as
+the specification's derivation has them. Sign-off reads idea 2 1.3 mV (VDD) and
+1.5 mV (VSS) above the terminal model (7.07 mV and 7.71 mV).
+
+Sign-off's readings of the trial grids were made on the trial DEF with the
+same signal layout as top-route-9. engine-ir-trial-1 and a first run of
+idea 2 read 0.64% and 0.60%, at a top clock buffer, and their IR script
+shows a total power of 33.8 mW: the slices were taken at no power. The
+command takes a hardened block's power from a whole run of it that passed
+on the same GDS, under build/signoff, and the working folder held none at
+the time, so it gave each slice 0 mW without a note. engine-ir-trial-2 was
+run again with the slice's power of release 1.1 (114.66 mW, slice-signoff-6)
+set as ``macro_mw.mvcc_slice`` in the trial's own configuration, and its
+script shows 492 mW in all. The same zero reading was seen on release 1.1's
+unchanged top (0.63% and 0.71% in a retry without the slice's run), so a
+top's IR figure is valid only after a whole passing run of the slice in
+the same build folder, as ``make signoff`` orders them.
+
+9.2 The command's lines, before and after
+-----------------------------------------
+
+Release 1.1's final top, run again on 2026-12-24 with the final slice's
+whole run in place (final-engine-ir-retry-1), still reads as
+final-engine-signoff-2 did:
+
+.. code-block:: text
+
+   OPEN  ir           1 of 2 items passed, 957 s
+           fail drop/VDD: 2.8113 % (at most 2), 19.7 mV at g_slice[3].u_slice (197.451, 80.817)
+
+The trial of idea 2 (engine-ir-trial-2) reads:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1020 s
+     drop/VDD: 1.0106 % (at most 2), 7.07 mV at g_slice[3].u_slice (197.451, 80.817)
+     drop/VSS: 1.1013 % (at most 2), 7.71 mV at g_slice[3].u_slice (197.451, 80.433)
+
+The worst node of both rails is still slice 3's terminal, now at about half
+of the top's 2.0%.

@@ -558,3 +558,53 @@ Records of the runs stand beside this table.
      - 0 (sign-off DRC passed)
      - as those runs
      - release.rst
+   * - engine-ir-trial-1
+     - mvcc_engine
+     - the IR check alone on release 1.1's routed top with the trial grid of idea 1 (M7 pair and bump columns on the slices' centre line), as a scratch DEF; read 0.64% and 0.60% at a top clock buffer with the slices at no power, since no whole run of the slice stood in the build folder: no valid reading
+     - as top-route-9
+     - 0
+     - as top-route-9
+     - as top-route-9
+     - not run
+     - as top-route-9
+     - ir_drop.rst
+   * - engine-ir-trial-2
+     - mvcc_engine
+     - the IR check alone on release 1.1's routed top with the adopted grid (idea 2, M7 and M9 pairs and bump columns on the centre line), the slice's power of slice-signoff-6 given in the trial's configuration: PASS, 1.011% VDD and 1.101% VSS at slice 3's terminal
+     - as top-route-9
+     - 0
+     - as top-route-9
+     - as top-route-9
+     - not run
+     - as top-route-9
+     - ir_drop.rst
+   * - final-engine-ir-retry-1
+     - mvcc_engine (final, ECO)
+     - the IR check alone on release 1.1's final top (final-eco-top-1) at version 1.6d on 2026-12-24: 2.81% VDD at slice 3's strap centre, as in final-engine-signoff-2, so the command's model is unchanged
+     - as final-eco-top-1
+     - 0
+     - as final-eco-top-1
+     - as final-eco-top-1
+     - not run
+     - as final-eco-top-1
+     - ir_drop.rst
+   * - top-route-10
+     - mvcc_engine
+     - make route-mvcc_engine from the floorplan on the grid of the centre line, outline, signal pins, slice and table places unchanged: routed with 0 violations, eco stage, fill and GDS; sign-off's slack and clocks checks alone (engine-timing-8) gave setup +9.1 ps, hold +4.9 ps, clk port skew 36.4 ps at SS
+     - +9.1 (sign-off)
+     - 0
+     - +4.9 (sign-off, FF)
+     - 7 gcell edges one track over, cleared by the router
+     - 0
+     - 6,676.7 (38,947 cells)
+     - ir_drop.rst
+   * - final-eco-top-2
+     - mvcc_engine (final, ECO)
+     - make route-final-mvcc_engine on top-route-10's routed database: one changed endpoint from the proof, 37 cells added and 11 removed in the patch, 92 added, 17 resized and 17 moved in all; the except lists written again by make eco-except
+     - +40.8 (extracted)
+     - 0
+     - +19.9 SS, +10.1 FF
+     - no new overflow in the patch's incremental route
+     - 0
+     - as top-route-10, patched
+     - ir_drop.rst
