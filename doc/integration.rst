@@ -16,10 +16,11 @@ status-table macros at mid-height on the east side. Signals are routed on M1
 to M7 at the top and on M1 to M6 inside the slices, and M8 and M9 carry only
 the power grid. The abstract obstructs every layer from M1 to M9 over the
 whole outline, so no chip-level route may cross the block. The base
-revision is built from the layouts top-route-9 and slice-route-3 (run record
-Closure of the base). The final revision is an ECO of those routed
-databases, final-eco-top-1 and final-eco-slice-5 (run record Final drop as
-an ECO of the base, both levels). Both revisions have the same outline,
+revision is built from the layouts top-route-10 and slice-route-3 (run
+records Closure of the base, and Top IR drop, by layer, section 9). The
+final revision is an ECO of those routed databases, final-eco-top-2 and
+final-eco-slice-5 (run record Final drop as an ECO of the base, both
+levels). Both revisions have the same outline,
 pins, macro placement and power grid, and their abstracts are the same. The figures in sections 1 to 9 are those of the
 base, and each names the run or layout that gave it. Section 10 gives what
 the final revision changes, with its own figures.
@@ -156,7 +157,8 @@ every input from a BUFx2_ASAP7_75t_R and loads every output with 10 fF.
 
 The mean arrival at the port registers is listed below for each corner in
 mode func, as sign-off measured it on the routed and extracted top of
-top-route-9 (engine-signoff-7), from the clk pin with a source latency of 0.
+top-route-10 (release-12-engine), from the clk pin with a source latency of
+0.
 The mean is taken over the port registers alone, and it is the reference of
 every budget above.
 
@@ -169,18 +171,18 @@ every budget above.
      - TT (ps)
      - FF (ps)
    * - clk
-     - 642 port registers
-     - 580.9
-     - 420.7
-     - 328.5
+     - 644 port registers
+     - 613.2
+     - 450.9
+     - 355.9
    * - axi_clk
      - 120 port registers
-     - 580.7
-     - 430.3
-     - 343.4
+     - 571.3
+     - 429.1
+     - 345.1
 
-In shift the AXI registers count with clk, and the mean over the 762 port
-registers is within 0.2 ps of the clk row.
+In shift the AXI registers count with clk, and the mean over the 764 port
+registers is within 0.5 ps of the clk row.
 
 The chains carry nothing in functional use, so their ports get 100 ps of the
 cycle outside the block, and scan_en and scan_mode are held at 0 by case
@@ -232,7 +234,7 @@ coincide with edges of clk.
 ----------------------
 
 The delay from clk to clk_axi, read from the base's hand-off Liberty views
-(top-route-9) at an input transition of 0 ps and a load of 10 fF
+(top-route-10) at an input transition of 0 ps and a load of 10 fF
 (interpolated), is listed below for the rising edge.
 
 .. list-table::
@@ -242,14 +244,14 @@ The delay from clk to clk_axi, read from the base's hand-off Liberty views
      - Early (ps)
      - Late (ps)
    * - SS
-     - 570.8
-     - 599.5
+     - 562.7
+     - 592.3
    * - TT
-     - 415.7
-     - 436.5
+     - 418.9
+     - 440.7
    * - FF
-     - 327.4
-     - 343.6
+     - 334.4
+     - 352.0
 
 The insertion and skew at the port registers are listed below. Every
 register on a port path is held to 5% of its clock's period from the mean
@@ -265,39 +267,39 @@ that face a slice to 50 ps from the mean of the slice's port registers
      - SS
      - TT
      - FF
-   * - clk, 642 port registers, farthest from their mean, sign-off
+   * - clk, 644 port registers, farthest from their mean, sign-off
        (limit 45.45 ps)
-     - 41.0 ps
-     - 31.2 ps
-     - 30.1 ps
+     - 36.4 ps
+     - 22.5 ps
+     - 21.9 ps
    * - axi_clk, 120 port registers, farthest from their mean, sign-off
        (limit 90.9 ps)
-     - 16.3 ps
-     - 16.5 ps
-     - 15.9 ps
+     - 9.7 ps
+     - 7.9 ps
+     - 7.0 ps
    * - clk, 2,189 port and facing registers, own check
-     - 555.8 to 619.0 ps, mean 577.9 ps
+     - 567.5 to 647.2 ps, mean 607.5 ps
      - not measured
-     - 304.3 to 353.8 ps, mean 322.3 ps
+     - 325.0 to 377.6 ps, mean 346.4 ps
    * - axi_clk, 120 port registers, own check
-     - 558.9 to 578.4 ps, mean 573.4 ps
+     - 554.3 to 569.1 ps, mean 564.5 ps
      - not measured
-     - 321.4 to 341.7 ps, mean 335.9 ps
+     - 331.0 to 342.6 ps, mean 338.5 ps
    * - skew between the levels, worst slice, own check (limit 50 ps)
-     - 31.5 ps (slice 1)
+     - 31.6 ps (slice 1)
      - not measured
-     - 23.0 ps (slice 1)
+     - 33.4 ps (slice 2)
    * - slice clk pin to its 391 port registers, sign-off (limit 45.45 ps)
      - mean 358.5 ps, at most 19.9 ps from it
      - mean 257.9 ps, at most 13.2 ps from it
      - mean 200.5 ps, at most 10.4 ps from it
 
-The sign-off rows of the top are of engine-signoff-7 and the last row is of
-slice-signoff-6. The own-check rows are of top-route-9 (run record Closure
-of the base, section 9). The own check takes the facing registers together
-with the port registers on clk and uses the flow's own timer. Its means are
-therefore not the reference of section 2. At SS they lie 3.0 ps (clk) and
-7.3 ps (axi_clk) below sign-off's.
+The sign-off rows of the top are of release-12-engine and the last row is
+of slice-signoff-6. The own-check rows are of top-route-10 (``make
+port-clocks``). The own check takes the facing registers together with the
+port registers on clk and uses the flow's own timer. Its means are
+therefore not the reference of section 2. At SS they lie 5.7 ps (clk) and
+6.8 ps (axi_clk) below sign-off's.
 
 3.3 What the chip supplies
 --------------------------
@@ -307,17 +309,17 @@ adds its own latency from the clock source to the clk pin, and balances the
 neighbours' registers of each interface to the mean arrival of section 2
 rather than to the pin. The neighbour of the AXI4-Lite port is clocked from
 clk_axi, whose rising edge at the pin lies within 25 ps of the mean
-axi_clk arrival at SS (570.8 to 599.5 ps against 580.7 ps in the base,
-570.9 to 599.5 ps against 580.7 ps in the final), so the neighbour's own
-tree delay from clk_axi is taken from its 910 ps budgets.
+axi_clk arrival at SS (562.7 to 592.3 ps against 571.3 ps in the base,
+563.1 to 592.7 ps against 571.4 ps in the final), so the
+neighbour's own tree delay from clk_axi is taken from its 910 ps budgets.
 
 The block is closed with 27 ps setup and 10 ps hold uncertainty on every
 clock (design specification, section 11.1), with 5% derates on cells and
 nets. The jitter of the chip's clk must fit in that uncertainty, or the
 chip's timing of the block must use larger values. Sign-off drove clk from a
 BUFx2_ASAP7_75t_R, and the Liberty views give the clk pin's minimum pulse
-width (about 175 ps high and 187 ps low at SS in the base; 174 ps and
-190 ps in the final, at the smallest input transition of its view).
+width (about 176 ps high and 182 ps low at SS in the base; 176 ps and
+183 ps in the final, at the smallest input transition of its view).
 
 4 Resets
 ========
@@ -382,7 +384,7 @@ the first cycle that link-up and the credits allow and an AXI access in the
 first clk_axi cycle after the release. Sign-off's gate-level simulation
 repeats the reset run (test=resets) with each level's final netlist, from
 three random starts and from all ones. It passed at both levels, in
-slice-signoff-6 and engine-signoff-7.
+slice-signoff-6 and release-12-engine.
 
 5 Scan
 ======
@@ -393,7 +395,7 @@ top's own flip-flops. The synchronizers' six flip-flops stay off the chains.
 The chains are listed below. Their lengths are those of the floorplan check
 on the placed levels, and the scan-shift check measured the same lengths and
 the polarity by simulation of the final netlists of slice-route-3 and
-top-route-9 (run record Closure of the base, section 9). The final
+top-route-10 (release 1.2's release run). The final
 revision's slice chains differ (section 10).
 
 .. list-table::
@@ -472,39 +474,38 @@ top, from the bumps to the slice pins. The figures are listed below.
      - 1.0%
      - slice-signoff-6
    * - top, sign-off, each slice's current on the centres of its pin straps
-     - 2.883% (20.2 mV)
-     - 1.178% (8.24 mV)
+     - 1.011% (7.08 mV)
+     - 1.103% (7.72 mV)
      - 2.0%
-     - engine-signoff-7
+     - release-12-engine
+   * - final top, sign-off, the same model on the same grid
+     - 0.986% (6.90 mV)
+     - 1.075% (7.53 mV)
+     - 2.0%
+     - release-12-final-engine
    * - top, own stand-in, each slice's current spread where its cells draw it
-     - 0.525% (3.68 mV)
-     - 0.559% (3.91 mV)
+     - 0.475% (3.32 mV)
+     - 0.529% (3.70 mV)
      - 2.0%
      - ir-spread
    * - top and slice, own stand-in plus the slice's sign-off drop
-     - 1.190%
-     - 1.047%
+     - 1.139%
+     - 1.017%
      - 3.0%
      - ir-spread
 
-Every row is of top-route-9 and slice-route-3. The stand-in read the power
-of engine-signoff-7 and slice-signoff-6. Sign-off's VDD figure exceeds the
-top's share, and it stands in the list of pending sign-off items as a tool
-row (section 9). VSS passes.
-
-Sign-off hangs each slice's whole current on the centre point of each of
-its M6 pin straps, and its worst VDD node is such a centre in slice 3, at
-(197.5, 80.8) um. In the layout the slice draws that current along each
-strap's whole length through its own M6 to M2 grid. The stand-in draws each
-slice's current where its cells draw it. Its worst VDD node lies on M6 in
-slice 2, at (204.3, 200.7) um, and along the path of the largest current
-1.18 mV fall in M6, 0.38 mV in M7, 0.59 mV in M8 and 1.31 mV in M9, with
-0.22 mV in the vias. The run record Top IR drop, by layer (sections 3 and
-4) splits the centre-fed drop by layer on an earlier layout with the same
-grid and bump pitch, where most of it fell in the strap stub at the feed
-point and in M8. That split and the centre-fed cross-check of the stand-in
-were not repeated on top-route-9. The stand-in does not replace sign-off's
-verdict.
+The top rows are of top-route-10 and final-eco-top-2 and the slice row of
+slice-route-3, all in the release run of release 1.2. The stand-in read
+the power of that run's sign-off. Sign-off draws each slice's whole current
+at the centres of its M6 pin straps, joined at one terminal, and its worst
+node of both rails is such a centre in slice 3, at (197.5, 80.8) um. The
+grid meets every strap there with a V6 array of its net 36 nm from the
+centre, and bumps of both rails stand on that line, so the drop falls
+mostly in V6 and M7 (design specification, section 10). In the layout the
+slice draws its current along each strap's whole length through its own
+grid, which the stand-in models. The run record Top IR drop, by layer
+(section 9) gives the ideas tried and their figures. The stand-in does not
+replace sign-off's verdict.
 
 Sign-off's power on the sustained workload (test=workload) at TT is listed
 below.
@@ -521,10 +522,10 @@ below.
      - 102.7 in the 16 way macros
      - slice-signoff-6
    * - mvcc_engine, slices included
-     - 492.4
-     - 458.6 in the four slices (114.7 each, as in slice-signoff-6), 33.8
+     - 492.2
+     - 458.6 in the four slices (114.7 each, as in slice-signoff-6), 33.6
        in the top's own cells and the two table macros
-     - engine-signoff-7
+     - release-12-engine
 
 At 0.7 V the 492.4 mW draw about 703 mA on each rail.
 
@@ -534,8 +535,8 @@ At 0.7 V the 492.4 mW draw about 703 mA on each rail.
 ``make handoff`` builds both levels of both revisions through routing if
 needed and writes the views of each into build/handoff/<revision>/<level>/
 (revision base or final, level mvcc_engine or mvcc_slice). The base's views
-come from top-route-9 and slice-route-3, the final's from the ECO's
-databases final-eco-top-1 and final-eco-slice-5. The views of mvcc_engine are those that the chip
+come from top-route-10 and slice-route-3, the final's from the ECO's
+databases final-eco-top-2 and final-eco-slice-5. The views of mvcc_engine are those that the chip
 uses, and the slice's are given for a flat netlist or flat timing. They are
 listed below with the step of the layout flow that made each.
 
@@ -633,7 +634,7 @@ an estimate.
        pins, and the platform has no LVS deck, so the GDS's metal and vias
        were traced to the cells' pins and no device was extracted. The DRC
        deck ran on a sample of windows (90 of the slice's 450 in
-       slice-signoff-6, 525 of the top's 2,624 in engine-signoff-7, and
+       slice-signoff-6, 525 of the top's 2,624 in release-12-engine, and
        as many in the final's runs).
    * - power
      - macro power is the specification's figure (4.0, 2.5 and 6.0 mW for
@@ -648,12 +649,12 @@ an estimate.
 9 Open items
 ============
 
-The slice is signed off in both revisions (SIGNOFF PASS in slice-signoff-6
-and final-slice-signoff-1). The top is not. engine-signoff-7 on top-route-9
-and final-engine-signoff-1 on final-top-route-2 end SIGNOFF OPEN. Every
-check that applies passed but the IR check, which fails on VDD alone (2.88%
-and 2.80% against the top's 2.0%, section 6). The rows of the list of
-pending sign-off items are listed below as the list holds them.
+Both levels are signed off in both revisions in the release run of
+release 1.2 (SIGNOFF PASS at all four, runs/release.rst, section 7). The top's IR rows
+left the list of pending sign-off items once the grid on the slices'
+centre line brought the top's drop to about half of its 2.0% (section 6).
+The rows that remain are the project's own, listed below as the list holds
+them.
 
 .. list-table::
    :header-rows: 1
@@ -661,52 +662,37 @@ pending sign-off items are listed below as the list holds them.
 
    * - Item
      - Reason, as listed
-   * - mvcc_engine:ir
-     - tool: 2.88% (VDD) against the top's 2.0%, 20.2 mV at slice 3's M6
-       pin strap centre (197.5, 80.8); the command feeds each slice's whole
-       current into the centre point of each of its M6 pin straps, where the
-       layout draws it along the straps' whole length through the slice's
-       own M6 to M2 grid; the own check ir-spread, with each slice's current
-       where its cells draw it, gives 0.53% VDD and 0.56% VSS at the top,
-       1.19% and 1.05% with the slice's own drop, against 3%
-       (engine-signoff-7; the same 2.88% again in engine-ir-retry-1 at
-       version 1.6d)
-   * - mvcc_engine_final:ir
-     - tool: 2.80% (VDD) against the top's 2.0%, 19.6 mV at slice 3's M6
-       pin strap centre (197.5, 80.8), by the same model as mvcc_engine:ir
-       on the same grid, bumps and slice straps; the own check
-       ir-spread-final gives 0.52% VDD and 0.55% VSS at the top, 0.91% and
-       0.92% with the slice's own drop, against 3% (final-engine-signoff-1)
    * - grt_overflow_mvcc_slice
-     - 2 gcell edges one track over after global routing (M3 and M4 at a way
-       column's pin edge and in channel 3), cleared by the detailed router
-       with 0 violations; attempts: reserve 0.10 on M6 and M7 (61 to 1), a
-       3 um macro halo (1), M2 to M5 at 0.20 (1), columns with their pin
-       edge beside a gcell boundary (5); ALLOW_OVERFLOW stays (slice-route-3)
+     - 2 gcell edges one track over after global routing (M3 and M4 at a
+       way column's pin edge and in channel 3), cleared by the detailed
+       router with 0 violations; attempts: reserve 0.10 on M6 and M7 (61
+       to 1), a 3 um macro halo (1), M2 to M5 at 0.20 (1), columns with
+       their pin edge beside a gcell boundary (5); ALLOW_OVERFLOW stays
+       (slice-route-3)
    * - grt_overflow_mvcc_engine
-     - 2 gcell edges one track over after global routing, in front of table
-       copy A's M4 pins, cleared by the detailed router with 0 violations;
-       attempts: reserve 0.10 on M6 and M7 (74 to 1), a soft blockage in
-       front of the table's pins (4), the table placed with its pin edge
-       beside a gcell boundary (3), M7 straps moved off the table's pins
-       (5); ALLOW_OVERFLOW stays (top-route-8)
+     - 7 gcell edges one track over after global routing of the top laid
+       out again on the grid of the slices' centre line, the tightest area
+       at (371.6, 355.7) in the east strip, cleared by the detailed router
+       with 0 violations; release 1.1's placement had 2; attempts before:
+       reserve 0.10 on M6 and M7 (74 to 1), a soft blockage in front of
+       the table's pins (4), the table placed with its pin edge beside a
+       gcell boundary (3), M7 straps moved off the table's pins (5);
+       ALLOW_OVERFLOW stays (top-route-10)
    * - grt_overflow_mvcc_slice_final
-     - 3 gcell edges one track over after global routing, cleared by the
-       detailed router with 0 violations; same settings and cause as
-       grt_overflow_mvcc_slice (final-slice-route-2)
+     - the ECO's incremental global route of the patched nets leaves 382
+       gcell edges over the adjusted capacity by 392 tracks, all with free
+       tracks, around the version select (150% of the detailed router's
+       room near (190.4, 59.3)); the detailed router clears them with 0
+       violations; the base's 2 edges stay in its kept routes (final-eco-
+       slice-5)
    * - grt_overflow_mvcc_engine_final
-     - 4 gcell edges one track over after global routing, cleared by the
-       detailed router with 0 violations; same settings and cause as
-       grt_overflow_mvcc_engine (final-top-route-2)
+     - the ECO's patch reroutes its nets with no new overflow; the base
+       top's 7 edges stay in its kept routes, cleared by the detailed
+       router with 0 violations (final-eco-top-2)
 
-A row leaves the list only when a whole sign-off run finds nothing failing
-under it. The IR rows are tool rows. The drop that fails comes from
-sign-off's point feed of the slice current (section 6), and the own
-stand-in passes in both revisions. Global-route overflow is not judged by
-sign-off, and the overflow rows are the project's own. They record a missed
-target of no overflow after global routing, and the detailed router leaves
-0 violations at every level. The row of the base top names top-route-8,
-and top-route-9 has the same 2 edges (table of flow runs).
+Global-route overflow is not judged by sign-off. The overflow rows record
+a missed target of no overflow after global routing, and the detailed
+router leaves 0 violations at every level.
 
 Beyond sign-off, capture is not a timed mode, no test patterns or fault
 coverage exist (section 5), and the macros have no layout (section 8).
@@ -737,10 +723,12 @@ the final revision, and what the host sees is given in the interface
 datasheet (section 4.7).
 
 The netlists, GDS, timing models, parasitics and flat constraints differ.
-The measured figures of both revisions are listed below. Each comes from
-the whole sign-off run of its level, slice-signoff-6, final-slice-signoff-2,
-engine-signoff-7 and final-engine-signoff-2 in the order of the columns,
-except the stand-in rows, which come from ir-spread and ir-spread-final.
+The measured figures of both revisions are listed below. The slices'
+figures come from slice-signoff-6 and final-slice-signoff-2, which the
+release run of release 1.2 repeated exactly, and the tops' from
+release-12-engine and release-12-final-engine, on top-route-10 and
+final-eco-top-2. The stand-in rows come from ir-spread and ir-spread-final
+of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -765,13 +753,13 @@ except the stand-in rows, which come from ir-spread and ir-spread-final.
    * - routed cells
      - 35,862
      - 41,997
-     - 39,840
-     - 39,968
+     - 38,947
+     - 39,028
    * - cell area (um^2)
      - 5,855.1
      - 6,525.6
-     - 6,737.7
-     - 6,747.2
+     - 6,676.7
+     - 6,683.6
    * - utilization, cells and macros over the core
      - 54.2%
      - 55.8%
@@ -780,53 +768,53 @@ except the stand-in rows, which come from ir-spread and ir-spread-final.
    * - setup slack, func, SS / TT / FF (ps)
      - +61.9 / +292.9 / +368.6
      - +7.1 / +246.0 / +353.4
-     - +29.0 / +176.4 / +232.9
-     - +51.0 / +180.6 / +237.4
+     - +9.1 / +197.1 / +253.2
+     - +43.4 / +197.3 / +256.5
    * - hold slack, FF, worst mode (ps)
      - +8.9
      - +4.3
-     - +6.8 (shift)
-     - +7.2 (shift)
+     - +4.9 (shift)
+     - +4.8 (func)
    * - mean clk arrival at the port registers, SS / TT / FF (ps)
      - 358.5 / 257.9 / 200.5
      - 373.6 / 269.0 / 209.1
-     - 580.9 / 420.7 / 328.5
-     - 581.8 / 421.3 / 329.0
+     - 613.2 / 450.9 / 355.9
+     - 613.5 / 451.1 / 356.1
    * - mean axi_clk arrival at the port registers, SS / TT / FF (ps)
      - none
      - none
-     - 580.7 / 430.3 / 343.4
-     - 580.7 / 430.3 / 343.4
+     - 571.3 / 429.1 / 345.1
+     - 571.4 / 429.3 / 345.2
    * - clk port skew, SS / TT / FF (limit 45.45 ps)
      - 19.9 / 13.2 / 10.4
      - 27.7 / 18.3 / 14.9
-     - 41.0 / 31.2 / 30.1
-     - 40.0 / 30.5 / 29.6
+     - 36.4 / 22.5 / 21.9
+     - 36.8 / 22.4 / 21.8
    * - power, workload at TT (mW)
      - 114.7
      - 111.8
-     - 492.4
-     - 474.1
+     - 492.2
+     - 473.9
    * - static IR drop, sign-off, VDD / VSS
      - 0.665% / 0.488%
      - 0.754% / 0.618%
-     - 2.883% / 1.178%
-     - 2.811% / 1.148%
+     - 1.011% / 1.103%
+     - 0.986% / 1.075%
    * - static IR drop at the top, own stand-in, VDD / VSS
      - none
      - none
-     - 0.525% / 0.559%
-     - 0.522% / 0.548%
+     - 0.475% / 0.529%
+     - 0.470% / 0.520%
    * - stand-in plus the slice's sign-off drop, VDD / VSS (limit 3%)
      - none
      - none
-     - 1.190% / 1.047%
-     - 1.277% / 1.166%
+     - 1.139% / 1.017%
+     - 1.224% / 1.137%
    * - sign-off verdict
      - PASS
      - PASS
-     - OPEN, ir only
-     - OPEN, ir only
+     - PASS
+     - PASS
    * - operations per 1,000 cycles, workload in RTL simulation
      - 1,553
      - 1,545
@@ -840,24 +828,23 @@ except the stand-in rows, which come from ir-spread and ir-spread-final.
 
 The final slice's worst setup path runs from a way bank's register
 (g_way[7].u_bank.take_newest) to a new flop of the version select
-(u_select.g_row[5].g_column[7].g_lower.not_below_q), and the final top's
-from g_slice[0].u_slice/rsp_data[114] to a word of the status table's
-lookup (u_status_table.g_lookup[0].word[114]). Hold at FF is met by 4.3 ps
-in the final slice (req_q[52] to a queue entry) and by 7.2 ps in the final
-top in shift (axi_wdata[28] to u_axi_regs.w_data_q[28]). The final's port
-registers of clk are 642 at the top, as in the base, and their mean
-arrival at SS is 0.9 ps later, since the ECO keeps the base's clock tree.
-The slice's port registers arrive 15.1 ps later on average at SS than in
-the base, and the top's clock balance of its eco stage put 35 delays ahead
-of its leaves to follow them. The delay from clk to clk_axi in the final's
-Liberty views, read as in section 3.2, is 570.9 to 599.5 ps at SS, 415.7
-to 436.5 ps at TT and 327.4 to 343.6 ps at FF.
+(u_select.g_row[5].g_column[7].g_lower.not_below_q). Both tops' worst
+setup paths run from a response-gather counter of slice 1's lane 1
+(u_rsp_gather.g_slice[1].g_lane[1].count[0]) to response port 1's data
+register (bit 89 in the base, bit 58 in the final). Hold at FF is met by
+4.3 ps in the final slice (req_q[52] to a queue entry) and by 4.8 ps in the
+final top (req0_data[109] to u_lane0.port_word[109]). The final's port
+registers of clk are 644 at the top, as in the base, and their mean
+arrival at SS is 0.3 ps later, since the ECO keeps the base's clock tree.
+The delay from clk to clk_axi in the final's Liberty views, read as in
+section 3.2, is 563.1 to 592.7 ps at SS, 419.2 to 440.9 ps at TT and 334.7
+to 352.2 ps at FF.
 
 The final's workload sends no supersede reclaims and runs for 37.5 us
 against the base's 10.3 us. Its throughput and power are therefore not of
 the same load as the base's (Backstay-MVCC engine: final drop ECO, section 4).
-At 0.7 V the final top's 471.3 mW draw about 673 mA on each rail. Its power
-splits into 444.6 mW in the four slices (111.2 mW each) and 26.7 mW in the
+At 0.7 V the final top's 473.9 mW draw about 677 mA on each rail. Its power
+splits into 447.2 mW in the four slices (111.8 mW each) and 26.7 mW in the
 top's own cells and the two table macros.
 
 The final's scan chains are listed below. Their lengths are those of the

@@ -736,10 +736,11 @@ its strap lying on the other side of the line.
      - about 0.5 mV
    * - Sum
      - against 14.0 mV (2.0%)
-     - 7.07 mV (1.01%)
+     - 7.08 mV (1.01%)
 
-The sum is sign-off's figure for the routed top, and the last part is what
-remains of it after the four parts above. VSS reads 7.71 mV (1.10%). The
+The sum is sign-off's figure for the routed top (release 1.2), and the last
+part is what remains of it after the four parts above. VSS reads 7.72 mV
+(1.10%). The
 slice's own drop (0.66% at most) adds to the top's within the 3% per rail.
 
 11 Timing

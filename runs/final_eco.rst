@@ -178,6 +178,13 @@ g_lower.not_below_q), whose leaf buffer hangs below a leaf of the base.
 3 Top
 =====
 
+This section describes final-eco-top-1, on release 1.1's base top. From
+release 1.2 the final top is remade by the same flow and settings on the
+base top laid out again on the grid of the slices' centre line
+(final-eco-top-2), with 37 cells added and 11 removed in the patch and 42
+of the base's cells touched in all. Its figures stand in the run record
+Top IR drop, by layer (section 9.3).
+
 The top's proof finds one changed endpoint (u_axi_regs.axi_rdata[2]), and
 the ECO copies its cone of 43 gates and removes 12 of the base's. It adds no
 register, so no clock leaf or scan link changes. The eco stage balances the

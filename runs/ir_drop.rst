@@ -484,3 +484,104 @@ The trial of idea 2 (engine-ir-trial-2) reads:
 
 The worst node of both rails is still slice 3's terminal, now at about half
 of the top's 2.0%.
+
+9.3 The top laid out again
+--------------------------
+
+The base top was laid out again from its floorplan on the new grid
+(top-route-10) and the final top remade from it by the ECO flow
+(final-eco-top-2). Outline, signal pins, slice and table places are those
+of release 1.1 (the PINS section of the placed DEF differs only in the M9
+supply pins). The figures before and after are listed below, from sign-off
+where a run gave them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (top-route-9, final-eco-top-1)
+     - Release 1.2 (top-route-10, final-eco-top-2)
+   * - static IR drop, VDD / VSS, base
+     - 2.88% / 1.18% (engine-signoff-7)
+     - 1.01% / 1.10% (release-12-engine)
+   * - static IR drop, VDD / VSS, final
+     - 2.81% / 1.15%
+     - 0.99% / 1.08% (release-12-final-engine)
+   * - setup, base / final (SS)
+     - +29.0 / +51.0 ps
+     - +9.1 / +43.4 ps
+   * - hold, base / final
+     - +6.8 / +7.2 ps
+     - +4.9 / +4.8 ps
+   * - clk port-register skew at SS, base (limit 45.45 ps)
+     - 41.0 ps
+     - 36.4 ps
+   * - skew between the levels, worst slice, base, SS / FF (limit 50 ps)
+     - 31.5 / 23.0 ps
+     - 31.6 / 33.4 ps
+   * - register clock skew (sign-off's clock_skew_ns), base
+     - 77.0 ps
+     - 119.3 ps
+   * - clock slew at the registers, base (limit 60 ps)
+     - 29.8 ps
+     - 36.5 ps
+   * - global-route overflow, base
+     - 1 gcell edge one track over in the last report (2 in top-route-8)
+     - 7 gcell edges one track over
+   * - router violations, DRC, LVS
+     - 0, pass, pass
+     - 0, pass, pass (release-12-engine)
+   * - signal wire, base / final
+     - 687,972 / 690,937 um
+     - 694,436 / 697,020 um (+0.9%)
+   * - M7 tracks over a slice's width lost to the grid
+     - 594 of 4,577 (22 a pair)
+     - 567 of 4,577 (21 a pair)
+   * - cells and cell area, base
+     - 39,840, 6,737.7 um^2
+     - 38,947, 6,676.7 um^2
+
+The grid costs the top's signals fewer M7 tracks than before, because the
+two straps of each pair now stand 72 nm apart instead of 352 nm. The
+setup margin of the base fell by 19.9 ps, and its hold margin by 1.9 ps.
+The placement of a new run differs, and the tree built on it spreads the
+register clocks over 119 ps instead of 77 ps. The worst path now runs from
+a response-gather counter of slice 1's lane 1 to bit 89 of response port
+1's data register. Its launch register sits on a leaf behind two of the
+balance delays that match the slice-facing registers to the slices'
+insertion, and is clocked 82 ps after the port register, which hangs on a
+gated branch. Release 1.1's worst path ran from a counter of slice 2's lane 0 to the
+enable of an entry gate of slice 3, with 29.0 ps left. The skew between the levels at FF rose from 23.0 to 33.4 ps (slice 2)
+and stays under its 50 ps. The final top's setup fell from +51.0 to
++43.4 ps and its hold from +7.2 to +4.8 ps on the new base. The
+global-route overflow rose from 1 to 7 edges, all one track over and
+cleared by the detailed router, with the tightest area in the east strip
+at (371.6, 355.7) um, away from the grid's change.
+
+The final top keeps the base's grid: its special nets, via definitions and
+supply pins are byte-identical to the base top's (review of the grid
+change, doc/design_review.rst). The eco-except lists were written again
+from the new layouts. The final top's ECO touched 42 of the base's cells
+(11 removed, 17 resized, 17 moved) and added 92, against 12, 30, 31 and
+126 on release 1.1's top.
+
+9.4 Weaknesses
+--------------
+
+- A top's IR reading is valid only when a whole passing run of the slice
+  stands in the same build folder. Otherwise the command takes the slices
+  at no power and passes without a note, as in engine-ir-trial-1 and the
+  first retries of this section.
+- The trial grids were judged on a scratch DEF of release 1.1's routed top
+  with only the grid rebuilt (signal wires not rerouted around the moved M7
+  straps); only the relaid top's own runs count for the verdict.
+- The stand-in's terminal model reads 1.3 mV (VDD) and 1.5 mV (VSS) under
+  sign-off's figures on the trial grid. Its split by layer rests on its
+  lumped via arrays, and the specification's split names the M8, V8 and
+  M9 part as the remainder of sign-off's figure.
+- The lowest VSS straps of the south slice lie 29 to 40 um from the first
+  VSS row, farther than the 25 um of the rest of the line.
+- The VDD and VSS pads alternate 25 um apart on each column (9 um between
+  pads), closer than release 1.1's 35 um diagonal, which the bump process
+  of the chip must allow.

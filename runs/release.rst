@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. release.rst  Releases 1.0 to 1.1, make signoff from a clean checkout
+.. release.rst  Releases 1.0 to 1.2, make signoff from a clean checkout
 .. ----------------------------------------------------------------------------
 
 ======================================
-Releases 1.0 to 1.1: make signoff
+Releases 1.0 to 1.2: make signoff
 ======================================
 
 1 Run
@@ -236,3 +236,68 @@ final top 2, 30 and 92), and coverage is 100%.
 CI ran on a clean clone of commit df69ca7 in 1,162 s (19 minutes), alone on
 the machine after the release run, with 57 steps passed and none failed.
 
+
+7 Release 1.2
+=============
+
+Release 1.2 is commit e290589. It lays the base top out again from its
+floorplan on the grid of the slices' centre line, with the bump map that
+goes with it (design specification, section 10), and remakes the final top
+from it as an ECO. The slices and their scripts are unchanged.
+
+It was cloned into an empty folder with build/ empty, and ``make signoff``
+ran from 17:21:35 to 19:28:52 UTC on 2026-12-24 (2 hours 7 minutes, beside a CI run
+for its first 28 minutes), as runs release-12-slice, release-12-engine,
+release-12-final-slice and release-12-final-engine. The target printed the
+verdicts below.
+
+.. code-block:: text
+
+   mvcc_slice           SIGNOFF PASS mvcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   mvcc_engine          SIGNOFF PASS mvcc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   mvcc_slice_final     SIGNOFF PASS mvcc_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   mvcc_engine_final    SIGNOFF PASS mvcc_engine_final: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own script of the target passed, the bump check, the IR spread
+check with its self-test and the ECO's except-list checks with their
+self-test among them, and the target exited 0. The base top's ir check
+passes (30 checks where release 1.1 had 29 and an open ir), and the final
+top passes all 31, its frozen check included.
+
+The slices of both revisions are those of release 1.1. Their final DEF,
+database, netlist, abstract LEF and Liberty views at SS, TT and FF are
+byte-identical to release 1.1's (sha256 compared with the files of
+final-slice-signoff-2 and slice-signoff-6). Their GDS files differ only in
+the date fields of the library and structure records (BGNLIB, BGNSTR): a
+record-by-record comparison by a scratch script, not in the repository,
+found every other record of the 6,722,245 (base) and 8,889,329 (final)
+equal. Their sign-off figures are those of release 1.1.
+
+The tops' sign-off IR lines are:
+
+.. code-block:: text
+
+   mvcc_engine        PASS  drop/VDD 1.011 % (at most 2), 7.08 mV at g_slice[3].u_slice (197.451, 80.817)
+                            drop/VSS 1.1027 % (at most 2), 7.72 mV at g_slice[3].u_slice (197.451, 80.433)
+   mvcc_engine_final  PASS  drop/VDD 0.98586 % (at most 2), 6.9 mV at g_slice[3].u_slice (197.451, 80.817)
+                            drop/VSS 1.0753 % (at most 2), 7.53 mV at g_slice[3].u_slice (197.451, 80.433)
+
+The tops' figures are: setup +9.1 ps (base) and +43.4 ps (final), hold
++4.9 and +4.8 ps, clk port skew 36.4 and 36.8 ps at SS, register clock
+skew 119.3 and 119.0 ps, clock slew 36.5 ps, power 492.2 and 473.9 mW,
+signal wire 694,436 and 697,020 um, 1,553 and 1,545 operations per 1,000
+cycles and a latency of 16 cycles. The skew between the levels
+(make port-clocks and port-clocks-final) is at worst 31.6 and 30.1 ps at
+SS and 33.4 and 27.6 ps at FF, against 50 ps. The own stand-in gives
+0.475% and 0.529% at the base top (1.139% and 1.017% with the slice's
+drop) and 0.470% and 0.520% at the final (1.224% and 1.137%). The final
+top's frozen figures are cells_added 92, cells_removed 11, cells_resized
+17, cells_moved 17 and nets_rerouted 425. The mutant figures are those of
+release 1.1 (93.3% and 100%, 96.7% and 95%, 93.3% and 100%, 93.3% and
+95%), with the same survivors (base slice 2 and 10, engine 2 and 91, final
+slice 2 and 11, final top 2, 30 and 92), and coverage is 100%. The
+changes against release 1.1 and their causes are in the run record Top IR
+drop, by layer (section 9.3).
+
+CI ran on a clean clone of commit e290589 beside the release run, with 57
+steps passed and none failed in 1,695 s (28 minutes).

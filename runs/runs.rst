@@ -608,3 +608,13 @@ Records of the runs stand beside this table.
      - 0
      - as top-route-10, patched
      - ir_drop.rst
+   * - release-12
+     - both levels, both revisions
+     - release 1.2, make signoff from a clean clone of e290589: all four SIGNOFF PASS, the tops' IR 1.01% / 1.10% (base) and 0.99% / 1.08% (final), every own script passed, target exit 0; the slices byte-identical to release 1.1's but for GDS date fields
+     - slice +61.9 and +7.1, top +9.1 and +43.4 (sign-off)
+     - 0
+     - slice +8.9 and +4.3, top +4.9 and +4.8 (sign-off, FF)
+     - 2 (slices), 7 (tops), cleared by the router
+     - 0 (sign-off DRC passed)
+     - 5,855.1, 6,525.6, 6,676.7, 6,683.6
+     - release.rst
