@@ -301,3 +301,15 @@ drop, by layer (section 9.3).
 
 CI ran on a clean clone of commit e290589 beside the release run, with 57
 steps passed and none failed in 1,695 s (28 minutes).
+
+After the release run, ``signoff run --release`` ran on each of the four
+configurations in the same clean clone, one whole run at a time, from
+19:44:24 to 21:20:23 UTC, each with its own output folder. Each passed the
+release bars:
+
+.. code-block:: text
+
+   mvcc_slice           SIGNOFF PASS mvcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   mvcc_slice_final     SIGNOFF PASS mvcc_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   mvcc_engine          SIGNOFF PASS mvcc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   mvcc_engine_final    SIGNOFF PASS mvcc_engine_final: 31 passed; not applicable: antenna, rebuilt, faults
