@@ -44,6 +44,7 @@ endif
 
 ORFS_WORK    := $(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 
 PIN := $(if $(CPU_SET),taskset -c $(CPU_SET),)
 
@@ -92,10 +93,11 @@ SYNTH_VARIABLES  = $(COMMON_VARIABLES) SYNTH_EFFORT SYNTH_BLACKBOXES
 FLOORPLAN_VARIABLES = $(COMMON_VARIABLES) $(call stage_variables,floorplan)
 PLACE_VARIABLES     = $(COMMON_VARIABLES) $(call stage_variables,place)
 CTS_VARIABLES       = $(COMMON_VARIABLES) $(call stage_variables,cts) CLOCK_WIRE_LAYER HOLD_REPAIR_OPTIONS \
-                      CTS_BALANCE_TCL CTS_SLICE_INSERTION
+                      CLOCK_GATES_TCL CLOCK_GATE_SPAN CLOCK_GATE_MIN \
+                      CTS_BALANCE_TCL CTS_SLICE_INSERTION CTS_BALANCE_SPREAD
 GRT_VARIABLES       = $(COMMON_VARIABLES) $(call stage_variables,grt) GRT_HOLD_SLACK_MARGIN
 ROUTE_VARIABLES     = $(COMMON_VARIABLES) $(call stage_variables,route) ROUTE_REPAIR_MARGINS HOLD_REPAIR_OPTIONS
-ECO_VARIABLES       = $(COMMON_VARIABLES) ECO_MARGINS ECO_MODES ECO_ROUTED_ARGS HOLD_REPAIR_OPTIONS CTS_BALANCE_TCL CTS_SLICE_INSERTION \
+ECO_VARIABLES       = $(COMMON_VARIABLES) ECO_MARGINS ECO_MODES ECO_ROUTED_ARGS HOLD_REPAIR_OPTIONS CTS_BALANCE_TCL CTS_SLICE_INSERTION CTS_BALANCE_SPREAD \
                       MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER
 FINAL_VARIABLES     = $(COMMON_VARIABLES) $(call stage_variables,final)
 
@@ -227,6 +229,7 @@ place: $(BUILD)/placed.odb
 $(BUILD)/placed.odb: $(STAMPS)/place.sha
 	$(call timed,place,$(ORFS) do-place > $(LOGS)/place.log 2>&1)
 	$(call export_stage,3_place,placed)
+	cp $(ORFS_REPORTS)/scan_chains.txt $(BUILD)/placed_chains.txt
 	CHECK_ODB=$(BUILD)/placed.odb $(PIN) $(call pnr_script,$(ROOT)/flow/common/scan_check.tcl,$(LOGS)/scan_check.log,1) \
 	  || { grep "scan_check" $(LOGS)/scan_check.log; exit 1; }
 	@grep "scan_check" $(LOGS)/scan_check.log
@@ -266,7 +269,11 @@ endef
 
 cts: $(BUILD)/cts.odb
 
+# The tree stage orders the chains again by clock leaf and writes the new
+# order over the chain report, so each run of it starts from the order that
+# the placement stitched
 $(BUILD)/cts.odb: $(STAMPS)/cts.sha
+	cp $(BUILD)/placed_chains.txt $(ORFS_REPORTS)/scan_chains.txt
 	$(call timed,cts,$(ORFS) do-cts > $(LOGS)/cts.log 2>&1)
 	$(call save_stage,4_cts,cts)
 	CHECK_ODB=$(BUILD)/cts.odb $(PIN) $(call pnr_script,$(ROOT)/flow/common/scan_check.tcl,$(LOGS)/scan_check_cts.log,1) \

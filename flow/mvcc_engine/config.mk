@@ -142,11 +142,22 @@ export POST_CTS_TCL           = $(ENGINE_ROOT)/flow/common/cts_repair.tcl
 
 export CLOCK_WIRE_LAYER = M5
 
+# Clock gates whose registers spread over more than CLOCK_GATE_SPAN um are
+# copied into the regions of their registers ahead of the tree, so that the
+# ungated tree carries the clock across the strips (clock_gates.tcl)
+export CLOCK_GATES_TCL = $(ENGINE_DIR)/clock_gates.tcl
+export CLOCK_GATE_SPAN = 50
+export CLOCK_GATE_MIN  = 16
+
 # The tree builder balances a slice's clock pin by its view's latest
 # register, not by its port registers, so delays are added after the tree
 # against the port registers' mean insertion inside the slice
 export CTS_BALANCE_TCL     = $(ENGINE_DIR)/cts_balance.tcl
 export CTS_SLICE_INSERTION = $(shell cat $(SLICE_VIEWS)/mvcc_slice_insertion.txt 2>/dev/null)
+
+# Budget in ps for the spread of the core clock's registers, from the
+# earliest to the latest (specification, section 8.1)
+export CTS_BALANCE_SPREAD = 80
 
 # Margins in ps, at both corners. At the tree stage the hold margin covers
 # the placement estimate's scatter against the extracted wires (a tenth of

@@ -31,3 +31,6 @@ if {[llength $::macro_clock_pins] != 2} {
 puts "cts_macros: [llength $::macro_clock_pins] table clock pins off the tree"
 
 source [file join [file dirname [info script]] port_buffers.tcl]
+if {[info exists ::env(CLOCK_GATES_TCL)] && $::env(CLOCK_GATES_TCL) ne ""} {
+  source $::env(CLOCK_GATES_TCL)
+}
