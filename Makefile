@@ -159,11 +159,16 @@ EQUIV = $(addprefix equiv-,$(LEVELS))
 $(EQUIV) $(addsuffix -selftest,$(EQUIV)):
 	$(MAKE) -f checks/equiv.mk $@
 
+# The fold of the top's clock-gate copies ahead of its proof
+.PHONY: fold-selftest
+fold-selftest:
+	$(MAKE) --no-print-directory -f checks/equiv.mk LEVEL=mvcc_engine fold-selftest
+
 # Timing of the routed levels on copies in $(OUT)/own_checks2: the top with
 # its slices read flat, and the clock arrival at the port registers of both
 # levels. Like the scan shift they read the layouts as they stand, so both
 # levels are routed first.
-ROUTED_TIMING = flat-timing flat-timing-selftest port-clocks port-clocks-selftest
+ROUTED_TIMING = flat-timing flat-timing-selftest port-clocks port-clocks-selftest clock-roles clock-roles-selftest
 .PHONY: $(ROUTED_TIMING)
 $(ROUTED_TIMING):
 	$(MAKE) --no-print-directory -f checks/routed_checks.mk $@
@@ -379,13 +384,21 @@ eco-except-selftest:
 	! diff -q $(ECO_EXCEPT_BAD)/short.toml $(ECO_EXCEPT_BAD)/layout.toml
 	@echo "eco-except-selftest: a list short of one removed cell was rejected"
 	for pattern in '^fakeram' '^TAPCELL' '^clkbuf_'; do \
-	  tests/cases/eco_except_moved.sh $(OUT)/final_mvcc_slice/final.def $(ECO_EXCEPT_BAD)/moved.def "$$pattern" || exit 1; \
+	  moved=$$(tests/cases/eco_except_moved.sh $(OUT)/final_mvcc_slice/final.def $(ECO_EXCEPT_BAD)/moved.def "$$pattern" 2>&1 \
+	    | sed -n 's/^moved \([^ ]*\) .*/\1/p' | tr -d '\\') || exit 1; \
+	  test -n "$$moved" || { echo "eco-except-selftest: no cell moved for $$pattern"; exit 1; }; \
 	  if python3 flow/common/eco_except.py $(OUT)/mvcc_slice/final.def $(ECO_EXCEPT_BAD)/moved.def \
-	      --output $(ECO_EXCEPT_BAD)/moved.toml --record $(ECO_EXCEPT_BAD)/moved.txt; then \
+	      --output $(ECO_EXCEPT_BAD)/moved.toml --record $(ECO_EXCEPT_BAD)/moved.txt 2> $(ECO_EXCEPT_BAD)/moved.err; then \
 	    echo "eco-except-selftest: a moved $$pattern cell was listed, not refused"; exit 1; \
 	  fi; \
+	  if grep -q Traceback $(ECO_EXCEPT_BAD)/moved.err || ! grep -q "may not move have moved" $(ECO_EXCEPT_BAD)/moved.err \
+	      || ! grep -qF -- " $$moved" $(ECO_EXCEPT_BAD)/moved.err; then \
+	    echo "eco-except-selftest: the refusal for $$pattern does not name the moved cell $$moved:"; \
+	    cat $(ECO_EXCEPT_BAD)/moved.err; exit 1; \
+	  fi; \
+	  echo "eco-except-selftest: moved $$moved refused by name"; \
 	done
-	@echo "eco-except-selftest: a moved macro, tap and clock buffer were each refused"
+	@echo "eco-except-selftest: a moved macro, tap and clock buffer were each refused, by name"
 
 # Close-up of the top's M6 and M7 grid on the slices' centre line at the
 # south slice's worst strap (y = 80.8 um), written into doc/img from the
@@ -451,7 +464,8 @@ CI_STEPS = lock bench-mvcc_slice bench-mvcc_engine reset-x reset-x-selftest \
            scan-shift-mvcc_slice scan-shift-mvcc_slice-selftest \
            equiv-mvcc_slice equiv-mvcc_slice-selftest \
            place-mvcc_engine early-mvcc_engine fpcheck-mvcc_engine fpcheck-outline-selftest \
-           route-mvcc_engine route-check-mvcc_engine equiv-mvcc_engine bumps-check bumps-check-selftest \
+           route-mvcc_engine route-check-mvcc_engine equiv-mvcc_engine fold-selftest bumps-check bumps-check-selftest \
+           clock-roles clock-roles-selftest \
            vt-share vt-share-selftest flat-timing flat-timing-selftest port-clocks port-clocks-selftest \
            scan-shift-mvcc_engine scan-shift-mvcc_engine-selftest \
            bench-final-mvcc_slice bench-final-mvcc_engine reset-x-final hint-mutant-proof hint-mutant-proof-selftest \
@@ -493,6 +507,9 @@ ci_after_fpcheck-outline-selftest        := place-mvcc_slice place-mvcc_engine
 ci_after_route-check-mvcc_engine         := route-mvcc_engine
 ci_after_equiv-mvcc_engine               := route-mvcc_engine
 ci_after_bumps-check                     := route-mvcc_engine
+ci_after_fold-selftest                   := equiv-mvcc_engine
+ci_after_clock-roles                     := route-mvcc_slice route-mvcc_engine
+ci_after_clock-roles-selftest            := clock-roles
 ci_after_bumps-check-selftest            := bumps-check
 ci_after_vt-share                        := route-mvcc_slice route-mvcc_engine
 ci_after_vt-share-selftest               := vt-share
@@ -598,7 +615,8 @@ signoff:
 # The project's own scripts that sign-off needs beside the command
 OWN_SIGNOFF = route-check-mvcc_slice route-check-mvcc_engine flat-timing port-clocks vt-share \
               scan-shift-mvcc_slice scan-shift-mvcc_engine reset-x equiv-mvcc_slice equiv-mvcc_engine \
-              fpcheck-mvcc_slice fpcheck-mvcc_engine bumps-check ir-spread ir-spread-selftest
+              fpcheck-mvcc_slice fpcheck-mvcc_engine bumps-check ir-spread ir-spread-selftest \
+              fold-selftest clock-roles clock-roles-selftest
 OWN_SIGNOFF_FINAL = fpcheck-final-mvcc_slice fpcheck-final-mvcc_engine fpcheck-final-selftest \
                     route-check-final-mvcc_slice route-check-final-mvcc_engine flat-timing-final port-clocks-final \
                     vt-share-final scan-shift-final-mvcc_slice scan-shift-final-mvcc_engine reset-x-final \

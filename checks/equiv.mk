@@ -97,10 +97,22 @@ else
 endif
 
 # The scan output ports become inner wires, as they are dropped from the
-# reference
-$(IN)/net.v: $(IN)/layout.v
-	perl -0777 -pe '$(foreach port,$(SCAN_PORTS),$(call drop_port,$(port)))' $< > $@
+# reference. The proof pairs registers by their clocks, so the copies that
+# the top's layout makes of a clock gate are folded back into the gate first,
+# each only where its enables are proved the same function as the gate's.
+$(IN)/net.v: $(IN)/layout.v $(ROOT)/checks/merge_gate_copies.py
+	python3 $(ROOT)/checks/merge_gate_copies.py $< $(IN)/folded.v $(CELL_LIBS) | tee $(WORK)/folded.log
+	perl -0777 -pe '$(foreach port,$(SCAN_PORTS),$(call drop_port,$(port)))' $(IN)/folded.v > $@
 	! grep -qE "^ *output.*\b($(subst $(equivalence_space),|,$(SCAN_PORTS)))\b" $@
+
+# A copy whose enable is another function must stop the fold
+.PHONY: fold-selftest
+fold-selftest: $(IN)/layout.v $(ROOT)/tests/cases/gate_copy_bad_enable.sh
+	$(ROOT)/tests/cases/gate_copy_bad_enable.sh $(IN)/layout.v $(IN)/layout_bad_enable.v
+	! python3 $(ROOT)/checks/merge_gate_copies.py $(IN)/layout_bad_enable.v $(IN)/folded_bad.v $(CELL_LIBS) \
+	  > $(WORK)/fold_bad.log 2>&1
+	grep -q "could not be proved the function that its gate takes" $(WORK)/fold_bad.log
+	@echo "fold-selftest: a gate copy on another enable was refused"
 
 drop_port = s/^(module\s+\w+\s*\()(.*?)(\);)/my ($$head, $$list, $$tail) = ($$1, $$2, $$3); \
   $$list =~ s{\s*\b$(1)\b\s*,|,\s*\b$(1)\b(?=\s*$$)}{}s; "$$head$$list$$tail"/sme; \

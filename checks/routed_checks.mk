@@ -217,6 +217,37 @@ port-clocks-selftest: $(SLICE_IN) $(TOP_IN) $(ROOT)/tests/cases/scale_spef.sh
 	@echo "port-clocks-selftest: the late clock at slice 0 and the slice without traced ports were rejected"
 
 # ============================================================================
+# The top's registers by timing role
+# ============================================================================
+
+# A report, not a check: clock arrival by role at each corner, and the
+# worst paths between the roles (runs/clock_trees.rst)
+ROLES = $(WORK)/clock_roles
+ROLES_IN = $(IN)/mvcc_engine/final.odb $(IN)/mvcc_engine/reports/final.spef $(IN)/mvcc_engine/reports/final_ff.spef \
+           $(IN)/mvcc_slice/mvcc_slice_slow.lib $(IN)/mvcc_slice/mvcc_slice_fast.lib
+slice_view_of = $(if $(filter FF,$(1)),mvcc_slice_fast.lib,mvcc_slice_slow.lib)
+
+roles_environment = ROLES_CORNER=$(1) ROLES_MODE=func \
+  ROLES_LIBS="$(call cell_libs,$(1)) $(call macro_libs,$(TOP_MACROS)) $(IN)/mvcc_slice/$(call slice_view_of,$(1))" \
+  ROLES_ODB=$(or $(2),$(IN)/mvcc_engine/final.odb) ROLES_SPEF=$(IN)/mvcc_engine/$(call spef_of,$(1)) \
+  ROLES_SDC=$(ROOT)/constraints/mvcc_engine.sdc ROLES_REPORT=$(ROLES)/$(1).txt ROLES_NETS=$(ROLES)/$(1).nets
+
+.PHONY: clock-roles clock-roles-selftest
+clock-roles: $(ROLES_IN)
+	@mkdir -p $(ROLES)
+	$(foreach corner,SS FF,$(call roles_environment,$(corner)) \
+	  $(call pnr_script,$(ROOT)/checks/clock_roles.tcl,$(ROLES)/$(corner).log,$(THREADS)) || exit 1;)
+	@grep -h "^clock roles" $(ROLES)/SS.log $(ROLES)/FF.log
+
+# A missing input stops the report
+clock-roles-selftest: $(ROLES_IN)
+	@mkdir -p $(ROLES)/bad
+	! $(call roles_environment,SS,$(ROLES)/bad/missing.odb) \
+	  $(call pnr_script,$(ROOT)/checks/clock_roles.tcl,$(ROLES)/bad/missing.log,$(THREADS))
+	grep -q "^clock roles: FAIL missing or empty input" $(ROLES)/bad/missing.log
+	@echo "clock-roles-selftest: a missing database stopped the report"
+
+# ============================================================================
 # Constraint and connection gate of a routed level
 # ============================================================================
 
