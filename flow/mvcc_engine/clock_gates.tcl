@@ -13,8 +13,8 @@
 # copy of the gate in that region gates it there.
 #
 # Every gate whose registers span more than CLOCK_GATE_SPAN um is split:
-# its registers are grouped by place (k-means, k from the span, at least
-# CLOCK_GATE_MIN registers a group), the gate keeps the first group and
+# its registers are grouped by place (k-means, k from the span, and groups
+# under CLOCK_GATE_MIN registers joined to their nearest), the gate keeps the first group and
 # moves to its centre, and each further group gets a copy of the gate at
 # its centre on the same enable and test enable. Each register's clock is
 # the clock port's AND its gate's enable as before; only the instance that
@@ -86,6 +86,10 @@ proc clock_gates::groups {loads k} {
     }
     set centres $next
   }
+  # k-means may leave a group of a few registers: the smallest group joins
+  # the group whose centre is nearest its own, until every group has at
+  # least CLOCK_GATE_MIN registers
+  variable smallest
   set result {}
   for {set i 0} {$i < $k} {incr i} {
     set group {}
@@ -98,7 +102,41 @@ proc clock_gates::groups {loads k} {
       lappend result $group
     }
   }
+  while {[llength $result] > 1} {
+    set sizes [lmap group $result {llength $group}]
+    set low [lsearch -exact $sizes [tcl::mathfunc::min {*}$sizes]]
+    if {[lindex $sizes $low] >= $smallest} {
+      break
+    }
+    lassign [middle [lindex $result $low]] lx ly
+    set best ""
+    for {set i 0} {$i < [llength $result]} {incr i} {
+      if {$i == $low} {
+        continue
+      }
+      lassign [middle [lindex $result $i]] x y
+      set d [expr {abs($x - $lx) + abs($y - $ly)}]
+      if {$best eq "" || $d < $best_d} {
+        set best $i
+        set best_d $d
+      }
+    }
+    set joined [concat [lindex $result $best] [lindex $result $low]]
+    set result [lreplace $result $best $best $joined]
+    set result [lreplace $result $low $low]
+  }
   return $result
+}
+
+proc clock_gates::middle {group} {
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $group {
+    lassign [centre $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
 }
 
 proc clock_gates::place {inst group} {
@@ -145,6 +183,14 @@ foreach inst [$clock_gates::block getInsts] {
     continue
   }
   set groups [clock_gates::groups $loads $k]
+  if {[llength $groups] < 2} {
+    continue
+  }
+  foreach group $groups {
+    if {[llength $group] < $clock_gates::smallest} {
+      error "clock_gates: [$inst getName] left a group of [llength $group] registers"
+    }
+  }
   clock_gates::place $inst [lindex $groups 0]
   set index 0
   foreach group [lrange $groups 1 end] {
@@ -167,7 +213,8 @@ foreach inst [$clock_gates::block getInsts] {
     incr clock_gates::copies
   }
   incr clock_gates::split
-  puts [format "clock_gates: %s, %d registers over %.0f um, in %d regions" [$inst getName] [llength $loads] $extent [llength $groups]]
+  puts [format "clock_gates: %s, %d registers over %.0f um, in %d regions of %s" [$inst getName] [llength $loads] $extent \
+    [llength $groups] [join [lmap group $groups {llength $group}] ", "]]
 }
 global_connect
 detailed_placement

@@ -242,3 +242,9 @@ ECO_REPAIR_BASE       = 0
 ifeq ($(REVISION),final)
 ECO_MARGINS = 40 $(HOLD_SLACK_MARGIN)
 endif
+
+# The final's clock balance adds delays for the final slice's insertion and
+# takes out none of the base's
+ifeq ($(REVISION),final)
+export CTS_BALANCE_OWN_ONLY = 1
+endif

@@ -46,6 +46,10 @@ namespace eval cts_balance {
 # delay buffer's short nets count as ideal until the ECO extracts again.
 set cts_balance::extracted [expr {[info exists ::env(CTS_BALANCE_EXTRACTED)] && $::env(CTS_BALANCE_EXTRACTED)}]
 
+# An ECO of a signed-off base (CTS_BALANCE_OWN_ONLY = 1) takes out only the
+# delays that it added itself, and leaves the base's clock cells in place
+set cts_balance::own_only [expr {[info exists ::env(CTS_BALANCE_OWN_ONLY)] && $::env(CTS_BALANCE_OWN_ONLY)}]
+
 proc cts_balance::parasitics {} {
   if {![info exists ::env(CTS_BALANCE_EXTRACTED)] || !$::env(CTS_BALANCE_EXTRACTED)} {
     estimate_parasitics -placement
@@ -478,19 +482,26 @@ proc cts_balance::take_out {delay} {
   }
   set load [lindex $loads 0]
   set parent [driver_ahead [clock_input $delay]]
-  set record [list [get_full_name $load] [[$db_delay getMaster] getName] [location_of $delay] $parent]
+  set output_net [[[$db_delay findITerm Y] getNet] getName]
+  set record [list [get_full_name $load] [[$db_delay getMaster] getName] [location_of $delay] $parent \
+    [$db_delay getName] $output_net]
   $db_delay setDoNotTouch 0
   undo $delay
   refresh_from $parent
   return $record
 }
 
+# A delay put back keeps its own name and its output net's, so that a
+# step that was tried and refused leaves no trace in the layout
 proc cts_balance::put_back {record} {
-  lassign $record pin cell location parent
+  lassign $record pin cell location parent name output_net
   set buffer [insert_ahead [get_pins $pin] $cell $location]
-  [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+  set db_buffer [sta::sta_to_db_inst $buffer]
+  $db_buffer setDoNotTouch 1
+  $db_buffer rename $name
+  [[$db_buffer findITerm Y] getNet] rename $output_net
   refresh_from $parent
-  return [get_full_name $buffer]
+  return $name
 }
 
 # Stronger drives of the tree's buffers and inverters, weakest first
@@ -764,6 +775,9 @@ while {[llength $added] < $cts_balance::max_steps && $tries < $cts_balance::max_
     # delay comes out
     if {[lindex $high 0] > -[lindex $low 0]} {
       set delay [cts_balance::delay_ahead_of [lindex $high 1]]
+      if {$delay ne "" && $cts_balance::own_only && [get_full_name $delay] ni $added} {
+        set delay ""
+      }
       if {$delay ne ""} {
         lappend candidates [list [expr {[lindex $high 0] / $limit + 0.0005}] out [get_full_name $delay]]
       }
