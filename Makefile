@@ -391,7 +391,7 @@ eco-except-selftest:
 	      --output $(ECO_EXCEPT_BAD)/moved.toml --record $(ECO_EXCEPT_BAD)/moved.txt 2> $(ECO_EXCEPT_BAD)/moved.err; then \
 	    echo "eco-except-selftest: a moved $$pattern cell was listed, not refused"; exit 1; \
 	  fi; \
-	  if grep -q Traceback $(ECO_EXCEPT_BAD)/moved.err || ! grep -q "may not move have moved" $(ECO_EXCEPT_BAD)/moved.err \
+	  if grep -q Traceback $(ECO_EXCEPT_BAD)/moved.err || ! grep -q "may not move or remove have moved or gone" $(ECO_EXCEPT_BAD)/moved.err \
 	      || ! grep -qF -- " $$moved" $(ECO_EXCEPT_BAD)/moved.err; then \
 	    echo "eco-except-selftest: the refusal for $$pattern does not name the moved cell $$moved:"; \
 	    cat $(ECO_EXCEPT_BAD)/moved.err; exit 1; \
@@ -399,6 +399,35 @@ eco-except-selftest:
 	  echo "eco-except-selftest: moved $$moved refused by name"; \
 	done
 	@echo "eco-except-selftest: a moved macro, tap and clock buffer were each refused, by name"
+	removed=$$(tests/cases/eco_except_removed.sh $(OUT)/final_mvcc_slice/final.def $(ECO_EXCEPT_BAD)/removed.def '^clkbuf_' 2>&1 \
+	  | sed -n 's/^removed \([^ ]*\) .*/\1/p' | tr -d '\\') || exit 1; \
+	test -n "$$removed" || { echo "eco-except-selftest: no clock buffer removed"; exit 1; }; \
+	if python3 flow/common/eco_except.py $(OUT)/mvcc_slice/final.def $(ECO_EXCEPT_BAD)/removed.def \
+	    --output $(ECO_EXCEPT_BAD)/removed.toml --record $(ECO_EXCEPT_BAD)/removed.txt 2> $(ECO_EXCEPT_BAD)/removed.err; then \
+	  echo "eco-except-selftest: a removed clock buffer was listed, not refused"; exit 1; \
+	fi; \
+	if grep -q Traceback $(ECO_EXCEPT_BAD)/removed.err || ! grep -qF -- "removed clock tree cell $$removed" $(ECO_EXCEPT_BAD)/removed.err; then \
+	  echo "eco-except-selftest: the refusal does not name the removed clock buffer $$removed:"; \
+	  cat $(ECO_EXCEPT_BAD)/removed.err; exit 1; \
+	fi
+	@echo "eco-except-selftest: a removed clock buffer of the base was refused, by name"
+
+# The base top's clock nets coloured by role (trunk, slice pins and their
+# delays, slice-facing leaves, port leaves, gated branches, other leaves),
+# whole and around the table and response ports, written into doc/img from
+# the routed top and committed
+CLOCK_PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef $(OUT)/mvcc_slice/mvcc_slice.lef
+.PHONY: clock-picture
+clock-picture: clock-roles
+	echo 'source flow/mvcc_engine/clock_picture.tcl' > $(OUT)/clock_picture_run.tcl
+	echo 'exit' >> $(OUT)/clock_picture_run.tcl
+	PICTURE_LEFS="$(CLOCK_PICTURE_LEFS)" PICTURE_DEF=$(OUT)/mvcc_engine/final.def \
+	  PICTURE_NETS=$(OUT)/own_checks2/clock_roles/SS.nets PICTURE_PNG=doc/img/mvcc_engine_clock.png \
+	  PICTURE_RESOLUTION=0.25 PICTURE_AREA="300 240 406 400" PICTURE_CLOSE_RESOLUTION=0.08 \
+	  PICTURE_CLOSE_PNG=doc/img/mvcc_engine_clock_close.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init $(OUT)/clock_picture_run.tcl > $(OUT)/clock_picture.log 2>&1
+	@grep "^clock_picture:" $(OUT)/clock_picture.log
+	test -s doc/img/mvcc_engine_clock.png && test -s doc/img/mvcc_engine_clock_close.png
 
 # Close-up of the top's M6 and M7 grid on the slices' centre line at the
 # south slice's worst strap (y = 80.8 um), written into doc/img from the

@@ -96,16 +96,17 @@ def main():
     groups['added clock buffers'] = sorted(name for name in final_drivers if name not in start and name in final)
 
     # Legalization of the repair has no cause to move a macro, a tap or end
-    # cap, or a clock tree cell of the base: such a move is a fault of the
-    # ECO, not an exception
+    # cap, or a clock tree cell of the base, and the ECO none to remove a
+    # clock tree cell: such a change is a fault of the ECO, not an exception
     fixed = {
         'macro': [name for name in groups['moved'] if MACRO.match(start[name][0])],
         'tap or end cap': [name for name in groups['moved'] if TAP.match(start[name][0])],
         'clock tree cell': [name for name in groups['moved'] if name in start_drivers],
+        'removed clock tree cell': [name for name in groups['removed'] if name in start_drivers],
     }
     faults = ['%s %s' % (kind, name) for kind, names in fixed.items() for name in names]
     if faults:
-        sys.exit('eco_except: %d base cells that the ECO may not move have moved: %s'
+        sys.exit('eco_except: %d base cells that the ECO may not move or remove have moved or gone: %s'
                  % (len(faults), ', '.join(faults[:10])))
 
     reasons = {
