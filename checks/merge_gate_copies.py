@@ -27,8 +27,8 @@ import sys
 INSTANCE = re.compile(r'^[ \t]*(\w+)[ \t]+(\\\S+|\w+)[ \t]*\((.*?)\);', re.M | re.S)
 CONNECTION = re.compile(r'\.(\w+)\(\s*(\\\S+|[\w\[\]\.]+)\s*\)')
 COPY = re.compile(r'^(.*)_r(\d+)$')
-BUFFER = re.compile(r'^(BUF|HB)')
-INVERTER = re.compile(r'^INV')
+BUFFER = re.compile(r'^(BUF|HB|CKBUF)')
+INVERTER = re.compile(r'^(INV|CKINV)')
 
 
 MAX_INPUTS = 22
