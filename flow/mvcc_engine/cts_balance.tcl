@@ -437,10 +437,15 @@ proc cts_balance::delay_slice {slice} {
   return $buffer
 }
 
-# The delay nearest a register on its clock path, or nothing
+# The delay nearest a register, or a slice's clock pin, on its clock path,
+# or nothing
 proc cts_balance::delay_ahead_of {cell} {
   variable pin_of
-  set net [[sta::sta_to_db_pin [dict get $pin_of $cell]] getNet]
+  if {[dict exists $pin_of $cell]} {
+    set net [[sta::sta_to_db_pin [dict get $pin_of $cell]] getNet]
+  } else {
+    set net [[sta::sta_to_db_pin [get_pins $cell/clk]] getNet]
+  }
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     if {[llength [$net getBTerms]] > 0} {
       return ""
@@ -795,6 +800,18 @@ while {[llength $added] < $cts_balance::max_steps && $tries < $cts_balance::max_
     if {$kind eq "level" && [lindex $high 0] > -[lindex $low 0]} {
       lappend candidates [list [expr {[lindex $high 0] / $limit}] slice $name]
       continue
+    }
+
+    # Top registers early against a slice behind a delay at its clock pin:
+    # that delay comes out
+    if {$kind eq "level"} {
+      set delay [cts_balance::delay_ahead_of $name]
+      if {$delay ne "" && $cts_balance::own_only && [get_full_name $delay] ni $added} {
+        set delay ""
+      }
+      if {$delay ne ""} {
+        lappend candidates [list [expr {-[lindex $low 0] / $limit + 0.0005}] out [get_full_name $delay]]
+      }
     }
     set share [expr {max(-[lindex $low 0], [lindex $high 0]) / $limit}]
     set leaf [cts_balance::leaf_of [lindex $low 1]]
