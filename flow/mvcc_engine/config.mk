@@ -243,6 +243,14 @@ ifeq ($(REVISION),final)
 ECO_MARGINS = 40 $(HOLD_SLACK_MARGIN)
 endif
 
+# The base's routed repair aims at the specification's 25 ps of setup with
+# 5 ps to spare: top-clock-7 met setup by 24.0 ps in sign-off where the
+# eco stage, repairing to 0 ps, read 20.1 ps on a gather counter's path into
+# a response port register
+ifneq ($(REVISION),final)
+ECO_MARGINS = 30 $(HOLD_SLACK_MARGIN)
+endif
+
 # The final's clock balance adds delays for the final slice's insertion and
 # takes out none of the base's
 ifeq ($(REVISION),final)
