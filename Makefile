@@ -427,7 +427,8 @@ clock-picture: clock-roles
 	  PICTURE_CLOSE_PNG=doc/img/mvcc_engine_clock_close.png QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init $(OUT)/clock_picture_run.tcl > $(OUT)/clock_picture.log 2>&1
 	@grep "^clock_picture:" $(OUT)/clock_picture.log
-	test -s doc/img/mvcc_engine_clock.png && test -s doc/img/mvcc_engine_clock_close.png
+	magick doc/img/mvcc_engine_clock.png -resize 900x doc/img/mvcc_engine_clock.png
+	magick doc/img/mvcc_engine_clock_close.png -resize 900x doc/img/mvcc_engine_clock_close.png
 
 # Close-up of the top's M6 and M7 grid on the slices' centre line at the
 # south slice's worst strap (y = 80.8 um), written into doc/img from the

@@ -22,14 +22,12 @@ while {[gets $stream line] >= 0} {
 close $stream
 puts "clock_picture: [join [lmap {kind count} $counts {format "%s %d" $kind $count}] {, }]"
 
-# Only the highlighted clock nets, the macros' outlines and the die
+# Signal, supply and unhighlighted clock nets hidden
 set hidden {
   -display_option {Nets/Signal false}
   -display_option {Nets/Power false}
   -display_option {Nets/Ground false}
   -display_option {Nets/Clock false}
-  -display_option {Instances/StdCells false}
-  -display_option {Misc/Rows false}
 }
 set block [ord::get_db_block]
 set die [$block getDieArea]
