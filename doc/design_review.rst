@@ -29,6 +29,14 @@ grid meets every slice pin strap at its centre, where sign-off draws the
 slice's current. That change was reviewed in the same way against the
 specification (section 10) and the routed top, and gave GR-1 to GR-4.
 
+The top's clock structure was changed for release 1.3 (spec 8.1). That
+change was reviewed against the specification and the routed base and final
+tops of its trial run top-clock-5, by the worst paths between the timing
+roles at SS and FF in both modes, the skew between the levels at each
+slice, the AXI clock's phase at its port registers, scan shift on the new
+branches and the final drop's new cells. It gave CR-1 and CR-2, which were
+fixed ahead of run top-clock-6.
+
 2 Findings
 ==========
 
@@ -261,6 +269,30 @@ specification (section 10) and the routed top, and gave GR-1 to GR-4.
        and the bump script's output.
      - make bumps-check, which compares the committed feed points with the
        routed top's straps
+   * - CR-1
+     - The specification gives every gate copy at least 16 registers, but
+       the split only bounded the mean: 48 of the 277 gates of top-clock-5
+       clocked fewer, the status pipe's stage-1 gate of lane 1 was split
+       67, 5 and 46, and the lookup gate copy ``g_lookup[1]..._r1`` with 10
+       registers needed a delay of its own in the final drop.
+     - low
+     - The split joins any group under 16 registers to the group with the
+       nearest centre, prints each group's size and stops if one is still
+       under 16 (clock_gates.tcl).
+     - the tree stage of top-clock-6, whose log lists every group
+   * - CR-2
+     - In the final drop's ECO the balance tried to take out two of the
+       base's delays, was refused, and put them back under new names
+       (``balance_delay17546`` became ``balance_delay17895``, same cell,
+       place and nets). The except list then gave two base clock cells as
+       removed gates whose outputs the patch leaves unread, and the except
+       check passes a removed base clock cell.
+     - medium
+     - A delay put back keeps its instance and net names, the final's ECO
+       takes out only delays that it added itself (CTS_BALANCE_OWN_ONLY),
+       and the except script refuses a removed clock tree cell of the base.
+     - make eco-except-selftest (a removed clock buffer case), eco-except-check
+       on final-top-clock-6, and sign-off's frozen check
 
 3 Cases without a fault
 =======================
@@ -360,3 +392,34 @@ no fault. Each is listed with the reason.
    * - The final top does not keep the base's grid.
      - The final top's special nets, via definitions and supply pins are
        byte-identical to the base top's.
+   * - The worst paths between the timing roles of the new structure.
+     - Every leaf clocks one role (615 leaves in the base and the final), and
+       every balance delay sits ahead of registers of one role. At SS the
+       flow's worst setup path runs from a lookup word into the table
+       macro's address (+15.0 ps, +37.6 ps at sign-off), at FF the worst
+       hold path is a scan link at the 10 ps margin, in both modes.
+   * - The skew between the levels at each slice.
+     - The own port-clock check gave at most +36.0 ps (slice 0, SS) in the
+       base and -28.3 ps in the final, against 50 ps. The balance takes a
+       fixed insertion inside the slice (352.5 ps), and slice 1's two pin
+       delays make it 346.1 ps, about 6 ps off.
+   * - The AXI clock's phase at its port registers.
+     - The AXI port registers sit 20 ps before the core clock's mean at SS
+       and 9 ps after it at FF. Paths between the clocks keep at least
+       172.9 ps of setup and 15.8 ps of hold at FF. In shift mode, where
+       sign-off times the AXI inputs against clk, the input path
+       ``axi_wdata[15]`` to ``w_data_q[15]`` holds by 1.3 ps (base) and
+       0.56 ps (final) at sign-off, while the flow reads 10.3 ps; this is a
+       thin margin, not a miss, and is listed as open in the README.
+   * - Scan shift on the gate copies and role leaves.
+     - Every copy takes its test enable from scan_en through buffers, and
+       the divider's gate from scan_mode. 856 of 10,844 scan links join
+       registers on different leaves, since the role leaves are split after
+       the chains are ordered by leaf; shift hold other than the AXI inputs
+       is 8.1 ps at sign-off.
+   * - The final drop's new cells on the new structure.
+     - The final adds 116 cells and no register. Its only changed endpoint,
+       ``axi_rdata[2]``, stays on its leaf of the divider's branch. Twelve
+       new delays sit ahead of leaves facing slices 0 and 1, for the final
+       slice's later insertion (+10.9 ps at SS).
+

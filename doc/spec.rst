@@ -552,6 +552,95 @@ flip-flops stay off the chains. Clock gates are the ASAP7 ICG cell behind
 mvcc_clock_gate, with scan_en on the test enable, except the divider's gate,
 which takes scan_mode.
 
+8.1 Top clock structure
+-----------------------
+
+The top's clock is laid out from its data flow. The clock port clk, at the
+west edge, feeds one ungated tree that the tree builder balances to every
+region of the east and west strips. That tree ends on three kinds of
+branch: the slices' clock pins, leaf buffers that clock registers directly,
+and regional copies of the clock gates. Each leaf clocks registers of one
+timing role only. The roles are listed below, with the budget that each
+branch is held to at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - Feeds
+     - Budget
+     - Reason
+   * - slice pin
+     - the clock pin of slice s
+     - the slice's port registers within 50 ps of the top registers that
+       face it
+     - the slice port budgets of section 11.3 leave the top 50 ps of skew
+       between the levels
+   * - slice-facing leaves
+     - top registers that launch into slice s or capture from it
+     - as for the slice pin
+     - as for the slice pin
+   * - port leaves
+     - port registers of req0, req1, req, cmt, rsp0 and rsp1 (clk), and of
+       the AXI4-Lite port (axi_clk, behind the divider's gate)
+     - each register within 45.45 ps (5% of 909 ps) of its clock's mean
+     - the port budgets of section 11.2 count from that mean
+   * - regional gates
+     - the registers of one clock gate within one region
+     - part of the register spread below
+     - a gate's registers spread up to 230 um along a strip
+   * - every other leaf
+     - the rest of the registers
+     - part of the register spread below
+     - the register clock skew below
+
+Every register of the top, on both clocks, is held within 80 ps of every
+other (the register clock skew). A register that faces a slice and is also
+a port register is clocked as a slice-facing register. The response
+gather's counters and pointers, which feed the response port registers, are
+core registers and share no leaf with a port register.
+
+The gate copies follow from the routed clock of release 1.2. Below a gate,
+the tree builder carried the clock along the gate's whole strip, and the
+placement estimate priced those gated nets 45% below their extracted delay,
+while the ungated tree matched within 1%. Every gate whose registers span
+more than 50 um is therefore copied into the regions of its registers
+before the tree is built, with groups of at least 16 registers, and each
+copy takes the gate's enable and test enable. The ungated tree then carries
+the clock across the strips, and only short local branches lie below a
+gate. The divider's gate, which makes axi_clk, is not copied.
+
+Delay buffers balance the branches after the tree is built, and again on
+the routed layout's extracted wires. Each delay has one of the reasons
+below, and goes ahead of a leaf or a slice pin of that reason's role only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Delay ahead of
+     - Reason
+   * - a slice's clock pin
+     - the top registers that face the slice are late against its port
+       registers, since the tree builder times the pin by the latest
+       register of the slice's view (352.5 ps inside the slice at SS,
+       196.7 ps at FF for the port registers)
+   * - a slice-facing leaf
+     - its registers are early against the slice's port registers
+   * - a port leaf
+     - its port registers are early against their clock's mean
+   * - the earliest leaves
+     - the registers spread more than 64 ps (80% of the 80 ps budget)
+
+On the routed layout, every tree buffer or inverter whose extracted output
+edge is slower than 60 ps at SS first gets the next stronger drive. The
+balance may then take a delay out where its registers became the latest,
+or where it stands at a slice's clock pin and the registers facing that
+slice became early, or give a stronger drive to the slowest cell on the
+latest register's own branch. The final drop's ECO takes out only delays
+that it added itself, so the base's clock cells stay in place. The scripts find every group by query (flow/mvcc_engine,
+clock_gates.tcl and cts_balance.tcl), so the structure is rebuilt the same
+way on any placement.
+
 9 Partitions and floorplan
 ==========================
 

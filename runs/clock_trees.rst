@@ -287,3 +287,418 @@ top-route-9 differs from top-route-8 only by the eco stage's hold repair in
 shift mode. On it, sign-off passes port skew in all three corners, at most
 41.0 ps against 45.45 ps (engine-signoff-7), and the own check keeps the
 skew between the levels at 31.5 ps (SS) and 23.0 ps (FF).
+
+8 Release 1.2's top by timing role (run clock-trees-2)
+=======================================================
+
+Release 1.2's routed base top (top-route-10, the layout of commit e290589)
+was read by ``checks/clock_roles.tcl`` (``make -f checks/routed_checks.mk
+clock-roles``) at SS and at FF, on the flow's extraction of the final
+database with the slices' timing views. The script finds each group by
+query: the top registers whose outputs reach a slice's inputs (launch) or
+that a slice's outputs reach (capture), the registers on each port
+interface's paths, the registers behind each lookup-word gate of the status
+table, and the response gather and request hash by their instance names.
+An arrival is the mean of a register's early and late clock arrival.
+
+8.1 Groups and arrivals
+-----------------------
+
+The groups of release 1.2's top are listed below, with the lowest, mean and
+highest arrival in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Registers
+     - SS low / mean / high
+     - FF low / mean / high
+     - Delays ahead
+     - Gates ahead
+   * - slice 0 launch, capture
+     - 221, 167
+     - 568.7 / 604.4 / 607.6, 567.5 / 578.0 / 609.1
+     - 325.0 / 330.6 / 342.2, 331.0 / 341.2 / 345.6
+     - 0, 1 register with 1
+     - feed gate 0, lookup gate 0
+   * - slice 1 launch, capture
+     - 221, 167
+     - 589.3 / 616.7 / 621.0, 573.4 / 604.0 / 614.8
+     - 326.1 / 332.4 / 346.1, 331.0 / 355.4 / 364.8
+     - 4 and 42 registers with 1
+     - feed gate 1, lookup gate 1
+   * - slice 2 launch, capture
+     - 221, 167
+     - 591.2 / 604.7 / 611.2, 593.4 / 615.9 / 625.4
+     - 335.1 / 343.5 / 351.0, 341.6 / 365.3 / 376.5
+     - 2 and 1 registers with 1
+     - feed gate 2, lookup gate 2
+   * - slice 3 launch, capture
+     - 221, 167
+     - 584.8 / 588.0 / 600.1, 594.6 / 598.8 / 602.2
+     - 331.0 / 334.7 / 348.2, 335.5 / 349.7 / 352.1
+     - none
+     - feed gate 3, lookup gate 3
+   * - ports axi
+     - 120
+     - 554.3 / 564.5 / 569.1
+     - 331.0 / 338.5 / 342.6
+     - none
+     - divider gate
+   * - ports cmt
+     - 55
+     - 600.2 / 605.4 / 613.7
+     - 343.6 / 350.6 / 356.2
+     - 15 registers with 1
+     - none
+   * - ports req0, req1
+     - 178, 178
+     - 610.1 / 621.6 / 623.3, 602.8 / 617.0 / 620.2
+     - 331.9 / 351.6 / 352.7, 335.8 / 344.2 / 346.2
+     - 177 and 176 registers with 1
+     - lane port gates
+   * - ports rsp0, rsp1
+     - 113, 113
+     - 616.0 / 628.2 / 633.0, 614.0 / 632.2 / 647.2
+     - 360.8 / 368.1 / 375.3, 348.4 / 366.0 / 377.6
+     - 1 register with 2 in each
+     - response port gates
+   * - lookup words, gates 0 to 3
+     - 123 each
+     - 577.0 to 625.4
+     - 339.5 to 376.5
+     - none
+     - own gate
+   * - response gather
+     - 3,878
+     - 567.0 / 625.9 / 682.9
+     - 333.8 / 367.1 / 408.9
+     - 4 with 1, 15 with 2
+     - 34 gates
+   * - request hash
+     - 354
+     - 591.3 / 595.0 / 618.5
+     - 332.8 / 336.9 / 340.7
+     - none
+     - hash gates
+   * - every other register
+     - 4,549
+     - 554.3 / 600.7 / 647.4
+     - 324.8 / 343.8 / 382.5
+     - 81 with 1, 1 with 2
+     - 32 gates
+
+The slices' clock pins arrive at 212.5 to 282.0 ps (SS), and each slice's
+port registers sit about 352 ps behind its pin.
+
+8.2 Where the spread comes from
+-------------------------------
+
+The tree stage left the registers 34.6 ps apart at SS (587.8 to 622.4 ps) on
+the placement estimate; the routed layout put them 128.6 ps apart (554.3 to
+682.9 ps), and 84.1 ps at FF. The growth is in the gated branches. The top
+gates almost every register group (78 gates, 511 of the 618 leaf buffers sit
+below a gate), and a gate's registers spread along a strip for up to 230 um,
+so the tree builder carried the clock over that distance below the gate.
+The delay of each clock net, estimated at the tree stage and extracted after
+routing, compares as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock nets
+     - Nets
+     - Mean length
+     - Extracted / estimated wire delay
+   * - ungated, leaf
+     - 107
+     - 21 um
+     - 0.92
+   * - ungated, above the leaves
+     - 96
+     - 38 um
+     - 0.99
+   * - gated, leaf
+     - 511
+     - 54 um
+     - 1.00
+   * - gated, above the leaves
+     - 178
+     - 106 um
+     - 1.45
+
+The worst net, the root of the gate of gather entry (slice 1, lane 0,
+entry 2), is 228 um long, estimated at 8.2 ps and extracted at 36.2 ps: the
+router laid it as a staircase of short M6 and M7 pieces. That gate's 112
+registers are the latest of the top (671 to 683 ps). The global route's
+estimate of the same database ranks the registers the same way (correlation
+0.84) but overstates their spread (133 ps, slope 0.57), so it cannot stand
+in for the extraction.
+
+8.3 Worst paths between the groups
+----------------------------------
+
+Each register takes one role for the paths (slice-facing, port, lookup
+word, gather, hash, other, in that order). The worst setup paths at SS and
+hold paths at FF between the roles are listed below, with the late launch
+and early capture arrival for setup and the reverse for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Launch role, register
+     - Capture role, register
+     - Slack
+     - Launch / capture arrival
+   * - setup SS
+     - gather, ``g_slice[1].g_lane[1].count[0]``
+     - port rsp1, ``port_data[89]``
+     - 7.8 ps
+     - 664.0 / 590.7 ps
+   * - setup SS
+     - other, status pipe ``stage2_word_q[18]``
+     - port rsp0, ``port_data[7]``
+     - 21.0 ps
+     - 687.8 / 582.8 ps
+   * - setup SS
+     - other, status pipe ``stage2_word_q[18]``
+     - gather, an entry of slice 1
+     - 24.2 ps
+     - 687.8 / 576.1 ps
+   * - setup SS
+     - port rsp1, ``rsp_valid[1]``
+     - output port ``rsp1_valid``
+     - 31.1 ps
+     - 663.7 / -
+   * - setup SS
+     - slice 1 capture, ``lookup_valid[1]``
+     - other, status pipe
+     - 36.5 ps
+     - 634.8 / 555.6 ps
+   * - hold FF
+     - port axi, ``write_error``
+     - port axi, ``axi_wready`` (scan input)
+     - 10.1 ps
+     - 305.4 / 359.8 ps
+   * - hold FF
+     - gather, entry 2 of slice 2 lane 0
+     - gather, entry 3 (scan input)
+     - 10.2 ps
+     - 338.9 / 404.5 ps
+   * - hold FF
+     - gather, entry of slice 3 lane 1
+     - port rsp0, ``port_data[51]`` (scan input)
+     - 10.3 ps
+     - 336.6 / 392.0 ps
+
+Every hold path between the groups sits at the flow's 10 ps margin, so hold
+is bought with buffers wherever the late gated branches capture.
+
+8.4 The worst setup path
+------------------------
+
+The gather counter ``g_slice[1].g_lane[1].count[0]`` hangs on leaf
+``clkbuf_leaf_53_clk``, which also clocks the port registers
+``rsp_valid[0]`` and ``rsp_valid[1]`` and 13 other gather pointers. After
+routing, the response data port registers behind their gates came up to
+39 ps after the mean of the core clock's port registers, and the eco stage's
+balance moved the mean by delaying the leaves of the earliest port
+registers. ``rsp_valid`` was among them, so two delays went ahead of leaf
+53, and every register on it, the counter included, moved 54 ps later. The
+counter launches into ``port_data[89]``, which hangs on its port gate's
+branch at 590.7 ps. The delay was right for ``rsp_valid`` and wrong for the
+counter, and nothing in the structure kept the two apart.
+
+9 Release 1.3: the clock structure designed from the data flow
+=============================================================
+
+The structure of the specification's section 8.1 was reached in six trial
+runs of the base top, each laid out again from its placement (which stays
+release 1.2's, byte for byte) through the eco stage. Each change follows
+from what the run before it showed. The flow's figures are its own report
+of the final database at SS (setup, register spread) and FF (spread); the
+sign-off figures are ``signoff run signoff/mvcc_engine.toml --only
+slack,clocks`` on the same layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - What it showed
+   * - top-clock-1
+     - Clock gates copied into the regions of their registers (69 gates,
+       199 copies); leaves with registers of several roles split
+     - The gather's spread fell from 116 to 55 ps. A BUFx5 at level 12
+       drove ten leaves with a 102 ps edge, so lane 0's store counters and
+       ``req0_credit`` came 30 ps late, and sign-off's port skew failed at
+       ``req0_credit`` (53.6 ps against 45.45 ps). The own check's skew
+       between the levels failed at slice 0 (+58.5 ps), where a delay of
+       the tree stage had become late after routing.
+   * - top-clock-2
+     - Spread budget of the core clock's registers in the balance; a late
+       register's own delay may be taken out
+     - The eco stage used all 200 steps and believed a spread of 71 ps; the
+       extraction read 87 ps, since its delays' own nets are unextracted.
+   * - top-clock-3
+     - The slowest cell on the latest register's branch given a stronger
+       drive
+     - No resize was kept: the choice by stage delay picked the root
+       inverter, which moves every register alike. Sign-off read a
+       register skew of 91.7 ps, closer to the spread of all registers
+       (87.1 ps) than of the core clock's (78.5 ps).
+   * - top-clock-4
+     - Routed tree cells with an edge over 60 ps given a stronger drive
+       (seven cells); the spread budget over every register, at 80%
+     - Sign-off: register skew 72.4 ps, setup +53.6 ps, port skew 30.8 ps.
+       The own check failed at slice 2 (+55.6 ps): after a step the
+       balance timed again only the registers behind it, while its change
+       of load moved their neighbours too.
+   * - top-clock-5
+     - After each step, every register behind the driver ahead of it timed
+       again
+     - Sign-off: register skew 64.0 ps, setup +37.6 ps, hold +1.3 ps
+       (shift, FF), port skew 27.5 ps. The review gave CR-1 (gate copies
+       of 5 to 10 registers) and CR-2 (delays put back under new names).
+   * - top-clock-6
+     - Gate groups under 16 registers joined to their nearest (68 gates,
+       151 copies); delays put back under their own names; the final's
+       ECO takes out only its own delays
+     - Register spread 62.9 ps (SS) and 36.9 ps (FF) in the flow. The own
+       check failed at slice 1 (-51.6 ps at ``floor_q[73]``): the two
+       delays that the tree stage put ahead of slice 1's clock pin left its
+       port registers late, and the balance could only take out a delay
+       ahead of a late register, not ahead of the slice.
+   * - top-clock-7
+     - A delay ahead of a slice's clock pin may come out where the
+       registers facing the slice are early
+     - The eco stage took one of slice 1's pin delays out, and every own
+       check passed. Sign-off read setup +24.0 ps, 1.0 ps short of the
+       target, on a gather counter's path into a response port register,
+       which the eco stage had repaired only to 0 ps (flow +20.1 ps).
+   * - top-clock-8
+     - The base's routed repair aims at 30 ps of setup (ECO_MARGINS)
+     - section 9.2
+
+9.1 Figures of the trials
+-------------------------
+
+The figures of release 1.2 and of each trial are listed below (flow
+report / sign-off where run).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup SS
+     - Register spread SS / FF
+     - Sign-off register skew
+     - Sign-off port skew
+     - Global-route overflow
+   * - top-route-10 (release 1.2)
+     - +7.8 / +9.1 ps
+     - 128.6 / 84.1 ps
+     - 119.3 ps
+     - 36.4 ps
+     - 7 edges
+   * - top-clock-1
+     - +30.6 / +60.2 ps
+     - 92.3 / 53.8 ps
+     - 95.7 ps
+     - 53.6 ps (fails)
+     - 1 edge
+   * - top-clock-2
+     - +39.2 ps / -
+     - 86.9 / 52.8 ps
+     - -
+     - -
+     - 1 edge
+   * - top-clock-3
+     - +35.2 / +63.8 ps
+     - 87.1 / 48.4 ps
+     - 91.7 ps
+     - 53.4 ps (fails)
+     - 1 edge
+   * - top-clock-4
+     - +26.6 / +53.6 ps
+     - 72.6 / 50.1 ps
+     - 72.4 ps
+     - 30.8 ps
+     - 1 edge
+   * - top-clock-5
+     - +15.0 / +37.6 ps
+     - 62.8 / 55.4 ps
+     - 64.0 ps
+     - 27.5 ps
+     - 1 edge
+   * - top-clock-8
+     - +31.4 / +34.2 ps
+     - 62.9 / 36.9 ps
+     - 63.9 ps
+     - 30.8 ps
+     - 1 edge
+
+9.2 Result
+----------
+
+Top-clock-8 is the base top of the working tree. Its figures against the
+targets are listed below; the sign-off figures come from ``signoff run
+signoff/mvcc_engine.toml --only slack,clocks,routing,size,exceptions,constrained
+--record`` (run r13-base-record) and ``--only power --record``, and the
+skew between the levels from ``make port-clocks``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Release 1.2 (top-route-10)
+     - top-clock-8
+   * - setup, SS
+     - at least +25 ps
+     - +9.1 ps
+     - +34.2 ps
+   * - register clock skew (clock_skew_ns)
+     - at most 80 ps
+     - 119.3 ps
+     - 63.9 ps
+   * - hold, FF, func and shift
+     - met
+     - +6.1 and +4.9 ps
+     - +8.1 and +4.2 ps
+   * - clk port-register skew
+     - at most 45.45 ps
+     - 36.4 ps
+     - 30.8 ps
+   * - skew between the levels, SS and FF
+     - at most 50 ps
+     - 31.6 and 33.4 ps
+     - 47.8 ps (slice 0) and 15.2 ps
+   * - global-route overflow
+     - at most 2 edges
+     - 7 edges
+     - 1 edge
+   * - hold buffers (instances ``hold<N>``)
+     - recorded
+     - 4,748 (release 1.1's top-route-9: 5,395)
+     - 4,712
+   * - clock slew at the registers (clock_slew_ps)
+     - recorded
+     - 36.5 ps
+     - 31.8 ps
+
+The clock structure has 151 gate copies, 44 role leaves and about 50
+balance delays. The flow's own equivalence proof (with the gate copies
+folded) passes on top-clock-8.
+
+The final top remade by the ECO flow on top-clock-8 (final-top-clock-8)
+misses two of its targets. Its eco stage reads setup +9.9 ps at SS against
+the 40 ps that its repair aims at, and the repair legalization moved one of
+the base's clock leaf buffers (``clkbuf_leaf_2__12056__r2``) by one site,
+so eco-except refuses to write the frozen except list and sign-off's frozen
+check fails (run r13-final-record). On top-clock-5, before the review's
+fixes, the final met setup by +52.4 ps in sign-off and its list was written.
+Both misses are open. ``make signoff`` from a clean clone has not been run
+on release 1.3.

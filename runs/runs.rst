@@ -618,3 +618,46 @@ Records of the runs stand beside this table.
      - 0 (sign-off DRC passed)
      - 5,855.1, 6,525.6, 6,676.7, 6,683.6
      - release.rst
+   * - clock-trees-2
+     - mvcc_engine
+     - make clock-roles on release 1.2's routed top: groups by timing role, arrivals, worst paths between roles; the gated branches' upper nets extracted 45% above their estimate
+     - +7.8 (extracted)
+     - 0
+     - +19.9 SS, +10.1 FF
+     - -
+     - 0
+     - as top-route-10
+     - clock_trees.rst
+
+   * - top-clock-1 to top-clock-7
+     - mvcc_engine
+     - trial runs of the clock structure from release 1.2's placement, one change each (runs/clock_trees.rst, section 9)
+     - +60.2 to +24.0 (sign-off)
+     - 0
+     - +8.0 to +1.3 (sign-off, FF)
+     - 1 gcell edge one track over, cleared by the router
+     - 0
+     - as top-route-10, with the clock cells
+     - clock_trees.rst
+
+   * - top-clock-8
+     - mvcc_engine
+     - top-clock-7 with the base's routed repair aimed at 30 ps of setup: register clock skew 63.9 ps, port skew 30.8 ps, skew between the levels 47.8 ps (SS) and 15.2 ps (FF); partial sign-off runs only
+     - +34.2 (sign-off)
+     - 0
+     - +8.1 func, +4.2 shift (sign-off, FF)
+     - 1 gcell edge one track over, cleared by the router
+     - 0
+     - wire 672,783 um
+     - clock_trees.rst
+
+   * - final-top-clock-8
+     - mvcc_engine (final, ECO)
+     - make route-final-mvcc_engine on top-clock-8: setup +9.9 ps in the flow against 40 ps, a base clock leaf moved one site by the routed repair, except list refused, frozen check fails
+     - +9.9 (extracted)
+     - 0
+     - +28.8 SS, +10.2 FF
+     - no new overflow
+     - 0
+     - as top-clock-8, patched
+     - clock_trees.rst
