@@ -695,7 +695,7 @@ folded) passes on top-clock-8.
 
 The final top remade by the ECO flow on top-clock-8 (final-top-clock-8)
 misses two of its targets. Its eco stage reads setup +9.9 ps at SS against
-the 40 ps that its repair aims at, and the repair legalization moved one of
+the 40 ps that its repair aims at (+16.2 ps in sign-off's slack run), and the repair legalization moved one of
 the base's clock leaf buffers (``clkbuf_leaf_2__12056__r2``) by one site,
 so eco-except refuses to write the frozen except list and sign-off's frozen
 check fails (run r13-final-record). On top-clock-5, before the review's

@@ -8,14 +8,14 @@ mvcc_engine,core_area_um2,256574
 mvcc_engine,die_area_um2,258824
 mvcc_engine,excepted_endpoints,24
 mvcc_engine,exceptions,6
-mvcc_engine,hold_slack_ns,0.00491
+mvcc_engine,hold_slack_ns,0.004159
 mvcc_engine,max_delays_ns,0.909
 mvcc_engine,period_ns,0.909
-mvcc_engine,power_mw,492.158
-mvcc_engine,setup_slack_ns,0.009122
+mvcc_engine,power_mw,492.709
+mvcc_engine,setup_slack_ns,0.034239
 mvcc_engine,synth_cells,23525
-mvcc_engine,timed_endpoints,47010
-mvcc_engine,wire_length_um,694436
+mvcc_engine,timed_endpoints,47312
+mvcc_engine,wire_length_um,672783
 mvcc_engine_final,bench_commits_per_kcycle,166
 mvcc_engine_final,bench_cycles,41296
 mvcc_engine_final,bench_full_per_kwrite,52
