@@ -65,6 +65,30 @@ if {[info exists ::env(CTS_BALANCE_TCL)] && $::env(CTS_BALANCE_TCL) ne ""} {
 # Repair on extracted wires
 # ============================================================================
 
+# Where the level sets ECO_LOCK_CLOCK, the clock tree's cells stay where
+# the tree and the balance put them: the repair's legalization may move
+# only what it adds or sizes and the cells beside them. A clock cell of the
+# base moved by a site changes its branch's arrival, and the final's frozen
+# list may not excuse it.
+set clock_locked {}
+set lock_clock [expr {[info exists ::env(ECO_LOCK_CLOCK)] && $::env(ECO_LOCK_CLOCK) eq "1"}]
+foreach inst [expr {$lock_clock ? [$block getInsts] : {}}] {
+  if {[$inst getPlacementStatus] ne "PLACED"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      $inst setPlacementStatus LOCKED
+      lappend clock_locked [$inst getName]
+      break
+    }
+  }
+}
+if {$lock_clock} {
+  puts "eco: [llength $clock_locked] clock tree cells locked for the repair"
+}
+
 # ECO_ROUTED_ARGS adds options to the first repair, which the final
 # drop's ECO takes to go on with rounds while setup still misses
 lassign $::env(ECO_MARGINS) setup_margin hold_margin
@@ -76,17 +100,33 @@ repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$r
 # free, and sign-off times each mode apart. In shift mode the AXI inputs
 # count from the core clock, which no earlier repair saw, so hold is
 # repaired once more in each mode that the level names (ECO_MODES), with
-# the functional setup left as it is.
+# the functional setup left as it is. Where the level sets
+# ECO_MODE_HOLD_ONLY, these rounds make no slew repair (-skip_design): the
+# first repair made it in the functional mode, and a mode that is not
+# functional cannot see what a buffer it adds costs the functional setup.
+# On final-top-clock-8 a shift-mode round kept 16 such buffers on nets from
+# the final slices, and the final top's functional setup fell by 32 ps.
+set mode_args {}
+if {[info exists ::env(ECO_MODE_HOLD_ONLY)] && $::env(ECO_MODE_HOLD_ONLY) eq "1"} {
+  set mode_args -skip_design
+}
 foreach mode $::env(ECO_MODES) {
   set ::env(SIGNOFF_MODE) $mode
   source $::env(ECO_CONSTRAINTS)
   set_propagated_clock [all_clocks]
   puts "eco: hold repair in mode $mode"
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin {*}$mode_args \
     -hold_args $::env(HOLD_REPAIR_OPTIONS) -extract_args [list -ext_model_file $::env(ECO_RCX)]
 }
 if {[info exists ::env(SIGNOFF_MODE)]} {
   unset ::env(SIGNOFF_MODE)
+}
+
+foreach name $clock_locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 
 global_connect
