@@ -201,6 +201,15 @@ export POST_DETAIL_ROUTE_TCL = $(ENGINE_ROOT)/tools/route_repair.tcl
 # the flow's constraints do not, and a first sign-off of the layout missed
 # hold there by 1.2 ps at FF: the eco stage repairs hold in each mode
 ECO_MODES = func shift
+
+# Those rounds repair hold alone: a shift-mode round that also repaired
+# slews kept 16 buffers on nets from the final slices, which cost the final
+# top's functional setup 32 ps (final-top-clock-8). The repair keeps the
+# clock tree's cells in place: on final-top-clock-8 its legalization moved
+# a leaf buffer of the base by a site, which the final's frozen list may
+# not excuse.
+ECO_MODE_HOLD_ONLY = 1
+ECO_LOCK_CLOCK     = 1
 export ROUTE_REPAIR_MARGINS  = $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN)
 
 # ============================================================================
@@ -238,7 +247,7 @@ ECO_REPAIR_BASE       = 0
 
 # The routed repair reads a slice output's path 16 ps better than the final
 # extraction does (slack +6.3 against -9.7 ps, on a net with a slow edge),
-# so the final top's routed repair aims at 20 ps of setup slack
+# so the final top's routed repair aims at 40 ps of setup slack
 ifeq ($(REVISION),final)
 ECO_MARGINS = 40 $(HOLD_SLACK_MARGIN)
 endif
