@@ -637,9 +637,13 @@ balance may then take a delay out where its registers became the latest,
 or where it stands at a slice's clock pin and the registers facing that
 slice became early, or give a stronger drive to the slowest cell on the
 latest register's own branch. The final drop's ECO takes out only delays
-that it added itself, so the base's clock cells stay in place. The scripts find every group by query (flow/mvcc_engine,
-clock_gates.tcl and cts_balance.tcl), so the structure is rebuilt the same
-way on any placement.
+that it added itself, so the base's clock cells stay in place. The routed
+repair that follows the balance, at both revisions, holds every cell of the
+tree where it stands and only sizes and adds data cells, and its hold
+rounds in the scan shift mode make no slew repair, whose buffers that mode
+cannot price against the functional setup. The scripts find every group
+by query (flow/mvcc_engine, clock_gates.tcl and cts_balance.tcl), so the
+structure is rebuilt the same way on any placement.
 
 9 Partitions and floorplan
 ==========================
