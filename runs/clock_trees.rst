@@ -514,7 +514,7 @@ counter, and nothing in the structure kept the two apart.
 9 Release 1.3: the clock structure designed from the data flow
 =============================================================
 
-The structure of the specification's section 8.1 was reached in six trial
+The structure of the specification's section 8.1 was reached in nine trial
 runs of the base top, each laid out again from its placement (which stays
 release 1.2's, byte for byte) through the eco stage. Each change follows
 from what the run before it showed. The flow's figures are its own report
@@ -580,6 +580,20 @@ slack,clocks`` on the same layout.
        which the eco stage had repaired only to 0 ps (flow +20.1 ps).
    * - top-clock-8
      - The base's routed repair aims at 30 ps of setup (ECO_MARGINS)
+     - The base met every target (sign-off setup +34.2 ps). The final top
+       (final-top-clock-8) read setup +9.9 ps in the flow and +16.2 ps in
+       sign-off against 40 ps, and its routed repair moved a base clock
+       leaf buffer (``clkbuf_leaf_2__12056__r2``) by one site, so
+       eco-except refused its list. Its eco log showed the cause of the
+       setup loss: the hold round in the shift mode, which times only
+       shift, also repaired slews and kept 16 buffers on the nets from the
+       final slices' outputs to the status table's lookup words, each call
+       of the repair adding one more at the same pins; functional setup
+       fell from +42.4 to +9.9 ps.
+   * - top-clock-9
+     - The routed repair of the eco stage holds every cell of the clock
+       tree in place (ECO_LOCK_CLOCK), and its hold rounds in each named
+       mode make no slew repair (ECO_MODE_HOLD_ONLY)
      - section 9.2
 
 9.1 Figures of the trials
@@ -639,15 +653,23 @@ report / sign-off where run).
      - 63.9 ps
      - 30.8 ps
      - 1 edge
+   * - top-clock-9
+     - +31.8 / +34.2 ps
+     - 62.9 / 36.9 ps
+     - 63.9 ps
+     - 30.8 ps
+     - 1 edge
 
 9.2 Result
 ----------
 
-Top-clock-8 is the base top of the working tree. Its figures against the
+Top-clock-9 is the base top of the working tree. Its figures against the
 targets are listed below; the sign-off figures come from ``signoff run
 signoff/mvcc_engine.toml --only slack,clocks,routing,size,exceptions,constrained
---record`` (run r13-base-record) and ``--only power --record``, and the
-skew between the levels from ``make port-clocks``.
+--record`` (run r14-base-record), and the skew between the levels from
+``make port-clocks``. The final top's come from the same run of
+signoff/mvcc_engine_final.toml with ``frozen`` added (run
+r14-final-record) and from ``make port-clocks-final``.
 
 .. list-table::
    :header-rows: 1
@@ -655,7 +677,7 @@ skew between the levels from ``make port-clocks``.
    * - Figure
      - Target
      - Release 1.2 (top-route-10)
-     - top-clock-8
+     - top-clock-9
    * - setup, SS
      - at least +25 ps
      - +9.1 ps
@@ -679,7 +701,7 @@ skew between the levels from ``make port-clocks``.
    * - global-route overflow
      - at most 2 edges
      - 7 edges
-     - 1 edge
+     - 1 edge, vertical at (367.7, 289.0) in the east strip
    * - hold buffers (instances ``hold<N>``)
      - recorded
      - 4,748 (release 1.1's top-route-9: 5,395)
@@ -688,17 +710,36 @@ skew between the levels from ``make port-clocks``.
      - recorded
      - 36.5 ps
      - 31.8 ps
+   * - final top (final-top-clock-9): setup, SS
+     - at least +40 ps
+     - +43.4 ps
+     - +52.7 ps
+   * - final top: hold, FF
+     - met
+     - +4.8 ps
+     - +6.1 ps
+   * - final top: frozen except list
+     - written by make eco-except, passing eco-except-check
+     - pass
+     - pass (91 cells added, 12 removed, 63 resized, 30 moved)
+   * - final top: register skew, port skew, skew between the levels
+     - 80, 45.45 and 50 ps
+     - 119.0, 36.8 and 30.1 ps
+     - 64.0, 30.7 and 41.1 ps (slice 1, SS; 20.5 ps at FF)
 
 The clock structure has 151 gate copies, 44 role leaves and about 50
 balance delays. The flow's own equivalence proof (with the gate copies
-folded) passes on top-clock-8.
+folded) passes on top-clock-9 and on final-top-clock-9.
 
-The final top remade by the ECO flow on top-clock-8 (final-top-clock-8)
-misses two of its targets. Its eco stage reads setup +9.9 ps at SS against
-the 40 ps that its repair aims at (+16.2 ps in sign-off's slack run), and the repair legalization moved one of
-the base's clock leaf buffers (``clkbuf_leaf_2__12056__r2``) by one site,
-so eco-except refuses to write the frozen except list and sign-off's frozen
-check fails (run r13-final-record). On top-clock-5, before the review's
-fixes, the final met setup by +52.4 ps in sign-off and its list was written.
-Both misses are open. ``make signoff`` from a clean clone has not been run
-on release 1.3.
+The locks and the hold-only mode rounds leave the base within 0.1 ps of
+top-clock-8: its balance is unchanged, and its shift-mode round had kept
+slew buffers that cost little there. The final's shift-mode round no
+longer adds buffers on the final slices' output nets, so its repair ends at
++45.3 ps in the flow (+52.7 ps in sign-off), and no base clock cell moves.
+The shift-mode hold at FF stays the thinnest figure (+4.2 ps at the base):
+the flow's two-corner session reads the AXI inputs' reference from the slow
+corner, about 9 ps more optimistic than sign-off, and its 10 ps hold margin
+is used up there.
+
+The whole sign-off of release 1.3 from a clean clone is recorded in
+runs/release.rst, section 8.

@@ -661,3 +661,25 @@ Records of the runs stand beside this table.
      - 0
      - as top-clock-8, patched
      - clock_trees.rst
+
+   * - top-clock-9
+     - mvcc_engine
+     - top-clock-8 with the eco stage's routed repair holding the clock tree's cells in place and its shift-mode round repairing hold alone: register clock skew 63.9 ps, port skew 30.8 ps, skew between the levels 47.8 ps (SS) and 15.2 ps (FF); partial sign-off runs r14-base-record and r14-base-power
+     - +31.8 (extracted), +34.2 (sign-off)
+     - 0
+     - +8.1 func, +4.2 shift (sign-off, FF)
+     - 1 gcell edge one track over, cleared by the router
+     - 0
+     - wire 672,764 um
+     - clock_trees.rst
+
+   * - final-top-clock-9
+     - mvcc_engine (final, ECO)
+     - make route-final-mvcc_engine on top-clock-9: 91 cells added, 12 removed, 63 resized, 30 moved; no base clock cell moved; except list written by make eco-except, frozen check passes (r14-final-record)
+     - +45.3 (extracted), +52.7 (sign-off)
+     - 0
+     - +28.8 SS, +10.2 FF (flow); +6.1 FF (sign-off)
+     - no new overflow
+     - 0
+     - as top-clock-9, patched
+     - clock_trees.rst

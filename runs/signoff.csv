@@ -11,11 +11,11 @@ mvcc_engine,exceptions,6
 mvcc_engine,hold_slack_ns,0.004159
 mvcc_engine,max_delays_ns,0.909
 mvcc_engine,period_ns,0.909
-mvcc_engine,power_mw,492.709
-mvcc_engine,setup_slack_ns,0.034239
+mvcc_engine,power_mw,492.706
+mvcc_engine,setup_slack_ns,0.034233
 mvcc_engine,synth_cells,23525
 mvcc_engine,timed_endpoints,47312
-mvcc_engine,wire_length_um,672783
+mvcc_engine,wire_length_um,672764
 mvcc_engine_final,bench_commits_per_kcycle,166
 mvcc_engine_final,bench_cycles,41296
 mvcc_engine_final,bench_full_per_kwrite,52
@@ -26,14 +26,14 @@ mvcc_engine_final,core_area_um2,256574
 mvcc_engine_final,die_area_um2,258824
 mvcc_engine_final,excepted_endpoints,24
 mvcc_engine_final,exceptions,6
-mvcc_engine_final,hold_slack_ns,0.004768
+mvcc_engine_final,hold_slack_ns,0.006073
 mvcc_engine_final,max_delays_ns,0.909
 mvcc_engine_final,period_ns,0.909
-mvcc_engine_final,power_mw,473.895
-mvcc_engine_final,setup_slack_ns,0.043399
+mvcc_engine_final,power_mw,474.425
+mvcc_engine_final,setup_slack_ns,0.052712
 mvcc_engine_final,synth_cells,23401
-mvcc_engine_final,timed_endpoints,47010
-mvcc_engine_final,wire_length_um,697020
+mvcc_engine_final,timed_endpoints,47312
+mvcc_engine_final,wire_length_um,675537
 mvcc_slice,bench_commits_per_kcycle,135
 mvcc_slice,bench_cycles,11317
 mvcc_slice,bench_latency_max_cycles,16
