@@ -35,7 +35,12 @@ tops of its trial run top-clock-5, by the worst paths between the timing
 roles at SS and FF in both modes, the skew between the levels at each
 slice, the AXI clock's phase at its port registers, scan shift on the new
 branches and the final drop's new cells. It gave CR-1 and CR-2, which were
-fixed ahead of run top-clock-6.
+fixed ahead of run top-clock-6. After the review, the run final-top-clock-8
+showed two faults of the eco stage's routed repair rather than of the
+structure (a base clock leaf moved by its legalization, and a shift-mode
+hold round whose slew buffers cost the final's functional setup). They were
+not found by the review; the clock-tree record (section 9) gives them and
+their fix, which run final-top-clock-9 covers.
 
 2 Findings
 ==========
