@@ -16,14 +16,17 @@ status-table macros at mid-height on the east side. Signals are routed on M1
 to M7 at the top and on M1 to M6 inside the slices, and M8 and M9 carry only
 the power grid. The abstract obstructs every layer from M1 to M9 over the
 whole outline, so no chip-level route may cross the block. The base
-revision is built from the layouts top-route-10 and slice-route-3 (run
-records Closure of the base, and Top IR drop, by layer, section 9). The
-final revision is an ECO of those routed databases, final-eco-top-2 and
+revision is built from the layouts top-clock-9 and slice-route-3. The top
+keeps the placement, power grid and bumps of release 1.2 (run record Top IR
+drop, by layer, section 9) and is clocked by the structure of the design
+specification (section 8.1), whose trial runs are recorded in the
+clock-tree run record (Run clock-trees-1, section 9). The final revision
+is an ECO of those routed databases, final-top-clock-9 and
 final-eco-slice-5 (run record Final drop as an ECO of the base, both
-levels). Both revisions have the same outline,
-pins, macro placement and power grid, and their abstracts are the same. The figures in sections 1 to 9 are those of the
-base, and each names the run or layout that gave it. Section 10 gives what
-the final revision changes, with its own figures.
+levels). Both revisions have the same outline, pins, macro placement and
+power grid, and their abstracts are the same. The figures in sections 1 to
+9 are those of the base, and each names the run or layout that gave it.
+Section 10 gives what the final revision changes, with its own figures.
 
 The block has 790 signal pins and the two supply nets. Every signal pin is a
 single shape on the die edge, on M4 on the west and east edges and on M5 on
@@ -157,7 +160,7 @@ every input from a BUFx2_ASAP7_75t_R and loads every output with 10 fF.
 
 The mean arrival at the port registers is listed below for each corner in
 mode func, as sign-off measured it on the routed and extracted top of
-top-route-10 (release-12-engine), from the clk pin with a source latency of
+top-clock-9 (release-13-engine), from the clk pin with a source latency of
 0.
 The mean is taken over the port registers alone, and it is the reference of
 every budget above.
@@ -172,14 +175,14 @@ every budget above.
      - FF (ps)
    * - clk
      - 644 port registers
-     - 613.2
-     - 450.9
-     - 355.9
+     - 598.5
+     - 431.0
+     - 334.6
    * - axi_clk
      - 120 port registers
-     - 571.3
-     - 429.1
-     - 345.1
+     - 590.6
+     - 439.0
+     - 350.7
 
 In shift the AXI registers count with clk, and the mean over the 764 port
 registers is within 0.5 ps of the clk row.
@@ -234,7 +237,7 @@ coincide with edges of clk.
 ----------------------
 
 The delay from clk to clk_axi, read from the base's hand-off Liberty views
-(top-route-10) at an input transition of 0 ps and a load of 10 fF
+(top-clock-9) at an input transition of 0 ps and a load of 10 fF
 (interpolated), is listed below for the rising edge.
 
 .. list-table::
@@ -244,14 +247,14 @@ The delay from clk to clk_axi, read from the base's hand-off Liberty views
      - Early (ps)
      - Late (ps)
    * - SS
-     - 562.7
-     - 592.3
+     - 574.8
+     - 603.2
    * - TT
-     - 418.9
-     - 440.7
+     - 422.2
+     - 443.0
    * - FF
-     - 334.4
-     - 352.0
+     - 333.8
+     - 350.3
 
 The insertion and skew at the port registers are listed below. Every
 register on a port path is held to 5% of its clock's period from the mean
@@ -269,37 +272,38 @@ that face a slice to 50 ps from the mean of the slice's port registers
      - FF
    * - clk, 644 port registers, farthest from their mean, sign-off
        (limit 45.45 ps)
-     - 36.4 ps
-     - 22.5 ps
-     - 21.9 ps
+     - 30.7 ps
+     - 20.0 ps
+     - 15.3 ps
    * - axi_clk, 120 port registers, farthest from their mean, sign-off
        (limit 90.9 ps)
-     - 9.7 ps
-     - 7.9 ps
-     - 7.0 ps
+     - 14.3 ps
+     - 12.6 ps
+     - 11.6 ps
    * - clk, 2,189 port and facing registers, own check
-     - 567.5 to 647.2 ps, mean 607.5 ps
+     - 560.4 to 622.0 ps, mean 598.9 ps
      - not measured
-     - 325.0 to 377.6 ps, mean 346.4 ps
+     - 315.8 to 343.1 ps, mean 330.6 ps
    * - axi_clk, 120 port registers, own check
-     - 554.3 to 569.1 ps, mean 564.5 ps
+     - 566.6 to 590.4 ps, mean 577.8 ps
      - not measured
-     - 331.0 to 342.6 ps, mean 338.5 ps
+     - 329.4 to 350.0 ps, mean 339.7 ps
    * - skew between the levels, worst slice, own check (limit 50 ps)
-     - 31.6 ps (slice 1)
+     - 47.8 ps (slice 0)
      - not measured
-     - 33.4 ps (slice 2)
+     - 15.2 ps (slice 2)
    * - slice clk pin to its 391 port registers, sign-off (limit 45.45 ps)
      - mean 358.5 ps, at most 19.9 ps from it
      - mean 257.9 ps, at most 13.2 ps from it
      - mean 200.5 ps, at most 10.4 ps from it
 
-The sign-off rows of the top are of release-12-engine and the last row is
-of slice-signoff-6. The own-check rows are of top-route-10 (``make
-port-clocks``). The own check takes the facing registers together with the
-port registers on clk and uses the flow's own timer. Its means are
-therefore not the reference of section 2. At SS they lie 5.7 ps (clk) and
-6.8 ps (axi_clk) below sign-off's.
+The sign-off rows of the top are of release-13-engine and the last row is
+of slice-signoff-6. The own-check rows are of top-clock-9 (``make
+port-clocks`` in the release run of release 1.3). The own check takes the
+facing registers together with the port registers on clk and uses the
+flow's own timer. Its means are therefore not the reference of section 2.
+At SS its clk mean lies 0.4 ps above sign-off's and its axi_clk mean
+12.8 ps below.
 
 3.3 What the chip supplies
 --------------------------
@@ -308,18 +312,18 @@ Every view carries the block's own tree and a source latency of 0. The chip
 adds its own latency from the clock source to the clk pin, and balances the
 neighbours' registers of each interface to the mean arrival of section 2
 rather than to the pin. The neighbour of the AXI4-Lite port is clocked from
-clk_axi, whose rising edge at the pin lies within 25 ps of the mean
-axi_clk arrival at SS (562.7 to 592.3 ps against 571.3 ps in the base,
-563.1 to 592.7 ps against 571.4 ps in the final), so the
-neighbour's own tree delay from clk_axi is taken from its 910 ps budgets.
+clk_axi, whose rising edge at the pin lies within 17 ps of the mean
+axi_clk arrival at SS (574.8 to 603.2 ps against 590.6 ps in the base,
+572.9 to 600.6 ps against 589.1 ps in the final), so the neighbour's own
+tree delay from clk_axi is taken from its 910 ps budgets.
 
 The block is closed with 27 ps setup and 10 ps hold uncertainty on every
 clock (design specification, section 11.1), with 5% derates on cells and
 nets. The jitter of the chip's clk must fit in that uncertainty, or the
 chip's timing of the block must use larger values. Sign-off drove clk from a
 BUFx2_ASAP7_75t_R, and the Liberty views give the clk pin's minimum pulse
-width (about 176 ps high and 182 ps low at SS in the base; 176 ps and
-183 ps in the final, at the smallest input transition of its view).
+width (about 177 ps high and 178 ps low at SS in the base; 177 ps and
+179 ps in the final, at the smallest input transition of its view).
 
 4 Resets
 ========
@@ -384,7 +388,7 @@ the first cycle that link-up and the credits allow and an AXI access in the
 first clk_axi cycle after the release. Sign-off's gate-level simulation
 repeats the reset run (test=resets) with each level's final netlist, from
 three random starts and from all ones. It passed at both levels, in
-slice-signoff-6 and release-12-engine.
+slice-signoff-6 and release-13-engine.
 
 5 Scan
 ======
@@ -395,8 +399,8 @@ top's own flip-flops. The synchronizers' six flip-flops stay off the chains.
 The chains are listed below. Their lengths are those of the floorplan check
 on the placed levels, and the scan-shift check measured the same lengths and
 the polarity by simulation of the final netlists of slice-route-3 and
-top-route-10 (release 1.2's release run). The final
-revision's slice chains differ (section 10).
+top-clock-9 in the release run of release 1.3. The final revision's slice
+chains differ (section 10).
 
 .. list-table::
    :header-rows: 1
@@ -477,12 +481,12 @@ top, from the bumps to the slice pins. The figures are listed below.
      - 1.011% (7.08 mV)
      - 1.103% (7.72 mV)
      - 2.0%
-     - release-12-engine
+     - release-13-engine
    * - final top, sign-off, the same model on the same grid
      - 0.986% (6.90 mV)
      - 1.075% (7.53 mV)
      - 2.0%
-     - release-12-final-engine
+     - release-13-final-engine
    * - top, own stand-in, each slice's current spread where its cells draw it
      - 0.475% (3.32 mV)
      - 0.529% (3.70 mV)
@@ -494,8 +498,8 @@ top, from the bumps to the slice pins. The figures are listed below.
      - 3.0%
      - ir-spread
 
-The top rows are of top-route-10 and final-eco-top-2 and the slice row of
-slice-route-3, all in the release run of release 1.2. The stand-in read
+The top rows are of top-clock-9 and final-top-clock-9 and the slice row of
+slice-route-3, all in the release run of release 1.3. The stand-in read
 the power of that run's sign-off. Sign-off draws each slice's whole current
 at the centres of its M6 pin straps, joined at one terminal, and its worst
 node of both rails is such a centre in slice 3, at (197.5, 80.8) um. The
@@ -522,12 +526,12 @@ below.
      - 102.7 in the 16 way macros
      - slice-signoff-6
    * - mvcc_engine, slices included
-     - 492.2
-     - 458.6 in the four slices (114.7 each, as in slice-signoff-6), 33.6
+     - 492.7
+     - 458.6 in the four slices (114.7 each, as in slice-signoff-6), 34.1
        in the top's own cells and the two table macros
-     - release-12-engine
+     - release-13-engine
 
-At 0.7 V the 492.4 mW draw about 703 mA on each rail.
+At 0.7 V the 492.7 mW draw about 704 mA on each rail.
 
 7 Views
 =======
@@ -535,10 +539,11 @@ At 0.7 V the 492.4 mW draw about 703 mA on each rail.
 ``make handoff`` builds both levels of both revisions through routing if
 needed and writes the views of each into build/handoff/<revision>/<level>/
 (revision base or final, level mvcc_engine or mvcc_slice). The base's views
-come from top-route-10 and slice-route-3, the final's from the ECO's
-databases final-eco-top-2 and final-eco-slice-5. The views of mvcc_engine are those that the chip
-uses, and the slice's are given for a flat netlist or flat timing. They are
-listed below with the step of the layout flow that made each.
+come from top-clock-9 and slice-route-3, the final's from the ECO's
+databases final-top-clock-9 and final-eco-slice-5. The views of mvcc_engine
+are those that the chip uses, and the slice's are given for a flat netlist
+or flat timing. They are listed below with the step of the layout flow that
+made each.
 
 .. list-table::
    :header-rows: 1
@@ -594,19 +599,19 @@ below.
      - axi_clk
    * - base
      - func
-     - u_status_table.pending_row[106]
+     - u_rsp_gather.first_slice[2]
      - u_axi_regs.aw_addr_q[0]
    * - base
      - shift
-     - floor_q[111]
+     - u_rsp_gather.first_slice[2]
      - as clk
    * - final
      - func
-     - u_status_table.g_queue[4].entry[34]
-     - u_axi_regs.scratch[0]
+     - u_rsp_gather.first_slice[2]
+     - u_axi_regs.aw_addr_q[0]
    * - final
      - shift
-     - u_axi_regs.abort_event[1]
+     - u_axi_regs.cnt_cmt_rsvd[16]
      - as clk
 
 The abstract marks clk and clk_axi as signal pins, and the chip's flow must
@@ -634,7 +639,7 @@ an estimate.
        pins, and the platform has no LVS deck, so the GDS's metal and vias
        were traced to the cells' pins and no device was extracted. The DRC
        deck ran on a sample of windows (90 of the slice's 450 in
-       slice-signoff-6, 525 of the top's 2,624 in release-12-engine, and
+       slice-signoff-6, 525 of the top's 2,624 in release-13-engine, and
        as many in the final's runs).
    * - power
      - macro power is the specification's figure (4.0, 2.5 and 6.0 mW for
@@ -650,11 +655,12 @@ an estimate.
 ============
 
 Both levels are signed off in both revisions in the release run of
-release 1.2 (SIGNOFF PASS at all four, runs/release.rst, section 7). The top's IR rows
-left the list of pending sign-off items once the grid on the slices'
-centre line brought the top's drop to about half of its 2.0% (section 6).
-The rows that remain are the project's own, listed below as the list holds
-them.
+release 1.3, with SIGNOFF PASS in release-13-slice, release-13-engine,
+release-13-final-slice and release-13-final-engine (run record Releases
+1.0 to 1.3: make signoff, section 8). The top's IR rows left the list of
+pending sign-off items once the grid on the slices' centre line brought
+the top's drop to about half of its 2.0% (section 6). The rows that remain
+are the project's own, listed below as the list holds them.
 
 .. list-table::
    :header-rows: 1
@@ -670,25 +676,25 @@ them.
        their pin edge beside a gcell boundary (5); ALLOW_OVERFLOW stays
        (slice-route-3)
    * - grt_overflow_mvcc_engine
-     - 7 gcell edges one track over after global routing of the top laid
-       out again on the grid of the slices' centre line, the tightest area
-       at (371.6, 355.7) in the east strip, cleared by the detailed router
-       with 0 violations; release 1.1's placement had 2; attempts before:
-       reserve 0.10 on M6 and M7 (74 to 1), a soft blockage in front of
-       the table's pins (4), the table placed with its pin edge beside a
-       gcell boundary (3), M7 straps moved off the table's pins (5);
-       ALLOW_OVERFLOW stays (top-route-10)
+     - 1 gcell edge one track over after global routing of the top with
+       its designed clock structure, vertical at (367.7, 289.0) in the east
+       strip, cleared by the detailed router with 0 violations; release
+       1.2's placement had 7 and release 1.1's 2; attempts on earlier
+       placements: reserve 0.10 on M6 and M7 (74 to 1), a soft blockage in
+       front of the table's pins (4), the table placed with its pin edge
+       beside a gcell boundary (3), M7 straps moved off the table's pins
+       (5); ALLOW_OVERFLOW stays (top-clock-9)
    * - grt_overflow_mvcc_slice_final
      - the ECO's incremental global route of the patched nets leaves 382
        gcell edges over the adjusted capacity by 392 tracks, all with free
        tracks, around the version select (150% of the detailed router's
        room near (190.4, 59.3)); the detailed router clears them with 0
-       violations; the base's 2 edges stay in its kept routes (final-eco-
-       slice-5)
+       violations; the base's 2 edges stay in its kept routes
+       (final-eco-slice-5)
    * - grt_overflow_mvcc_engine_final
      - the ECO's patch reroutes its nets with no new overflow; the base
-       top's 7 edges stay in its kept routes, cleared by the detailed
-       router with 0 violations (final-eco-top-2)
+       top's 1 edge stays in its kept routes, cleared by the detailed
+       router with 0 violations (final-top-clock-9)
 
 Global-route overflow is not judged by sign-off. The overflow rows record
 a missed target of no overflow after global routing, and the detailed
@@ -713,8 +719,9 @@ and final stages follow (``make route-final-LEVEL``; run record Final drop
 as an ECO of the base, both levels). In the slice the ECO touched 4.4% of
 the base's cells (1,260 removed, 361 moved, 364 resized) and added 7,395,
 among them 234 registers on 25 new clock leaf buffers. At the top it
-removed 12 cells, moved 31 and added 126, among them 35 clock balance
-delays. Sign-off's frozen check keeps the base's outline, pins, pin order,
+removed 12 cells, moved 30, resized 63 and added 91, among them five clock
+balance delays and no register (frozen figures of release-13-final-engine).
+Sign-off's frozen check keeps the base's outline, pins, pin order,
 cell places and clock tree, with the changed cells listed by name and
 reason in signoff/LEVEL_final.eco.toml. The abstracts are the same files in
 both revisions. The pins of section 1, the budgets of section 2 and the
@@ -725,10 +732,10 @@ datasheet (section 4.7).
 The netlists, GDS, timing models, parasitics and flat constraints differ.
 The measured figures of both revisions are listed below. The slices'
 figures come from slice-signoff-6 and final-slice-signoff-2, which the
-release run of release 1.2 repeated exactly, and the tops' from
-release-12-engine and release-12-final-engine, on top-route-10 and
-final-eco-top-2. The stand-in rows come from ir-spread and ir-spread-final
-of the same run.
+release run of release 1.3 repeated exactly, and the tops' from
+release-13-engine and release-13-final-engine, on top-clock-9 and
+final-top-clock-9. The stand-in rows come from ir-spread and
+ir-spread-final of the same run.
 
 .. list-table::
    :header-rows: 1
@@ -753,13 +760,13 @@ of the same run.
    * - routed cells
      - 35,862
      - 41,997
-     - 38,947
-     - 39,028
+     - 39,071
+     - 39,150
    * - cell area (um^2)
      - 5,855.1
      - 6,525.6
-     - 6,676.7
-     - 6,683.6
+     - 6,689.1
+     - 6,696.9
    * - utilization, cells and macros over the core
      - 54.2%
      - 55.8%
@@ -768,33 +775,33 @@ of the same run.
    * - setup slack, func, SS / TT / FF (ps)
      - +61.9 / +292.9 / +368.6
      - +7.1 / +246.0 / +353.4
-     - +9.1 / +197.1 / +253.2
-     - +43.4 / +197.3 / +256.5
+     - +34.2 / +187.1 / +249.6
+     - +52.7 / +196.0 / +252.8
    * - hold slack, FF, worst mode (ps)
      - +8.9
      - +4.3
-     - +4.9 (shift)
-     - +4.8 (func)
+     - +4.2 (shift)
+     - +6.1 (shift)
    * - mean clk arrival at the port registers, SS / TT / FF (ps)
      - 358.5 / 257.9 / 200.5
      - 373.6 / 269.0 / 209.1
-     - 613.2 / 450.9 / 355.9
-     - 613.5 / 451.1 / 356.1
+     - 598.5 / 431.0 / 334.6
+     - 598.6 / 431.0 / 334.6
    * - mean axi_clk arrival at the port registers, SS / TT / FF (ps)
      - none
      - none
-     - 571.3 / 429.1 / 345.1
-     - 571.4 / 429.3 / 345.2
+     - 590.6 / 439.0 / 350.7
+     - 589.1 / 438.0 / 350.0
    * - clk port skew, SS / TT / FF (limit 45.45 ps)
      - 19.9 / 13.2 / 10.4
      - 27.7 / 18.3 / 14.9
-     - 36.4 / 22.5 / 21.9
-     - 36.8 / 22.4 / 21.8
+     - 30.7 / 20.0 / 15.3
+     - 30.6 / 19.9 / 15.3
    * - power, workload at TT (mW)
      - 114.7
      - 111.8
-     - 492.2
-     - 473.9
+     - 492.7
+     - 474.4
    * - static IR drop, sign-off, VDD / VSS
      - 0.665% / 0.488%
      - 0.754% / 0.618%
@@ -829,22 +836,27 @@ of the same run.
 The final slice's worst setup path runs from a way bank's register
 (g_way[7].u_bank.take_newest) to a new flop of the version select
 (u_select.g_row[5].g_column[7].g_lower.not_below_q). Both tops' worst
-setup paths run from a response-gather counter of slice 1's lane 1
-(u_rsp_gather.g_slice[1].g_lane[1].count[0]) to response port 1's data
-register (bit 89 in the base, bit 58 in the final). Hold at FF is met by
-4.3 ps in the final slice (req_q[52] to a queue entry) and by 4.8 ps in the
-final top (req0_data[109] to u_lane0.port_word[109]). The final's port
-registers of clk are 644 at the top, as in the base, and their mean
-arrival at SS is 0.3 ps later, since the ECO keeps the base's clock tree.
+setup paths run from a response-gather counter of lane 0 to a data
+register of response port 0, from slice 1's counter
+(u_rsp_gather.g_slice[1].g_lane[0].count[1]) to bit 73 in the base and
+from slice 2's (u_rsp_gather.g_slice[2].g_lane[0].count[2]) to bit 63 in
+the final. Hold at FF is met by 4.3 ps in the final slice (req_q[52] to a
+queue entry) and by 6.1 ps in the final top, in shift mode on an AXI data
+input (axi_wdata[14] to u_axi_regs.w_data_q[14]). The base top's thinnest
+hold is the same kind of path (axi_wdata[2] to u_axi_regs.w_data_q[2],
++4.2 ps), and in func mode both tops hold by at least 8.1 ps at FF. The
+final's port registers of clk are 644 at the top, as in the base, and
+their mean arrival at SS is 0.1 ps later, since the ECO keeps the base's
+clock tree.
 The delay from clk to clk_axi in the final's Liberty views, read as in
-section 3.2, is 563.1 to 592.7 ps at SS, 419.2 to 440.9 ps at TT and 334.7
-to 352.2 ps at FF.
+section 3.2, is 572.9 to 600.6 ps at SS, 420.5 to 440.9 ps at TT and 332.5
+to 348.5 ps at FF.
 
 The final's workload sends no supersede reclaims and runs for 37.5 us
 against the base's 10.3 us. Its throughput and power are therefore not of
 the same load as the base's (Backstay-MVCC engine: final drop ECO, section 4).
-At 0.7 V the final top's 473.9 mW draw about 677 mA on each rail. Its power
-splits into 447.2 mW in the four slices (111.8 mW each) and 26.7 mW in the
+At 0.7 V the final top's 474.4 mW draw about 678 mA on each rail. Its power
+splits into 447.2 mW in the four slices (111.8 mW each) and 27.2 mW in the
 top's own cells and the two table macros.
 
 The final's scan chains are listed below. Their lengths are those of the
@@ -858,33 +870,37 @@ polarity by simulation of the final netlists.
      - Level
      - Flip-flops each
      - scan_out after a shift
-   * - 0, 1, 4, 5, 8, 9, 12, 13
+   * - 0, 4, 8, 12
      - slices 0 to 3 in turn
-     - 2,251
+     - 2,193
+     - inverted
+   * - 1, 5, 9, 13
+     - slices 0 to 3 in turn
+     - 2,315
      - inverted
    * - 2, 6, 10, 14
      - slices 0 to 3 in turn
-     - 2,251
+     - 2,228
      - equal to what was shifted in
    * - 3, 7, 11, 15
      - slices 0 to 3 in turn
-     - 2,252
+     - 2,269
      - inverted
    * - 16 to 19
      - top
      - 2,712
      - equal to what was shifted in
 
-In the final slice the polarity does not follow the chain length, and the
-test program must take it from this table. The chains hold 46,868
+As in the base, the chains of odd length invert. The chains hold 46,868
 flip-flops in all (9,005 a slice and 10,848 at the top), and a full load
 still takes 2,712 shift cycles.
 
-The project's own checks passed on final-slice-route-2 and
-final-top-route-2: the floorplan comparison with the base, the route checks
-(0 violations, hold +10.1 ps in the slice and +10.3 ps at the top at FF),
-flat timing in 4 of 4 sessions (setup +7.5 ps in func at SS, hold +10.1 ps
-at FF), the port clocks (skew between the levels at most 35.4 ps at SS and
-24.0 ps at FF, both at slice 0, against 50 ps), SLVT share 0%, scan shift
-through all 20 chains, the reset check and the equivalence of both final
-netlists with the patched RTL.
+The project's own checks passed on final-eco-slice-5 and final-top-clock-9
+in the release run of release 1.3: the floorplan comparison with the base,
+the route checks (0 violations, hold +10.1 ps in the slice and +10.2 ps at
+the top at FF), flat timing in 4 of 4 sessions (setup +7.7 ps in func at
+SS, hold +10.1 ps at FF), the port clocks (skew between the levels at most
+41.1 ps at SS and 20.5 ps at FF, both at slice 1, against 50 ps), SLVT
+share 0%, scan shift through all 20 chains, the reset check, the IR
+stand-in, the except lists of the frozen check and the equivalence of both
+final netlists with the patched RTL.

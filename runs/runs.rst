@@ -683,3 +683,14 @@ Records of the runs stand beside this table.
      - 0
      - as top-clock-9, patched
      - clock_trees.rst
+
+   * - release-13
+     - both levels, both revisions
+     - release 1.3, make signoff from a clean clone of 04f0284: all four SIGNOFF PASS, every own script passed, target exit 0; the slices byte-identical to release 1.2's but for GDS date fields, the tops' DEF files those of top-clock-9 and final-top-clock-9
+     - slice +61.9 and +7.1, top +34.2 and +52.7 (sign-off)
+     - 0
+     - slice +8.9 and +4.3, top +4.2 and +6.1 (sign-off, FF)
+     - 2 (slices), 1 (tops), cleared by the router
+     - 0 (sign-off DRC passed)
+     - 5,855.1, 6,525.6, 6,689.1, 6,696.9
+     - release.rst
