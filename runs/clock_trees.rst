@@ -660,6 +660,10 @@ report / sign-off where run).
      - 30.8 ps
      - 1 edge
 
+The port skew column is sign-off's port_skew_ns, the largest over both
+modes. On top-clock-9 its functional figure at SS, against the 45.45 ps
+limit, is 30.7 ps.
+
 9.2 Result
 ----------
 
@@ -690,10 +694,10 @@ r14-final-record) and from ``make port-clocks-final``.
      - met
      - +6.1 and +4.9 ps
      - +8.1 and +4.2 ps
-   * - clk port-register skew
+   * - clk port-register skew (func, SS)
      - at most 45.45 ps
      - 36.4 ps
-     - 30.8 ps
+     - 30.7 ps
    * - skew between the levels, SS and FF
      - at most 50 ps
      - 31.6 and 33.4 ps
@@ -725,7 +729,7 @@ r14-final-record) and from ``make port-clocks-final``.
    * - final top: register skew, port skew, skew between the levels
      - 80, 45.45 and 50 ps
      - 119.0, 36.8 and 30.1 ps
-     - 64.0, 30.7 and 41.1 ps (slice 1, SS; 20.5 ps at FF)
+     - 64.0, 30.6 and 41.1 ps (slice 1, SS; 20.5 ps at FF)
 
 The clock structure has 151 gate copies, 44 role leaves and about 50
 balance delays. The flow's own equivalence proof (with the gate copies

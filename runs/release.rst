@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. release.rst  Releases 1.0 to 1.2, make signoff from a clean checkout
+.. release.rst  Releases 1.0 to 1.3, make signoff from a clean checkout
 .. ----------------------------------------------------------------------------
 
 ======================================
-Releases 1.0 to 1.2: make signoff
+Releases 1.0 to 1.3: make signoff
 ======================================
 
 1 Run
@@ -313,3 +313,134 @@ release bars:
    mvcc_slice_final     SIGNOFF PASS mvcc_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
    mvcc_engine          SIGNOFF PASS mvcc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    mvcc_engine_final    SIGNOFF PASS mvcc_engine_final: 31 passed; not applicable: antenna, rebuilt, faults
+
+
+8 Release 1.3
+=============
+
+Release 1.3 is commit 04f0284. It gives the base top the clock structure of
+the design specification (section 8.1), designed from its data flow, and
+remakes the final top from it as an ECO. The placement, grid, bumps and
+slices are release 1.2's. The trial runs that led to it are in the
+clock-tree record (sections 8 and 9).
+
+It was cloned into an empty folder with build/ empty, and ``make signoff``
+ran from 04:34:26 to 06:19:49 UTC on 2026-12-25 (1 hour 45 minutes, beside a CI run
+for its first 21 minutes), as runs release-13-slice, release-13-engine,
+release-13-final-slice and release-13-final-engine. The target printed the
+verdicts below.
+
+.. code-block:: text
+
+   mvcc_slice           SIGNOFF PASS mvcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   mvcc_engine          SIGNOFF PASS mvcc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   mvcc_slice_final     SIGNOFF PASS mvcc_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   mvcc_engine_final    SIGNOFF PASS mvcc_engine_final: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own script of the target passed, and the target exited 0. Among
+them are the clock-role report and its self-test, the fold of the gate
+copies with its self-test, the equivalence of both tops with their gate
+copies folded, the port clocks of both revisions (skew between the levels
+at most 47.8 ps at SS and 15.2 ps at FF in the base, 41.1 and 20.5 ps in
+the final), the IR spread check with its self-test, and the ECO's
+except-list checks of both final levels with their self-test. The final
+top's frozen check passes with the list that make eco-except wrote from
+final-top-clock-9.
+
+The slices of both revisions are release 1.2's (and so release 1.1's).
+Their final DEF, database, netlist, abstract LEF and Liberty views at SS, TT
+and FF are byte-identical to those of release 1.2's release run (sha256
+compared with the files of that run's clean build). Their GDS files differ
+only in the date fields of the library and structure records: a
+record-by-record comparison by a scratch script, not in the repository,
+found every other record of the 6,722,245 (base) and 8,889,329 (final)
+equal. Their sign-off figures equal release 1.2's.
+
+The tops' DEF files are byte-identical to those of the working layouts
+top-clock-9 and final-top-clock-9, whose partial sign-off runs wrote the
+record in runs/signoff.csv, and the record check of each whole run passed
+against it.
+
+The tops' figures against release 1.2's are listed below (sign-off, at SS
+for setup and FF for hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2, base / final
+     - Release 1.3, base / final
+   * - setup slack
+     - +9.1 / +43.4 ps
+     - +34.2 / +52.7 ps
+   * - hold slack, worst mode
+     - +4.9 / +4.8 ps
+     - +4.2 / +6.1 ps
+   * - register clock skew (clock_skew_ns)
+     - 119.3 / 119.0 ps
+     - 63.9 / 64.0 ps
+   * - clk port skew, func at SS
+     - 36.4 / 36.8 ps
+     - 30.7 / 30.6 ps
+   * - clock slew at the registers
+     - 36.5 ps
+     - 31.8 / 31.8 ps
+   * - skew between the levels, SS / FF (make port-clocks, port-clocks-final)
+     - 31.6 / 33.4 and 30.1 / 27.6 ps
+     - 47.8 / 15.2 and 41.1 / 20.5 ps
+   * - hold buffers (instances hold<N>)
+     - 4,748 / 4,751
+     - 4,712 / 4,716
+   * - static IR drop, VDD / VSS
+     - 1.011 / 1.103% and 0.986 / 1.075%
+     - 1.011 / 1.103% and 0.986 / 1.075%
+   * - power, workload at TT
+     - 492.2 / 473.9 mW
+     - 492.7 / 474.4 mW
+   * - signal wire
+     - 694,436 / 697,020 um
+     - 672,764 / 675,537 um
+
+The tops' main sign-off items read as below (report.json of
+release-13-engine, then of release-13-final-engine).
+
+.. code-block:: text
+
+   slack   setup/func/SS   0.034233 ns, count[1] of slice 1 lane 0 to g_port[0].port_data
+   slack   hold/func/FF    0.008107 ns
+   slack   hold/shift/FF   0.004159 ns, axi_wdata[2] to u_axi_regs.w_data_q[2]
+   clocks  port_skew/func/SS/clk  0.030725 ns (at most 0.04545), mean 0.5985
+   clocks  slew/func/TT    31.761 ps (at most 60)
+   ir      drop/VDD 1.011 %, drop/VSS 1.1027 % (at most 2)
+
+   slack   setup/func/SS   0.052712 ns, count[2] of slice 2 lane 0 to g_port[0].port_data
+   slack   hold/func/FF    0.008184 ns
+   slack   hold/shift/FF   0.006073 ns, axi_wdata[14] to u_axi_regs.w_data_q[14]
+   clocks  port_skew/func/SS/clk  0.030628 ns (at most 0.04545), mean 0.5986
+   clocks  slew/func/TT    31.782 ps (at most 60)
+   frozen  pins, pin_order, outline, placement, clock_tree: 0 changes;
+           0 except names that match no change
+   ir      drop/VDD 0.98586 %, drop/VSS 1.0753 % (at most 2)
+
+The mutant figures and survivors are release 1.2's (base slice 2 and 10,
+engine 2 and 91, final slice 2 and 11, final top 2, 30 and 92), and coverage is
+100%. The final top's frozen figures are cells_added 91, cells_removed 12,
+cells_resized 63 and cells_moved 30.
+
+CI ran on a clean clone of commit 04f0284 beside the release run, with 60
+steps passed and none failed in 1,245 s (21 minutes).
+
+After the release run, ``signoff run --release`` ran on each of the four
+configurations in the same clean clone, one whole run at a time, from
+06:25:20 to 07:40:56 UTC, each with its own output folder. Each passed the
+release bars:
+
+.. code-block:: text
+
+   mvcc_slice           SIGNOFF PASS mvcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   mvcc_slice_final     SIGNOFF PASS mvcc_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   mvcc_engine          SIGNOFF PASS mvcc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   mvcc_engine_final    SIGNOFF PASS mvcc_engine_final: 31 passed; not applicable: antenna, rebuilt, faults
+
+``make handoff`` then wrote the views of both revisions in the same clone,
+from which the integration datasheet's clock figures were read.
