@@ -145,6 +145,18 @@ module mvcc_axi_regs
   logic        write_known;
   logic [31:0] scratch;
   logic        write_error;
+  logic        awready_q;
+  logic        wready_q;
+  logic        bvalid_q;
+
+  // Each ready and valid is its register gated with the synchronized AXI
+  // reset. The synchronizer asserts asynchronously, so they drop as rst_axi_n
+  // falls, also while clk_axi makes no edge under both resets, and stay low
+  // until it releases. The registers behind them are reset at the clk_axi
+  // edges of that release, before the gate opens.
+  assign axi_awready = awready_q && axi_rst_n;
+  assign axi_wready  = wready_q && axi_rst_n;
+  assign axi_bvalid  = bvalid_q && axi_rst_n;
 
   assign axi_bresp = write_error ? RESP_SLVERR : RESP_OKAY;
 
@@ -172,16 +184,16 @@ module mvcc_axi_regs
     if (!axi_rst_n) begin
       aw_held     <= 1'b0;
       w_held      <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready  <= 1'b0;
-      axi_bvalid  <= 1'b0;
+      awready_q   <= 1'b0;
+      wready_q    <= 1'b0;
+      bvalid_q    <= 1'b0;
       write_error <= 1'b0;
     end else begin
       aw_held     <= aw_have && !write_fire;
       w_held      <= w_have && !write_fire;
-      axi_awready <= !(aw_have && !write_fire) && !bvalid_next;
-      axi_wready  <= !(w_have && !write_fire) && !bvalid_next;
-      axi_bvalid  <= bvalid_next;
+      awready_q   <= !(aw_have && !write_fire) && !bvalid_next;
+      wready_q    <= !(w_have && !write_fire) && !bvalid_next;
+      bvalid_q    <= bvalid_next;
       if (write_fire) begin
         write_error <= !write_known;
       end
@@ -226,6 +238,11 @@ module mvcc_axi_regs
   logic        rvalid_next;
   logic [1:0]  floor_index;
   logic        read_error;
+  logic        arready_q;
+  logic        rvalid_q;
+
+  assign axi_arready = arready_q && axi_rst_n;
+  assign axi_rvalid  = rvalid_q && axi_rst_n;
 
   assign axi_rresp = read_error ? RESP_SLVERR : RESP_OKAY;
 
@@ -261,13 +278,13 @@ module mvcc_axi_regs
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
-      axi_arready <= 1'b0;
-      axi_rvalid  <= 1'b0;
+      arready_q   <= 1'b0;
+      rvalid_q    <= 1'b0;
       axi_rdata   <= '0;
       read_error  <= 1'b0;
     end else begin
-      axi_arready <= !rvalid_next;
-      axi_rvalid  <= rvalid_next;
+      arready_q   <= !rvalid_next;
+      rvalid_q    <= rvalid_next;
       if (read_take) begin
         axi_rdata <= read_data;
         read_error <= !read_known;

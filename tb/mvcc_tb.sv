@@ -1727,6 +1727,8 @@ module mvcc_tb;
       logic [31:0] data;
       logic [1:0] resp;
       @(posedge clk_axi);
+      if ({s_awready, s_wready, s_arready, s_bvalid, s_rvalid} !== 5'b0)
+        fail("AXI slave ready or valid at the first clk_axi edge after its reset release");
       fork
         begin
           // Ready stays low in the two cycles the synchronizer still holds
@@ -1845,6 +1847,78 @@ module mvcc_tb;
       stop_load_and_drain(3000);
       wait_credits_home(200);
       check_core_registers();
+
+      // Both resets while a read and a write response wait, asserted at
+      // four offsets from a clk_axi edge
+      for (int offset = 0; offset < 4; offset++) begin
+        both_resets_responses_waiting(offset);
+        wait_link(600);
+        wait_cycles(20);
+      end
+    endtask
+
+    // The slave is in reset until its synchronizer releases it, so it drops
+    // both transfers, holds ready and valid low through the resets and still
+    // shows none at the first clk_axi edge after the release
+    task both_resets_responses_waiting(input int offset);
+      int edges;
+      @(posedge clk_axi);
+      #(quarter_ns);
+      axi_araddr = A_ID;
+      axi_awaddr = A_SCRATCH;
+      axi_wdata = 32'h0BAD_0000 + 32'(offset);
+      axi_wstrb = 4'hF;
+      axi_bready = 1'b0;
+      axi_rready = 1'b0;
+      axi_arvalid = 1'b1;
+      axi_awvalid = 1'b1;
+      axi_wvalid = 1'b1;
+      edges = 0;
+      forever begin
+        @(posedge clk_axi);
+        #(quarter_ns);
+        edges++;
+        if (axi_arvalid && s_arready === 1'b1) axi_arvalid = 1'b0;
+        if (axi_awvalid && s_awready === 1'b1) axi_awvalid = 1'b0;
+        if (axi_wvalid && s_wready === 1'b1) axi_wvalid = 1'b0;
+        if (!axi_arvalid && !axi_awvalid && !axi_wvalid && s_bvalid === 1'b1 && s_rvalid === 1'b1) break;
+        if (edges > 16) begin
+          fail("AXI read and write responses not waiting before both resets");
+          axi_arvalid = 1'b0;
+          axi_awvalid = 1'b0;
+          axi_wvalid = 1'b0;
+          return;
+        end
+      end
+
+      repeat (offset + 1) @(posedge clk);
+      rst_core_cmd = 1'b0;
+      rst_axi_cmd = 1'b0;
+      for (int t = 0; t < RESET_MIN; t++) begin
+        @(posedge clk);
+        if (t >= 4 && {s_awready, s_wready, s_arready, s_bvalid, s_rvalid} !== 5'b0)
+          fail($sformatf("AXI ready or valid high in cycle %0d of both resets (offset %0d)", t, offset));
+      end
+      rst_core_cmd = 1'b1;
+      rst_axi_cmd = 1'b1;
+      #(quarter_ns);
+      axi_bready = 1'b1;
+      axi_rready = 1'b1;
+
+      @(posedge clk_axi);
+      if ({s_awready, s_wready, s_arready, s_bvalid, s_rvalid} !== 5'b0)
+        fail($sformatf("AXI slave shows awready %b wready %b arready %b bvalid %b rvalid %b at the first clk_axi edge after both resets (offset %0d)",
+                       s_awready, s_wready, s_arready, s_bvalid, s_rvalid, offset));
+      repeat (8) begin
+        @(posedge clk_axi);
+        if (s_bvalid === 1'b1 || s_rvalid === 1'b1)
+          fail($sformatf("AXI response to a transfer dropped by both resets (offset %0d)", offset));
+      end
+      #(quarter_ns);
+      axi_bready = 1'b0;
+      axi_rready = 1'b0;
+      axi_expect(A_SCRATCH, 32'h0, OKAY);
+      axi_expect(A_ID, ID_VALUE, OKAY);
     endtask
 
     // ==========================================================================
