@@ -34,22 +34,28 @@ DESIGN_FILES = $(shell grep -E '^(rtl|tb/models)/' $(SOURCE)/tb/bench.f)
 CELL_MODEL   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BAD_PATCH    = $(ROOT)/tests/cases/reset_x_credit.patch
 
+# Power-up values of the divider's phase register: unknown, 0 and 1, one run
+# each. At 0 the AXI clock makes no edge while both resets are asserted.
+PHASES = x 0 1
+
 .PHONY: check selftest
-check: $(HERE)/reset_x.log
-selftest: $(HERE)/reset_x_bad.log
+.SECONDARY:
+check: $(foreach p,$(PHASES),$(HERE)/reset_x_$(p).log)
+selftest: $(foreach p,$(PHASES),$(HERE)/reset_x_bad_$(p).log)
 
 # ============================================================================
 # File lists
 # ============================================================================
 
-# $(call file_list,SOURCE_ROOT): timing checks and paths are off in the cell
+# $(call file_list,SOURCE_ROOT,PHASE): timing checks and paths are off in the
+# cell, and the phase register's start is a plusarg of the bench
 define file_list
 	@mkdir -p $(@D)
-	{ echo "$(SIM_NETLIST_OPTIONS)"; printf '%s\n' $(CELL_MODEL) $(addprefix $(1)/,$(DESIGN_FILES)) $(ROOT)/checks/reset_x_tb.sv; } > $@
+	{ echo "$(SIM_NETLIST_OPTIONS)"; echo "+phase=$(2)"; printf '%s\n' $(CELL_MODEL) $(addprefix $(1)/,$(DESIGN_FILES)) $(ROOT)/checks/reset_x_tb.sv; } > $@
 endef
 
-$(HERE)/reset_x.f: $(SOURCE)/tb/bench.f
-	$(call file_list,$(SOURCE))
+$(HERE)/reset_x_%.f: $(SOURCE)/tb/bench.f
+	$(call file_list,$(SOURCE),$*)
 
 # The damaged RTL is a patched copy, and rtl/ stays as it is
 $(HERE)/bad/rtl: $(wildcard $(SOURCE)/rtl/*.sv) $(BAD_PATCH)
@@ -59,27 +65,27 @@ $(HERE)/bad/rtl: $(wildcard $(SOURCE)/rtl/*.sv) $(BAD_PATCH)
 	cp -r $(SOURCE)/tb/models $(HERE)/bad/tb/models
 	patch -p1 -d $(HERE)/bad < $(BAD_PATCH)
 
-$(HERE)/reset_x_bad.f: $(SOURCE)/tb/bench.f $(HERE)/bad/rtl
-	$(call file_list,$(HERE)/bad)
+$(HERE)/reset_x_bad_%.f: $(SOURCE)/tb/bench.f $(HERE)/bad/rtl
+	$(call file_list,$(HERE)/bad,$*)
 
 # ============================================================================
 # Simulation
 # ============================================================================
 
-$(HERE)/reset_x.log: $(HERE)/reset_x.f $(ROOT)/checks/reset_x_tb.sv $(addprefix $(SOURCE)/,$(DESIGN_FILES))
+$(HERE)/reset_x_%.log: $(HERE)/reset_x_%.f $(ROOT)/checks/reset_x_tb.sv $(addprefix $(SOURCE)/,$(DESIGN_FILES))
 	@start=$$(date +%s); \
 	taskset -c $(CPU_SET) $(call simulate,$<,reset_x_tb,$(SEED),$@.run); status=$$?; \
-	echo "reset_x: simulated in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	echo "reset_x: phase $* simulated in $$(( $$(date +%s) - start )) s, exit $$status"; \
 	grep "^reset_x:\|RESET_X" $@.run; \
-	test $$status -eq 0 && grep -q "^RESET_X PASS" $@.run
+	test $$status -eq 0 && grep -q "^RESET_X PASS phase $*," $@.run
 	mv $@.run $@
 
 # The damaged RTL must fail on unknown outputs, with link-up still reached
-$(HERE)/reset_x_bad.log: $(HERE)/reset_x_bad.f $(ROOT)/checks/reset_x_tb.sv
+$(HERE)/reset_x_bad_%.log: $(HERE)/reset_x_bad_%.f $(ROOT)/checks/reset_x_tb.sv
 	@start=$$(date +%s); \
 	taskset -c $(CPU_SET) $(call simulate,$<,reset_x_tb,$(SEED),$@.run); status=$$?; \
-	echo "reset_x: damaged RTL simulated in $$(( $$(date +%s) - start )) s, exit $$status"; \
+	echo "reset_x: damaged RTL, phase $*, simulated in $$(( $$(date +%s) - start )) s, exit $$status"; \
 	grep "^reset_x:\|RESET_X" $@.run; \
-	test $$status -ne 0 && grep -q "RESET_X FAIL [0-9]* unknown samples" $@.run
+	test $$status -ne 0 && grep -q "RESET_X FAIL [0-9]* unknown samples of control outputs (phase $*)" $@.run
 	mv $@.run $@
-	@echo "reset_x: the damaged RTL was rejected"
+	@echo "reset_x: the damaged RTL was rejected at phase $*"

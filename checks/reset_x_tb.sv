@@ -12,11 +12,37 @@ module reset_x_tb;
   localparam int      LINK_TIMEOUT = 2000;
   localparam int      AFTER_LINK   = 32;
 
+  // Both resets are low from power-up. They start unknown and fall a
+  // quarter period after time 0, so that the synchronizers' asynchronous
+  // reset sees the edge that a four-state simulator needs.
   logic clk = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_axi_n  = 1'b0;
+  logic rst_core_n = 1'bx;
+  logic rst_axi_n  = 1'bx;
 
   always #(PERIOD / 2) clk = ~clk;
+
+  initial begin
+    #(PERIOD / 4);
+    rst_core_n = 1'b0;
+    rst_axi_n  = 1'b0;
+  end
+
+  // Power-up value of the divider's phase register: +phase=x leaves it
+  // unknown, +phase=0 and +phase=1 set it before the first clk edge. At 0
+  // the AXI clock makes no edge while both resets are asserted.
+  string phase_start;
+
+  initial begin
+    if (!$value$plusargs("phase=%s", phase_start)) phase_start = "x";
+    case (phase_start)
+      "x": ;
+      "0": force dut.u_clock_reset.divider_phase = 1'b0;
+      "1": force dut.u_clock_reset.divider_phase = 1'b1;
+      default: $fatal(1, "RESET_X FAIL unknown +phase=%s", phase_start);
+    endcase
+    #(PERIOD / 8);
+    if (phase_start != "x") release dut.u_clock_reset.divider_phase;
+  end
 
   // ==========================================================================
   // Design with an idle host
@@ -152,14 +178,14 @@ module reset_x_tb;
     repeat (AFTER_LINK) @(posedge clk);
     @(negedge clk);
 
-    $display("reset_x: link-up at cycle %0d, credits %0d %0d %0d, %0d samples, %0d unknown",
-             link_cycle, credits[0], credits[1], credits[2], samples, failures);
+    $display("reset_x: phase register at power-up %s, link-up at cycle %0d, credits %0d %0d %0d, %0d samples, %0d unknown",
+             phase_start, link_cycle, credits[0], credits[1], credits[2], samples, failures);
     if (link_cycle < 0) begin
       $error("RESET_X FAIL link-up did not rise within %0d cycles", LINK_TIMEOUT);
     end else if (failures != 0) begin
-      $error("RESET_X FAIL %0d unknown samples of control outputs", failures);
+      $error("RESET_X FAIL %0d unknown samples of control outputs (phase %s)", failures, phase_start);
     end else begin
-      $display("RESET_X PASS %0d cycles judged", cycle - RESET_CYCLES + 1);
+      $display("RESET_X PASS phase %s, %0d cycles judged", phase_start, cycle - RESET_CYCLES + 1);
     end
     $finish;
   end
