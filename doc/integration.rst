@@ -375,12 +375,23 @@ below.
        datasheet, section 5).
    * - AXI4-Lite
      - an access may be presented in the first clk_axi cycle after
-       rst_axi_n is released. The slave holds its ready and valid outputs low
-       for two clk_axi cycles while its synchronizer releases, and then
-       completes the access.
+       rst_axi_n is released. The slave's ready and valid outputs are low
+       from the assertion of rst_axi_n on, also while clk_axi is stopped
+       under both resets, and at the first three clk_axi edges after the
+       release, while its synchronizer releases. The slave then completes
+       the access.
    * - AXI4-Lite during a core reset alone
      - works throughout, and clk_axi neither stops nor moves (interface
        datasheet, section 7.2)
+
+The four-state reset check (``make reset-x``, and ``make reset-x-final``
+for the final revision) simulates the RTL from power-up with every register
+unknown, an idle host and both resets low for 16 cycles, three times: with
+the divider's phase register unknown, at 0 (clk_axi then makes no edge in
+the reset) and at 1. It requires the link-up, credit and response valid
+outputs, clk_axi and the AXI4-Lite readies and valids, and the data behind a
+valid, to be known from the last cycle of the reset until 32 cycles after
+link-up.
 
 The bench's power-up runs check these cases at RTL from a random start, with
 each reset held for exactly 16 cycles alone and with the other, a request in

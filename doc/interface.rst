@@ -394,8 +394,9 @@ nonzero, committed if E.ts > V.wts, and active in every other case.
 4.6 Host obligations
 --------------------
 
-The engine is specified for a host that keeps the rules below. The testbench
-host keeps them, and the engine does not check them.
+The tables of sections 4.2 and 4.3 hold for every request, whether or not
+the host keeps the rules below, except where section 4.7 says otherwise. The
+testbench host keeps them, and the engine does not check them.
 
 1. Timestamps are unique across transactions and rise per slot.
 2. W never exceeds the timestamp of an active transaction.
@@ -497,17 +498,17 @@ engine frees the entry that the transfer took. A sender spends one credit for
 each cycle in which it raises a valid.
 
 Both link-up outputs fall at the first ``clk`` edge at which ``rst_core_n`` is
-low, and stay low until the memories are cleared, which is at least 272
-cycles (16 of reset and 256 of clearing), so a sender that samples them every
-cycle always sees them low. While a link-up output is low
-the sender clears its credit count, and the engine ignores that interface's
-valid. Operations in flight when the core reset is asserted are lost without a
-response.
+low, and stay low until the memories are cleared, which is at least 272 cycles
+(16 of reset and 256 of clearing), so a sender that samples them every cycle
+always sees them low. They rise 264 cycles after ``rst_core_n`` is released.
+While a link-up output is low the sender clears its credit count, and the
+engine ignores that interface's valid. Operations in flight when the core
+reset is asserted are lost without a response.
 
 Responses have no back-pressure. A response leaves within 17 cycles of its
-request when the engine is otherwise idle, counted from the cycle in which
-req*_valid is high to the cycle in which rsp*_valid is high. The reclaim
-sweep of the final revision (section 4.7) does not count as activity here.
+request when no other request is in flight and no commit message is waiting,
+counted from the cycle in which req*_valid is high to the cycle in which
+rsp*_valid is high. The reclaim sweep of the final revision (section 4.7) does not count as a request in flight here.
 
 6 AXI4-Lite registers
 =====================
@@ -538,7 +539,8 @@ are 32 bits wide, and the engine decodes axi_awaddr[11:2] and axi_araddr[11:2].
      - CONTROL
      - RW
      - 0
-     - bit 0 clear_counters, self-clearing, reads 0; other bits read 0
+     - bit 0 clear_counters, self-clearing, reads 0; other bits read 0;
+       byte strobes honoured
    * - 0x00C
      - SCRATCH
      - RW
@@ -598,10 +600,10 @@ An access to any other address completes with SLVERR, reads return 0, and
 writes change nothing. A write to a read-only register completes with OKAY and
 changes nothing. The slave takes one write and one read at a time. It accepts
 the write address and data in either order or together, and raises bvalid in
-the cycle after it holds both. It raises rvalid in the cycle after it accepts
-the read address. CONTROL, SCRATCH and the slave's own state are cleared by the
-AXI reset. ID, STATUS, WM, FLOOR and the counters show core state, which the
-core reset clears.
+the clk_axi cycle after the handshake that completes the address and data. It
+raises rvalid in the cycle after it accepts the read address. CONTROL, SCRATCH
+and the slave's own state are cleared by the AXI reset. ID, STATUS, WM, FLOOR
+and the counters show core state, which the core reset clears.
 
 7 Resets
 ========
@@ -626,7 +628,8 @@ synchronizer in its own domain. The minimum lengths are listed below, in
    * - rst_axi_n
      - 16 cycles
      - synchronizers in both clocks (2 clk_axi cycles), and every AXI register
-       cleared
+       cleared (under both resets, at the clk_axi edges of the release,
+       section 7.4)
 
 At power-up both resets are asserted together for at least 16 cycles.
 
@@ -649,17 +652,26 @@ and the counters return their reset values until the core writes them again.
 
 An AXI reset clears CONTROL, SCRATCH and the slave's channel state. The slave
 holds awready, wready and arready low and bvalid and rvalid low while it is in
-reset. A transfer under way when the reset is asserted is dropped without a
-response. The core is not affected, and clk_axi neither stops nor moves.
+reset: they fall as rst_axi_n is asserted, without waiting for a clk_axi
+edge, and stay low until its synchronizer has released the slave, which
+shows them low at the first three clk_axi edges after rst_axi_n is released.
+A transfer under way when the reset is asserted is dropped without a
+response, and a bvalid or rvalid that was high falls without a handshake,
+as AXI4 allows during a reset. The core is not affected, and clk_axi neither
+stops nor moves.
 
 7.4 Both resets
 ---------------
 
 While both resets are asserted, clk_axi stops low, so the AXI4-Lite neighbour
-never sees a clock faster than 550 MHz. The divider restarts when either reset
-is released, so the AXI domain always receives edges while its own reset is
-still asserted, and the slave leaves reset in the same way whichever reset is
-released first.
+never sees a clock faster than 550 MHz. When the divider's phase is 0 as they
+are asserted, and at power-up, clk_axi makes no edge at all until one of them
+is released. The slave's ready and valid outputs still fall as rst_axi_n is
+asserted and stay low (section 7.3). The divider restarts when either reset
+is released, so the AXI domain receives clk_axi edges while its synchronizer
+still holds it in reset, and its registers take their reset values at those
+edges before the slave shows a ready or a valid. The slave therefore leaves
+reset in the same way whichever reset is released first.
 
 8 Ordering and collisions
 =========================
@@ -675,7 +687,7 @@ in the order in which its slice issues them.
    * - Case
      - Outcome
    * - two requests of one lane to one slice
-     - executed in arrival order
+     - executed and answered in arrival order
    * - requests of both lanes to one slice, same key or not, in one cycle or
        not
      - the order between the lanes is free, since a blocked lane head can hold
@@ -697,7 +709,10 @@ in the order in which its slice issues them.
        received
    * - watermark against a reclaim, a write or a writer-state shortcut
      - a watermark accepted in cycle c is seen by every slice operation issued
-       after c + D_wm, D_wm = 4; earlier operations may use the old W
+       after c + D_wm, D_wm = 4; earlier operations may use the old W. At
+       the ports, a watermark whose cmt_valid is high in cycle c is used by
+       every request whose req*_valid is high in cycle c - 1 or later;
+       earlier requests may use the old W
    * - two watermark messages
      - W takes the larger; a lower value is ignored
    * - a request and the reclaim sweep on one bucket (final revision)
@@ -731,8 +746,13 @@ in the order in which its slice issues them.
      - they are lost without a response, and credits restart from zero
    * - AXI read of WM, FLOOR or a counter against a core update in the same
        cycle
-     - the read returns the old or the new value
+     - the read returns the value that the core registered at the last clk
+       edge before the clk_axi edge of the read address handshake; an update
+       registered at that edge or later is not seen
    * - clear_counters against a counted event in the same cycle
-     - the counter ends at 0 or 1
+     - the counters are set to 0 at the two clk edges that follow the
+       clk_axi edge of the handshake that completes the write; an event
+       counted at either of those edges is lost, and one counted at a later
+       edge is kept
    * - AXI write and read of SCRATCH in one cycle
      - the read returns the old value

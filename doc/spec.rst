@@ -400,10 +400,18 @@ rst_core_n is synchronized to clk by a two-stage synchronizer with
 asynchronous assertion. Its output resets the top's units and enters a
 three-stage pipeline whose last stage stands beside each slice. rst_axi_n is
 synchronized to axi_clk for the AXI registers, and separately to clk for the
-divider. All other flip-flops have synchronous resets, because no ASAP7 scan
-flop has an asynchronous one. The issue phase comes from one register that
-toggles every cycle, cleared by the core reset, and is inverted for slices 1
-and 3.
+divider. The AXI slave's awready, wready, arready, bvalid and rvalid are its
+registers gated with the output of the axi_clk synchronizer. That synchronizer
+asserts asynchronously, so the five outputs fall as rst_axi_n falls, also
+while axi_clk is stopped under both resets or has not yet made an edge after
+power-up, and they stay low until it releases. The registers behind them take
+their reset at the axi_clk edges of that release. The other axi_clk registers
+act only through a handshake, except the clear_counters pulse, which can act
+only while the core is in reset or in the first core cycles after its release,
+before any event is counted. All other flip-flops have synchronous resets,
+because no ASAP7 scan flop has an asynchronous one. The issue phase comes from
+one register that toggles every cycle, cleared by the core reset, and is
+inverted for slices 1 and 3.
 
 6 Latency and throughput
 ========================
@@ -454,12 +462,13 @@ a pipeline register that wire lengths may demand.
 
 Four slices issue one operation every two cycles each, so the peak is two
 operations a cycle. Each lane keeps its order, so a blocked head stalls its
-lane. A queueing model of this structure (two in-order lanes of eight
-credits, eight-entry slice queues with a three-cycle credit loop, two-cycle
-slots, and an eight-cycle response credit loop with four credits per slice
-and lane) sustains about 1.66 operations per cycle on uniform keys, and with
-two response credits about 1.1. The sustained workload of the testbench
-measures the design itself against the required 1.5.
+lane. A queueing model of this structure (two in-order lanes of eight credits,
+eight-entry slice queues with a three-cycle credit loop, two-cycle slots, and
+an eight-cycle response credit loop with four credits per slice and lane)
+sustains about 1.66 operations per cycle on uniform keys, and with two
+response credits about 1.1. The required 1.5 operations per cycle hold on
+uniform keys, for any mix of reads and writes, and the sustained workload of
+the testbench measures the design itself against them.
 
 The design's response credit loop is twelve cycles, not the eight of that
 model. A credit is taken at issue in cycle 6 of the table in section 6.1,
