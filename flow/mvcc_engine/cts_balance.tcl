@@ -48,6 +48,7 @@ set cts_balance::extracted [expr {[info exists ::env(CTS_BALANCE_EXTRACTED)] && 
 
 # An ECO of a signed-off base (CTS_BALANCE_OWN_ONLY = 1) takes out only the
 # delays that it added itself, and leaves the base's clock cells in place
+# and at their drive, since the frozen check compares them with the base's
 set cts_balance::own_only [expr {[info exists ::env(CTS_BALANCE_OWN_ONLY)] && $::env(CTS_BALANCE_OWN_ONLY)}]
 
 proc cts_balance::parasitics {} {
@@ -689,7 +690,8 @@ if {![info exists ::env(CTS_BALANCE_EXTRACTED)] || !$::env(CTS_BALANCE_EXTRACTED
 # than the clock slew limit (60 ps at SS) gets a stronger drive, up to three
 # steps. In release 1.3's first trial a BUFx5 at the twelfth level drove ten
 # leaves with a 102 ps edge, and its 38 registers came 30 ps after the rest.
-if {$cts_balance::extracted} {
+# An ECO of a signed-off base resizes none of the base's tree cells.
+if {$cts_balance::extracted && !$cts_balance::own_only} {
   set slew_limit 60.0
   set upsized [dict create]
   for {set round 0} {$round < 3} {incr round} {
@@ -790,8 +792,8 @@ while {[llength $added] < $cts_balance::max_steps && $tries < $cts_balance::max_
 
     # The latest register of the spread: its slowest tree stage gets a
     # stronger drive, on the routed layout only, where the stage delays
-    # are the extracted ones
-    if {$kind eq "spread" && $cts_balance::extracted} {
+    # are the extracted ones (not in an ECO of a signed-off base)
+    if {$kind eq "spread" && $cts_balance::extracted && !$cts_balance::own_only} {
       set stage [cts_balance::slowest_stage [lindex $high 1]]
       if {$stage ne ""} {
         lappend candidates [list [expr {-[lindex $low 0] / $limit + 0.0002}] size $stage]
