@@ -287,7 +287,10 @@ aside.
 .. image:: ../doc/img/mvcc_engine_final_eco.png
 
 The few red cells of the picture are the read multiplexer beside the AXI
-registers at the east edge and the clock balance's delays.
+registers at the east edge and the clock balance's delays. The picture is
+drawn by ``make eco-picture-mvcc_engine`` from the last layouts, those of
+release 1.4 (top-axi-1 and final-top-axi-1), while the table gives release
+1.1's figures.
 
 4 Trials
 ========
