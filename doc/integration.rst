@@ -16,12 +16,13 @@ status-table macros at mid-height on the east side. Signals are routed on M1
 to M7 at the top and on M1 to M6 inside the slices, and M8 and M9 carry only
 the power grid. The abstract obstructs every layer from M1 to M9 over the
 whole outline, so no chip-level route may cross the block. The base
-revision is built from the layouts top-clock-9 and slice-route-3. The top
-keeps the placement, power grid and bumps of release 1.2 (run record Top IR
-drop, by layer, section 9) and is clocked by the structure of the design
+revision is built from the layouts top-axi-1 and slice-route-3. The top
+keeps the floorplan, power grid and bumps of release 1.2 (run record Top IR
+drop, by layer, section 9), its cells and pins are placed again from the
+netlist of release 1.4, and it is clocked by the structure of the design
 specification (section 8.1), whose trial runs are recorded in the
 clock-tree run record (Run clock-trees-1, section 9). The final revision
-is an ECO of those routed databases, final-top-clock-9 and
+is an ECO of those routed databases, final-top-axi-1 and
 final-eco-slice-5 (run record Final drop as an ECO of the base, both
 levels). Both revisions have the same outline, pins, macro placement and
 power grid, and their abstracts are the same. The figures in sections 1 to
@@ -44,16 +45,16 @@ edge measured from the south-west corner.
    * - west
      - M4
      - req0_valid, req0_data, req0_credit
-     - y 331.60 to 348.59
+     - y 333.04 to 350.03
    * - west
      - M4
      - clk, rst_core_n, rst_axi_n, req_link_up, cmt_valid, cmt_data,
        cmt_credit, cmt_link_up
-     - y 315.56 to 321.13
+     - y 316.91 to 322.48
    * - west
      - M4
      - req1_valid, req1_data, req1_credit
-     - y 282.73 to 299.72
+     - y 282.35 to 299.34
    * - west
      - M4
      - scan_in[4s+3:4s], beside slice s
@@ -69,7 +70,7 @@ edge measured from the south-west corner.
    * - east
      - M4
      - rsp1_valid, rsp1_data
-     - y 298.76 to 309.52
+     - y 300.97 to 311.72
    * - east
      - M4
      - scan_out[4s+3:4s], beside slice s
@@ -81,13 +82,13 @@ edge measured from the south-west corner.
    * - north
      - M5
      - axi_*, clk_axi
-     - x 356.46 to 366.64
+     - x 356.27 to 366.44
 
 Within a band the pins follow the dictionary order of their names, from south
 to north on the west and east edges and from west to east on the north edge.
-The positions were read from the hand-off abstract, which is the same file
-in both revisions. The ports' function is given in the interface datasheet
-(section 2).
+The positions were read from the hand-off abstract of top-axi-1, which is
+the same file in both revisions. The ports' function is given in the
+interface datasheet (section 2).
 
 2 Ports and budgets
 ===================
@@ -160,7 +161,7 @@ every input from a BUFx2_ASAP7_75t_R and loads every output with 10 fF.
 
 The mean arrival at the port registers is listed below for each corner in
 mode func, as sign-off measured it on the routed and extracted top of
-top-clock-9 (release-13-engine), from the clk pin with a source latency of
+top-axi-1 (release-14-engine), from the clk pin with a source latency of
 0.
 The mean is taken over the port registers alone, and it is the reference of
 every budget above.
@@ -174,17 +175,17 @@ every budget above.
      - TT (ps)
      - FF (ps)
    * - clk
-     - 644 port registers
-     - 598.5
-     - 431.0
-     - 334.6
+     - 641 port registers
+     - 591.0
+     - 429.9
+     - 336.6
    * - axi_clk
-     - 120 port registers
-     - 590.6
-     - 439.0
-     - 350.7
+     - 121 port registers
+     - 585.5
+     - 433.6
+     - 345.2
 
-In shift the AXI registers count with clk, and the mean over the 764 port
+In shift the AXI registers count with clk, and the mean over the 762 port
 registers is within 0.5 ps of the clk row.
 
 The chains carry nothing in functional use, so their ports get 100 ps of the
@@ -237,7 +238,7 @@ coincide with edges of clk.
 ----------------------
 
 The delay from clk to clk_axi, read from the base's hand-off Liberty views
-(top-clock-9) at an input transition of 0 ps and a load of 10 fF
+(top-axi-1) at an input transition of 0 ps and a load of 10 fF
 (interpolated), is listed below for the rising edge.
 
 .. list-table::
@@ -247,14 +248,14 @@ The delay from clk to clk_axi, read from the base's hand-off Liberty views
      - Early (ps)
      - Late (ps)
    * - SS
-     - 574.8
-     - 603.2
+     - 574.4
+     - 605.6
    * - TT
-     - 422.2
-     - 443.0
+     - 420.1
+     - 443.2
    * - FF
-     - 333.8
-     - 350.3
+     - 331.2
+     - 349.5
 
 The insertion and skew at the port registers are listed below. Every
 register on a port path is held to 5% of its clock's period from the mean
@@ -270,40 +271,40 @@ that face a slice to 50 ps from the mean of the slice's port registers
      - SS
      - TT
      - FF
-   * - clk, 644 port registers, farthest from their mean, sign-off
+   * - clk, 641 port registers, farthest from their mean, sign-off
        (limit 45.45 ps)
-     - 30.7 ps
-     - 20.0 ps
-     - 15.3 ps
-   * - axi_clk, 120 port registers, farthest from their mean, sign-off
+     - 19.8 ps
+     - 18.7 ps
+     - 18.7 ps
+   * - axi_clk, 121 port registers, farthest from their mean, sign-off
        (limit 90.9 ps)
-     - 14.3 ps
-     - 12.6 ps
-     - 11.6 ps
+     - 19.4 ps
+     - 19.7 ps
+     - 18.6 ps
    * - clk, 2,189 port and facing registers, own check
-     - 560.4 to 622.0 ps, mean 598.9 ps
+     - 550.6 to 603.6 ps, mean 580.3 ps
      - not measured
-     - 315.8 to 343.1 ps, mean 330.6 ps
-   * - axi_clk, 120 port registers, own check
-     - 566.6 to 590.4 ps, mean 577.8 ps
+     - 308.6 to 342.2 ps, mean 327.0 ps
+   * - axi_clk, 121 port registers, own check
+     - 556.9 to 583.7 ps, mean 568.9 ps
      - not measured
-     - 329.4 to 350.0 ps, mean 339.7 ps
+     - 321.3 to 346.6 ps, mean 331.8 ps
    * - skew between the levels, worst slice, own check (limit 50 ps)
-     - 47.8 ps (slice 0)
+     - 35.1 ps (slice 2)
      - not measured
-     - 15.2 ps (slice 2)
+     - 22.0 ps (slice 2)
    * - slice clk pin to its 391 port registers, sign-off (limit 45.45 ps)
      - mean 358.5 ps, at most 19.9 ps from it
      - mean 257.9 ps, at most 13.2 ps from it
      - mean 200.5 ps, at most 10.4 ps from it
 
-The sign-off rows of the top are of release-13-engine and the last row is
-of slice-signoff-6. The own-check rows are of top-clock-9 (``make
-port-clocks`` in the release run of release 1.3). The own check takes the
+The sign-off rows of the top are of release-14-engine and the last row is
+of slice-signoff-6. The own-check rows are of top-axi-1 (``make
+port-clocks`` in the release run of release 1.4). The own check takes the
 facing registers together with the port registers on clk and uses the
 flow's own timer. Its means are therefore not the reference of section 2.
-At SS its clk mean lies 0.4 ps above sign-off's and its axi_clk mean
-12.8 ps below.
+At SS its clk mean lies 10.7 ps and its axi_clk mean 16.6 ps below
+sign-off's.
 
 3.3 What the chip supplies
 --------------------------
@@ -312,9 +313,9 @@ Every view carries the block's own tree and a source latency of 0. The chip
 adds its own latency from the clock source to the clk pin, and balances the
 neighbours' registers of each interface to the mean arrival of section 2
 rather than to the pin. The neighbour of the AXI4-Lite port is clocked from
-clk_axi, whose rising edge at the pin lies within 17 ps of the mean
-axi_clk arrival at SS (574.8 to 603.2 ps against 590.6 ps in the base,
-572.9 to 600.6 ps against 589.1 ps in the final), so the neighbour's own
+clk_axi, whose rising edge at the pin lies within 21 ps of the mean
+axi_clk arrival at SS (574.4 to 605.6 ps against 585.5 ps in the base,
+574.8 to 605.9 ps against 586.5 ps in the final), so the neighbour's own
 tree delay from clk_axi is taken from its 910 ps budgets.
 
 The block is closed with 27 ps setup and 10 ps hold uncertainty on every
@@ -322,8 +323,8 @@ clock (design specification, section 11.1), with 5% derates on cells and
 nets. The jitter of the chip's clk must fit in that uncertainty, or the
 chip's timing of the block must use larger values. Sign-off drove clk from a
 BUFx2_ASAP7_75t_R, and the Liberty views give the clk pin's minimum pulse
-width (about 177 ps high and 178 ps low at SS in the base; 177 ps and
-179 ps in the final, at the smallest input transition of its view).
+width (about 173 ps high and 191 ps low at SS in the base, and the same in
+the final, at the smallest input transition of its view).
 
 4 Resets
 ========
@@ -399,7 +400,7 @@ the first cycle that link-up and the credits allow and an AXI access in the
 first clk_axi cycle after the release. Sign-off's gate-level simulation
 repeats the reset run (test=resets) with each level's final netlist, from
 three random starts and from all ones. It passed at both levels, in
-slice-signoff-6 and release-13-engine.
+slice-signoff-6 and release-14-engine.
 
 5 Scan
 ======
@@ -410,7 +411,7 @@ top's own flip-flops. The synchronizers' six flip-flops stay off the chains.
 The chains are listed below. Their lengths are those of the floorplan check
 on the placed levels, and the scan-shift check measured the same lengths and
 the polarity by simulation of the final netlists of slice-route-3 and
-top-clock-9 in the release run of release 1.3. The final revision's slice
+top-axi-1 in the release run of release 1.4. The final revision's slice
 chains differ (section 10).
 
 .. list-table::
@@ -492,12 +493,12 @@ top, from the bumps to the slice pins. The figures are listed below.
      - 1.011% (7.08 mV)
      - 1.103% (7.72 mV)
      - 2.0%
-     - release-13-engine
+     - release-14-engine
    * - final top, sign-off, the same model on the same grid
      - 0.986% (6.90 mV)
      - 1.075% (7.53 mV)
      - 2.0%
-     - release-13-final-engine
+     - release-14-final-engine
    * - top, own stand-in, each slice's current spread where its cells draw it
      - 0.475% (3.32 mV)
      - 0.529% (3.70 mV)
@@ -509,11 +510,12 @@ top, from the bumps to the slice pins. The figures are listed below.
      - 3.0%
      - ir-spread
 
-The top rows are of top-clock-9 and final-top-clock-9 and the slice row of
-slice-route-3, all in the release run of release 1.3. The stand-in read
+The top rows are of top-axi-1 and final-top-axi-1 and the slice row of
+slice-route-3, all in the release run of release 1.4. The stand-in read
 the power of that run's sign-off. Sign-off draws each slice's whole current
 at the centres of its M6 pin straps, joined at one terminal, and its worst
-node of both rails is such a centre in slice 3, at (197.5, 80.8) um. The
+node of both rails is such a centre in slice 3, at (197.5, 80.8) um for
+VDD and (197.5, 80.4) um for VSS. The
 grid meets every strap there with a V6 array of its net 36 nm from the
 centre, and bumps of both rails stand on that line, so the drop falls
 mostly in V6 and M7 (design specification, section 10). In the layout the
@@ -537,12 +539,12 @@ below.
      - 102.7 in the 16 way macros
      - slice-signoff-6
    * - mvcc_engine, slices included
-     - 492.7
-     - 458.6 in the four slices (114.7 each, as in slice-signoff-6), 34.1
+     - 492.8
+     - 458.6 in the four slices (114.7 each, as in slice-signoff-6), 34.2
        in the top's own cells and the two table macros
-     - release-13-engine
+     - release-14-engine
 
-At 0.7 V the 492.7 mW draw about 704 mA on each rail.
+At 0.7 V the 492.8 mW draw about 704 mA on each rail.
 
 7 Views
 =======
@@ -550,8 +552,8 @@ At 0.7 V the 492.7 mW draw about 704 mA on each rail.
 ``make handoff`` builds both levels of both revisions through routing if
 needed and writes the views of each into build/handoff/<revision>/<level>/
 (revision base or final, level mvcc_engine or mvcc_slice). The base's views
-come from top-clock-9 and slice-route-3, the final's from the ECO's
-databases final-top-clock-9 and final-eco-slice-5. The views of mvcc_engine
+come from top-axi-1 and slice-route-3, the final's from the ECO's
+databases final-top-axi-1 and final-eco-slice-5. The views of mvcc_engine
 are those that the chip uses, and the slice's are given for a flat netlist
 or flat timing. They are listed below with the step of the layout flow that
 made each.
@@ -610,19 +612,19 @@ below.
      - axi_clk
    * - base
      - func
-     - u_rsp_gather.first_slice[2]
-     - u_axi_regs.aw_addr_q[0]
+     - u_commit_ingress.watermark_feed[101]
+     - u_axi_regs.arready_q
    * - base
      - shift
-     - u_rsp_gather.first_slice[2]
+     - u_lane1.store_rd_ptr[0]
      - as clk
    * - final
      - func
-     - u_rsp_gather.first_slice[2]
-     - u_axi_regs.aw_addr_q[0]
+     - u_commit_ingress.watermark_feed[101]
+     - u_axi_regs.arready_q
    * - final
      - shift
-     - u_axi_regs.cnt_cmt_rsvd[16]
+     - u_lane1.store_rd_ptr[0]
      - as clk
 
 The abstract marks clk and clk_axi as signal pins, and the chip's flow must
@@ -650,7 +652,7 @@ an estimate.
        pins, and the platform has no LVS deck, so the GDS's metal and vias
        were traced to the cells' pins and no device was extracted. The DRC
        deck ran on a sample of windows (90 of the slice's 450 in
-       slice-signoff-6, 525 of the top's 2,624 in release-13-engine, and
+       slice-signoff-6, 525 of the top's 2,624 in release-14-engine, and
        as many in the final's runs).
    * - power
      - macro power is the specification's figure (4.0, 2.5 and 6.0 mW for
@@ -666,12 +668,12 @@ an estimate.
 ============
 
 Both levels are signed off in both revisions in the release run of
-release 1.3, with SIGNOFF PASS in release-13-slice, release-13-engine,
-release-13-final-slice and release-13-final-engine (run record Releases
-1.0 to 1.3: make signoff, section 8). The top's IR rows left the list of
-pending sign-off items once the grid on the slices' centre line brought
-the top's drop to about half of its 2.0% (section 6). The rows that remain
-are the project's own, listed below as the list holds them.
+release 1.4, with SIGNOFF PASS in release-14-slice, release-14-engine,
+release-14-final-slice and release-14-final-engine (run record Releases
+1.0 to 1.4: make signoff, section 9). The top's IR rows left
+the list of pending sign-off items once the grid on the slices' centre
+line brought the top's drop to about half of its 2.0% (section 6). The rows
+that remain are the project's own, listed below as the list holds them.
 
 .. list-table::
    :header-rows: 1
@@ -688,13 +690,16 @@ are the project's own, listed below as the list holds them.
        (slice-route-3)
    * - grt_overflow_mvcc_engine
      - 1 gcell edge one track over after global routing of the top with
-       its designed clock structure, vertical at (367.7, 289.0) in the east
-       strip, cleared by the detailed router with 0 violations; release
-       1.2's placement had 7 and release 1.1's 2; attempts on earlier
-       placements: reserve 0.10 on M6 and M7 (74 to 1), a soft blockage in
-       front of the table's pins (4), the table placed with its pin edge
-       beside a gcell boundary (3), M7 straps moved off the table's pins
-       (5); ALLOW_OVERFLOW stays (top-clock-9)
+       its designed clock structure, horizontal at (371.9, 358.8) in the
+       east strip after the reroute (vertical at (371.9, 345.1) before it),
+       cleared by the detailed router with 0 violations; the eco stage's
+       incremental routes report 31 edges over the adjusted capacity, all
+       with free tracks, which the detailed router also clears; release
+       1.3's placement had 1, release 1.2's 7 and release 1.1's 2; attempts
+       on earlier placements: reserve 0.10 on M6 and M7 (74 to 1), a soft
+       blockage in front of the table's pins (4), the table placed with its
+       pin edge beside a gcell boundary (3), M7 straps moved off the table's
+       pins (5); ALLOW_OVERFLOW stays (top-axi-1)
    * - grt_overflow_mvcc_slice_final
      - the ECO's incremental global route of the patched nets leaves 382
        gcell edges over the adjusted capacity by 392 tracks, all with free
@@ -704,8 +709,10 @@ are the project's own, listed below as the list holds them.
        (final-eco-slice-5)
    * - grt_overflow_mvcc_engine_final
      - the ECO's patch reroutes its nets with no new overflow; the base
-       top's 1 edge stays in its kept routes, cleared by the detailed
-       router with 0 violations (final-top-clock-9)
+       top's 1 edge stays in its kept routes, and the eco stage's
+       incremental routes report 22 edges over the adjusted capacity, all
+       with free tracks; the detailed router clears them with 0 violations
+       (final-top-axi-1)
 
 Global-route overflow is not judged by sign-off. The overflow rows record
 a missed target of no overflow after global routing, and the detailed
@@ -730,8 +737,8 @@ and final stages follow (``make route-final-LEVEL``; run record Final drop
 as an ECO of the base, both levels). In the slice the ECO touched 4.4% of
 the base's cells (1,260 removed, 361 moved, 364 resized) and added 7,395,
 among them 234 registers on 25 new clock leaf buffers. At the top it
-removed 12 cells, moved 30, resized 63 and added 91, among them five clock
-balance delays and no register (frozen figures of release-13-final-engine).
+removed 15 cells, moved 22, resized 17 and added 89, among them three clock
+balance delays and no register (frozen figures of release-14-final-engine).
 Sign-off's frozen check keeps the base's outline, pins, pin order,
 cell places and clock tree, with the changed cells listed by name and
 reason in signoff/LEVEL_final.eco.toml. The abstracts are the same files in
@@ -743,9 +750,9 @@ datasheet (section 4.7).
 The netlists, GDS, timing models, parasitics and flat constraints differ.
 The measured figures of both revisions are listed below. The slices'
 figures come from slice-signoff-6 and final-slice-signoff-2, which the
-release run of release 1.3 repeated exactly, and the tops' from
-release-13-engine and release-13-final-engine, on top-clock-9 and
-final-top-clock-9. The stand-in rows come from ir-spread and
+release run of release 1.4 repeated exactly, and the tops' from
+release-14-engine and release-14-final-engine, on top-axi-1 and
+final-top-axi-1. The stand-in rows come from ir-spread and
 ir-spread-final of the same run.
 
 .. list-table::
@@ -761,8 +768,8 @@ ir-spread-final of the same run.
        slices)
      - 23,713
      - 25,104
-     - 23,517
-     - 23,393
+     - 23,615
+     - 23,765
    * - flip-flops
      - 8,771
      - 9,005
@@ -771,13 +778,13 @@ ir-spread-final of the same run.
    * - routed cells
      - 35,862
      - 41,997
-     - 39,071
-     - 39,150
+     - 39,529
+     - 39,603
    * - cell area (um^2)
      - 5,855.1
      - 6,525.6
-     - 6,689.1
-     - 6,696.9
+     - 6,754.6
+     - 6,761.8
    * - utilization, cells and macros over the core
      - 54.2%
      - 55.8%
@@ -786,33 +793,33 @@ ir-spread-final of the same run.
    * - setup slack, func, SS / TT / FF (ps)
      - +61.9 / +292.9 / +368.6
      - +7.1 / +246.0 / +353.4
-     - +34.2 / +187.1 / +249.6
-     - +52.7 / +196.0 / +252.8
+     - +34.5 / +185.3 / +247.1
+     - +52.3 / +186.1 / +246.3
    * - hold slack, FF, worst mode (ps)
      - +8.9
      - +4.3
-     - +4.2 (shift)
-     - +6.1 (shift)
+     - +9.1 (func and shift)
+     - +9.2 (func and shift)
    * - mean clk arrival at the port registers, SS / TT / FF (ps)
      - 358.5 / 257.9 / 200.5
      - 373.6 / 269.0 / 209.1
-     - 598.5 / 431.0 / 334.6
-     - 598.6 / 431.0 / 334.6
+     - 591.0 / 429.9 / 336.6
+     - 591.0 / 429.9 / 336.6
    * - mean axi_clk arrival at the port registers, SS / TT / FF (ps)
      - none
      - none
-     - 590.6 / 439.0 / 350.7
-     - 589.1 / 438.0 / 350.0
+     - 585.5 / 433.6 / 345.2
+     - 586.5 / 434.4 / 345.9
    * - clk port skew, SS / TT / FF (limit 45.45 ps)
      - 19.9 / 13.2 / 10.4
      - 27.7 / 18.3 / 14.9
-     - 30.7 / 20.0 / 15.3
-     - 30.6 / 19.9 / 15.3
+     - 19.8 / 18.7 / 18.7
+     - 19.8 / 18.7 / 18.7
    * - power, workload at TT (mW)
      - 114.7
      - 111.8
-     - 492.7
-     - 474.4
+     - 492.8
+     - 474.5
    * - static IR drop, sign-off, VDD / VSS
      - 0.665% / 0.488%
      - 0.754% / 0.618%
@@ -846,28 +853,30 @@ ir-spread-final of the same run.
 
 The final slice's worst setup path runs from a way bank's register
 (g_way[7].u_bank.take_newest) to a new flop of the version select
-(u_select.g_row[5].g_column[7].g_lower.not_below_q). Both tops' worst
-setup paths run from a response-gather counter of lane 0 to a data
-register of response port 0, from slice 1's counter
-(u_rsp_gather.g_slice[1].g_lane[0].count[1]) to bit 73 in the base and
-from slice 2's (u_rsp_gather.g_slice[2].g_lane[0].count[2]) to bit 63 in
-the final. Hold at FF is met by 4.3 ps in the final slice (req_q[52] to a
-queue entry) and by 6.1 ps in the final top, in shift mode on an AXI data
-input (axi_wdata[14] to u_axi_regs.w_data_q[14]). The base top's thinnest
-hold is the same kind of path (axi_wdata[2] to u_axi_regs.w_data_q[2],
-+4.2 ps), and in func mode both tops hold by at least 8.1 ps at FF. The
-final's port registers of clk are 644 at the top, as in the base, and
-their mean arrival at SS is 0.1 ps later, since the ECO keeps the base's
+(u_select.g_row[5].g_column[7].g_lower.not_below_q). The base top's
+worst setup path runs from a commit port input to its port register
+(cmt_data[40] to u_commit_ingress.port_word[40]), and the final top's from
+slice 0's response output to a status-table lookup register
+(g_slice[0].u_slice/rsp_data[109] to u_status_table.g_lookup[0].word[109]).
+Hold at FF is met by 4.3 ps in the final slice (req_q[52] to a queue
+entry) and by 9.2 ps in the final top, on the scan input of a
+response-gather entry (u_rsp_gather.g_slice[0].g_lane[1].g_entry[2].entry[46]
+to u_rsp_gather.g_slice[1].g_lane[1].g_entry[3].entry[70]). The base top's
+thinnest hold is also a scan input (slice_ready_q[0] to
+u_axi_regs.cnt_req_rsvd[26], +9.1 ps). In both tops the same path is the
+thinnest hold at FF in func and in shift mode. The final's port registers
+are 641 of clk and 121 of axi_clk at the top, as in the base, and their
+mean clk arrival at SS is 0.02 ps later, since the ECO keeps the base's
 clock tree.
 The delay from clk to clk_axi in the final's Liberty views, read as in
-section 3.2, is 572.9 to 600.6 ps at SS, 420.5 to 440.9 ps at TT and 332.5
-to 348.5 ps at FF.
+section 3.2, is 574.8 to 605.9 ps at SS, 420.3 to 443.4 ps at TT and 331.4
+to 349.6 ps at FF.
 
 The final's workload sends no supersede reclaims and runs for 37.5 us
 against the base's 10.3 us. Its throughput and power are therefore not of
 the same load as the base's (Backstay-MVCC engine: final drop ECO, section 4).
-At 0.7 V the final top's 474.4 mW draw about 678 mA on each rail. Its power
-splits into 447.2 mW in the four slices (111.8 mW each) and 27.2 mW in the
+At 0.7 V the final top's 474.5 mW draw about 678 mA on each rail. Its power
+splits into 447.2 mW in the four slices (111.8 mW each) and 27.3 mW in the
 top's own cells and the two table macros.
 
 The final's scan chains are listed below. Their lengths are those of the
@@ -906,12 +915,12 @@ As in the base, the chains of odd length invert. The chains hold 46,868
 flip-flops in all (9,005 a slice and 10,848 at the top), and a full load
 still takes 2,712 shift cycles.
 
-The project's own checks passed on final-eco-slice-5 and final-top-clock-9
-in the release run of release 1.3: the floorplan comparison with the base,
-the route checks (0 violations, hold +10.1 ps in the slice and +10.2 ps at
+The project's own checks passed on final-eco-slice-5 and final-top-axi-1
+in the release run of release 1.4: the floorplan comparison with the base,
+the route checks (0 violations, hold +10.1 ps in the slice and +10.1 ps at
 the top at FF), flat timing in 4 of 4 sessions (setup +7.7 ps in func at
 SS, hold +10.1 ps at FF), the port clocks (skew between the levels at most
-41.1 ps at SS and 20.5 ps at FF, both at slice 1, against 50 ps), SLVT
+24.2 ps at SS at slice 2 and 18.7 ps at FF at slice 3, against 50 ps), SLVT
 share 0%, scan shift through all 20 chains, the reset check, the IR
 stand-in, the except lists of the frozen check and the equivalence of both
 final netlists with the patched RTL.
