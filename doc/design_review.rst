@@ -98,8 +98,11 @@ their fix, which run final-top-clock-9 covers.
        AXI registers.
      - high
      - The divider restarts when either reset is released, so the AXI domain
-       gets edges while its reset is still asserted (also SR-4).
-     - test=resets
+       gets edges while its reset is still asserted (also SR-4). The
+       slave's readies and valids are gated with the synchronized AXI
+       reset, so they are low also while clk_axi makes no edge under both
+       resets, which the first fix left open.
+     - test=resets; four-state reset check from the phase register at 0
    * - DR-7
      - A commit costs three table accesses; short transactions at 1.5
        operations per cycle need 2.25 accesses a cycle from two single-port
