@@ -8,14 +8,14 @@ mvcc_engine,core_area_um2,256574
 mvcc_engine,die_area_um2,258824
 mvcc_engine,excepted_endpoints,24
 mvcc_engine,exceptions,6
-mvcc_engine,hold_slack_ns,0.004159
+mvcc_engine,hold_slack_ns,0.009113
 mvcc_engine,max_delays_ns,0.909
 mvcc_engine,period_ns,0.909
-mvcc_engine,power_mw,492.706
-mvcc_engine,setup_slack_ns,0.034233
-mvcc_engine,synth_cells,23525
-mvcc_engine,timed_endpoints,47312
-mvcc_engine,wire_length_um,672764
+mvcc_engine,power_mw,492.826
+mvcc_engine,setup_slack_ns,0.034475
+mvcc_engine,synth_cells,23623
+mvcc_engine,timed_endpoints,47350
+mvcc_engine,wire_length_um,679893
 mvcc_engine_final,bench_commits_per_kcycle,166
 mvcc_engine_final,bench_cycles,41296
 mvcc_engine_final,bench_full_per_kwrite,52
@@ -26,14 +26,14 @@ mvcc_engine_final,core_area_um2,256574
 mvcc_engine_final,die_area_um2,258824
 mvcc_engine_final,excepted_endpoints,24
 mvcc_engine_final,exceptions,6
-mvcc_engine_final,hold_slack_ns,0.006073
+mvcc_engine_final,hold_slack_ns,0.009246
 mvcc_engine_final,max_delays_ns,0.909
 mvcc_engine_final,period_ns,0.909
-mvcc_engine_final,power_mw,474.425
-mvcc_engine_final,setup_slack_ns,0.052712
-mvcc_engine_final,synth_cells,23401
-mvcc_engine_final,timed_endpoints,47312
-mvcc_engine_final,wire_length_um,675537
+mvcc_engine_final,power_mw,474.47
+mvcc_engine_final,setup_slack_ns,0.052269
+mvcc_engine_final,synth_cells,23773
+mvcc_engine_final,timed_endpoints,47350
+mvcc_engine_final,wire_length_um,682647
 mvcc_slice,bench_commits_per_kcycle,135
 mvcc_slice,bench_cycles,11317
 mvcc_slice,bench_latency_max_cycles,16
