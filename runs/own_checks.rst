@@ -264,3 +264,33 @@ final-slice-route-2 and final-top-route-2.
      - pass, no control output unknown after reset
    * - ``make equiv-final-mvcc_slice``, ``-mvcc_engine``
      - equivalent, each final netlist against the patched RTL
+
+8 Four-state reset check from three phase starts
+================================================
+
+The four-state reset check runs three times in each revision, with the
+divider's phase register unknown at power-up, at 0 and at 1 (``+phase=x``,
+``0`` and ``1`` of checks/reset_x_tb.sv), and both resets falling from an
+unknown value a quarter period after time 0. At 0 the AXI clock makes no
+edge while both resets are asserted. Results in the simulator, in the
+working tree, on the day of the change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - Result
+   * - before the AXI reset mend (commit dd89020's mvcc_axi_regs)
+     - phase x and 1 pass; phase 0 fails with RESET_X FAIL 40 unknown
+       samples of control outputs: axi_awready, axi_wready, axi_arready,
+       axi_bvalid and axi_rvalid are unknown from cycle 16 until the first
+       clk_axi edge after the release
+   * - with the mend (commit 6338fcc), base and final
+     - all three pass, 7,735 samples each, link-up at cycle 280
+   * - self-test, the lane credit counter without its reset
+     - rejected at each of the three phases (1,048 unknown samples)
+
+Each start is a make target of its own log (build/own_checks/reset_x,
+reset_x_x.log, reset_x_0.log and reset_x_1.log), and ``make reset-x``
+passes only when all three pass.

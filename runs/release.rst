@@ -1,9 +1,9 @@
 .. ----------------------------------------------------------------------------
-.. release.rst  Releases 1.0 to 1.3, make signoff from a clean checkout
+.. release.rst  Releases 1.0 to 1.4, make signoff from a clean checkout
 .. ----------------------------------------------------------------------------
 
 ======================================
-Releases 1.0 to 1.3: make signoff
+Releases 1.0 to 1.4: make signoff
 ======================================
 
 1 Run
@@ -444,3 +444,149 @@ release bars:
 
 ``make handoff`` then wrote the views of both revisions in the same clone,
 from which the integration datasheet's clock figures were read.
+
+9 Release 1.4
+=============
+
+Release 1.4 is commit 747e9bf. Its AXI4-Lite slave drives awready, wready,
+arready, bvalid and rvalid as its registers gated with the synchronized AXI
+reset, whose synchronizer asserts asynchronously. With both resets
+asserted the divider stops clk_axi, and when its phase stood at 0 the
+slave had shown its registers' old or power-up values through the reset
+and at the first clk_axi edge after the release. Both tops were laid out
+again from the changed RTL by the same scripts (top-axi-1), and the final
+top was remade from the new base as an ECO (final-top-axi-1). The slices,
+grid, bumps and floorplan are release 1.3's.
+
+The final top's first ECO failed its frozen clock-tree check: the base's
+three rounds of stronger drives had left the status table's macro clock
+buffer (macro_clkbuf7500) with an 86 ps edge, and the final's clock
+balance gave it one drive more. An ECO of a signed-off base now resizes
+none of the base's tree cells (commit 35f8fe7), which leaves the base's
+layout byte-identical and lets the frozen check pass.
+
+It was cloned into an empty folder with build/ empty, and ``make signoff``
+ran from 17:09:25 to 19:14:47 UTC on 2026-12-25 (2 hours 5 minutes, beside a CI run
+for its first 5 minutes and the build of the hand-off views for its last
+hour), as runs
+release-14-slice, release-14-engine, release-14-final-slice and
+release-14-final-engine. The target printed the verdicts below.
+
+.. code-block:: text
+
+   mvcc_slice           SIGNOFF PASS mvcc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   mvcc_engine          SIGNOFF PASS mvcc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   mvcc_slice_final     SIGNOFF PASS mvcc_slice_final: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   mvcc_engine_final    SIGNOFF PASS mvcc_engine_final: 31 passed; not applicable: antenna, rebuilt, faults
+
+Every own script of the target passed, and the target exited 0. The
+four-state reset check passed from all three starts of the divider's phase
+register (unknown, 0 and 1) in both revisions. The port clocks give a skew
+between the levels of at most 35.1 ps at SS and 22.0 ps at FF in the base
+(both at slice 2), and 24.2 ps at SS (slice 2) and 18.7 ps at FF (slice 3)
+in the final. The final top's frozen check passes with the list that make
+eco-except wrote from final-top-axi-1.
+
+The slices' sign-off figures equal release 1.3's (setup +61.9 and +7.1 ps,
+hold +8.9 and +4.3 ps, power 114.66 and 111.8 mW, the same mutant
+survivors). Their databases could not be compared byte for byte with
+release 1.3's, whose build is not on this machine. The tops' DEF files are
+byte-identical to those of the working layouts top-axi-1 and
+final-top-axi-1 (sha256).
+
+The tops' figures against release 1.3's are listed below (sign-off, at SS
+for setup and FF for hold).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3, base / final
+     - Release 1.4, base / final
+   * - setup slack
+     - +34.2 / +52.7 ps
+     - +34.5 / +52.3 ps
+   * - hold slack, worst mode
+     - +4.2 / +6.1 ps
+     - +9.1 / +9.2 ps
+   * - register clock skew (clock_skew_ns)
+     - 63.9 / 64.0 ps
+     - 63.2 / 63.2 ps
+   * - clk port skew, func at SS
+     - 30.7 / 30.6 ps
+     - 19.8 / 19.8 ps
+   * - clock slew at the registers
+     - 31.8 / 31.8 ps
+     - 31.9 / 31.9 ps
+   * - skew between the levels, SS / FF (make port-clocks, port-clocks-final)
+     - 47.8 / 15.2 and 41.1 / 20.5 ps
+     - 35.1 / 22.0 and 24.2 / 18.7 ps
+   * - hold buffers (instances hold<N>)
+     - 4,712 / 4,716
+     - 5,038 / 5,036
+   * - static IR drop, VDD / VSS
+     - 1.011 / 1.103% and 0.986 / 1.075%
+     - 1.011 / 1.103% and 0.986 / 1.075%
+   * - power, workload at TT
+     - 492.7 / 474.4 mW
+     - 492.8 / 474.5 mW
+   * - signal wire
+     - 672,764 / 675,537 um
+     - 679,893 / 682,647 um
+   * - global-route overflow of the top
+     - 1 edge
+     - 1 edge, vertical at (371.9, 345.1)
+
+The tops' main sign-off items read as below (report.json of
+release-14-engine, then of release-14-final-engine).
+
+.. code-block:: text
+
+   slack   setup/func/SS   0.034475 ns, cmt_data[40] to u_commit_ingress.port_word[40]
+   slack   hold/func/FF    0.009113 ns, slice_ready_q[0] to u_axi_regs.cnt_req_rsvd[26]/SI
+   slack   hold/shift/FF   0.009113 ns, the same path
+   clocks  port_skew/func/SS/clk  0.019791 ns (at most 0.04545), mean 0.591
+   clocks  slew/func/TT    31.925 ps (at most 60)
+   ir      drop/VDD 1.011 %, drop/VSS 1.1027 % (at most 2)
+
+   slack   setup/func/SS   0.052269 ns, g_slice[0].u_slice/rsp_data[109] to u_status_table.g_lookup[0].word[109]
+   slack   hold/func/FF    0.009246 ns, u_rsp_gather entry[46] of slice 0 to entry[70] of slice 1 (SI)
+   slack   hold/shift/FF   0.009246 ns, the same path
+   clocks  port_skew/func/SS/clk  0.019788 ns (at most 0.04545), mean 0.591
+   clocks  slew/func/TT    31.925 ps (at most 60)
+   frozen  pins, pin_order, outline, placement, clock_tree: 0 changes;
+           0 except names that match no change
+   ir      drop/VDD 0.98586 %, drop/VSS 1.0753 % (at most 2)
+
+The mutant figures and survivors are release 1.3's (base slice 2 and 10,
+engine 2 and 91, final slice 2 and 11, final top 2, 30 and 92), and coverage is
+100%. The final top's frozen figures are cells_added 89, cells_removed 15,
+cells_resized 17, cells_moved 22 and nets_rerouted 361.
+
+Two earlier starts in the same folder were stopped. The second failed its
+slice sign-off at once ("holds files that signoff did not write"), because
+a simulation of the first start, still running, had written into the
+slice's sign-off folder after the folder was emptied. Only the third start,
+above, is the release run.
+
+CI ran on a clean clone of commit 747e9bf from 16:51 to 17:14 UTC, beside
+the stopped starts and the first minutes of the release run, with 60 steps
+passed and none failed in 1,392 s (23 minutes).
+
+After the release run, ``signoff run --release`` ran on both tops in the
+same clean clone, one whole run at a time, each with its own output folder:
+mvcc_engine from 19:19:04 to 20:00:15 UTC and mvcc_engine_final from
+20:03:05 to 20:36:32 UTC. Each passed the release bars:
+
+.. code-block:: text
+
+   mvcc_engine          SIGNOFF PASS mvcc_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   mvcc_engine_final    SIGNOFF PASS mvcc_engine_final: 31 passed; not applicable: antenna, rebuilt, faults
+
+It was not run on the two slices, whose layouts and sign-off figures are
+release 1.3's, where it passed. Beside these runs, partial runs of slack,
+power, routing, size and constrained with ``--record`` renewed both tops'
+figures in runs/signoff.csv. ``make handoff`` wrote the views of both
+revisions in the same clone, from which the integration datasheet's clock
+figures and pin positions were read.
+

@@ -694,3 +694,36 @@ Records of the runs stand beside this table.
      - 0 (sign-off DRC passed)
      - 5,855.1, 6,525.6, 6,689.1, 6,696.9
      - release.rst
+
+   * - top-axi-1
+     - mvcc_engine
+     - make route-mvcc_engine after the AXI4-Lite slave's readies and valids were gated with the synchronized AXI reset: the top synthesized and laid out again by the scripts of top-clock-9; register clock skew 63.2 ps, port skew 19.8 ps, skew between the levels 35.1 ps (SS) and 22.0 ps (FF); a partial sign-off run of slack, clocks and electrical on the working layout, then release-14-engine
+     - +10.0 (extracted), +34.5 (sign-off)
+     - 0
+     - +9.1 func and shift (sign-off, FF)
+     - 1 gcell edge one track over, cleared by the router
+     - 0
+     - 6,754.6; wire 679,893 um
+     - release.rst
+
+   * - final-top-axi-1
+     - mvcc_engine (final, ECO)
+     - make route-final-mvcc_engine on top-axi-1, after the clock balance of an ECO stopped resizing the base's tree cells (its first run gave macro_clkbuf7500 a stronger drive and failed the frozen clock-tree check): 89 cells added, 15 removed, 17 resized, 22 moved; except list written by make eco-except
+     - +36.2 (extracted), +52.3 (sign-off)
+     - 0
+     - +10.1 FF (flow); +9.2 FF (sign-off)
+     - no new overflow
+     - 0
+     - 6,761.8; wire 682,647 um
+     - release.rst
+
+   * - release-14
+     - both levels, both revisions
+     - release 1.4, make signoff from a clean clone of 747e9bf: all four SIGNOFF PASS, every own script passed, target exit 0; the tops' DEF files those of top-axi-1 and final-top-axi-1, the slices' figures those of release 1.3
+     - slice +61.9 and +7.1, top +34.5 and +52.3 (sign-off)
+     - 0
+     - slice +8.9 and +4.3, top +9.1 and +9.2 (sign-off, FF)
+     - 2 (slices), 1 (tops), cleared by the router
+     - 0 (sign-off DRC passed)
+     - 5,855.1, 6,754.6, 6,525.6, 6,761.8
+     - release.rst
